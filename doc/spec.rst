@@ -1,0 +1,459 @@
+MCOR specification
+==================
+
+MCOR is the map-relative terrain correlator of the lander navigation
+processor. You give it a configuration, a 32x32 camera template and an 80x80
+rendered map tile on one 64-bit AXI4-Stream, and it returns the position of
+the template on the tile as a short result packet. A coarse stage slides the
+template's sign plane over the tile's sign plane at 48x48 offsets and keeps the
+eight strongest peaks. A fine stage then computes the normalized
+cross-correlation of the gray planes at the 3x3 offsets around each peak and
+reports the best one. The block is one flat level (``mcor``) on sky130hd with
+ten SRAM macros, timed at 78 MHz at the slow corner.
+
+The port and register tables, and every case in which two requests meet on
+one resource, are in the interface description (MCOR interface, all
+sections). This document gives the function, the timing derivations and the
+physical plan.
+
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Pin edge
+     - Contents
+   * - ``clk_core``
+     - 78 MHz
+     - 12.82 ns
+     - south
+     - parser, coarse, peak, fine, select, result, sequencer, FIFO read side
+   * - ``clk_fab``
+     - 50 MHz
+     - 20.0 ns
+     - west
+     - input register, in-packet state, FIFO write side and storage
+
+The two clocks are asynchronous to each other. ``clk_core`` is twice the
+camera's 39 MHz pixel clock. The only crossings are the input FIFO (Gray-coded
+pointers through two-flop synchronizers, storage words qualified by the
+synchronized write pointer), the flush handshake of a fab reset, and the core
+reset into the FIFO write side. Every crossing path is bounded by one
+``clk_core`` period (12.82 ns) with clock latency ignored, and has no hold
+check.
+
+The block has two timing modes. In ``func`` both clocks run at their rates.
+In ``shift`` the scan enable and the scan mode input are held at 1, and both
+clocks are timed at 50 ns (20 MHz).
+
+``scan_mode`` is a static test input. At 1 it bypasses the reset
+synchronizers, so that the tester controls both resets directly, and it must
+be 0 in normal operation. ``scan_en`` selects the scan path of every flop and
+opens every clock gate.
+
+
+Resets
+------
+
+Each clock domain has its own active-low reset input, ``rst_core_n`` and
+``rst_fab_n``. Both clocks must run while either reset is low.
+
+``rst_core_n`` is applied asynchronously to the core domain and released
+through a two-stage synchronizer on ``clk_core``. A second two-stage
+synchronizer on ``clk_fab``, asserted asynchronously by ``rst_core_n``, holds
+the FIFO write pointer and its read-pointer synchronizer in reset, so every
+FIFO pointer is cleared only by the core reset and no pointer is cleared under
+a running synchronizer.
+
+``rst_fab_n`` is sampled by a two-stage synchronizer on ``clk_fab`` and acts
+synchronously on every ``clk_fab`` register that feeds the FIFO write pointer,
+so an assertion close to a clock edge can never change the pointer's
+increment enable inside its setup window. The only register that it clears
+asynchronously is the ``s_axis_tready`` output register, so the port closes at
+once.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset alone drops every job, invalidates both sign buffers, the gray
+tile, both template slots, the CONFIG and every result record, and empties the
+FIFO. ``m_res_tvalid`` falls at once. A result packet in flight is cut: the
+words already accepted stand, no ``m_res_tlast`` follows, and the first word
+after the reset is the header word of a new packet. The navigation filter
+shares ``rst_core_n`` and drops a fragment when it sees the reset.
+
+``s_axis_tready`` stays low while the FIFO write side is in reset. Ingest keeps
+an in-packet bit that only ``rst_fab_n`` clears. If a packet was open on the
+stream when the core reset arrived, ingest accepts and drops every beat up to
+and including the next ``s_axis_tlast``, so the parser never takes a
+mid-packet beat as a header.
+
+Fab reset alone
+~~~~~~~~~~~~~~~
+
+A fab reset alone closes ``s_axis_tready`` at once and clears the input
+register and the in-packet bit. Once the synchronized reset has stopped all
+writes, ingest raises a flush request, which crosses into ``clk_core``
+through a two-flop synchronizer. The core then sets the FIFO read pointer to
+the synchronized write pointer, drops the packet that the parser had open
+(with its partial CONFIG or TEMPLATE, and the job of a TILE that had not
+ended), and raises an acknowledgement, which crosses back. Ingest lowers the
+request on the acknowledgement, and ``s_axis_tready`` reopens once the fab
+reset has ended and the acknowledgement has fallen again. No ERROR packet is
+sent for a packet cut by a fab reset.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must stay low for at least 4 ``clk_fab`` cycles (80 ns, 6.3
+``clk_core`` cycles), and both clocks must run meanwhile. The figure is the
+two synchronizer stages on the slower clock, one cycle for the synchronous
+clear of the fab registers, and one cycle for an assertion that arrives inside
+the first stage's sampling window. The flush handshake continues after the
+fab reset ends, with ``s_axis_tready`` low, so the reset need not cover it. A
+transfer may be offered in the first cycle after either reset ends. It is
+taken when ``s_axis_tready`` is next high.
+
+
+Input stream
+------------
+
+Every packet starts with one header beat and ends with ``s_axis_tlast``.
+Every beat is 64 bits and full (``tkeep`` is not used). Bits that the tables
+do not name are ignored.
+
+Header beat
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:56
+     - type
+     - 0x01 CONFIG, 0x02 TEMPLATE, 0x03 TILE, 0x04 READBACK
+   * - 55:48
+     - tag
+     - TILE: the job's tag. READBACK: the tag asked for. Others: echoed in an ERROR
+   * - 15:0
+     - length
+     - payload beats after the header: CONFIG 2, TEMPLATE 144, TILE 960, READBACK 0
+
+A packet is well formed when its type is known, its length field equals its
+type's payload count, and ``s_axis_tlast`` comes on its last beat and on no
+earlier one. Any other packet is consumed up to its ``s_axis_tlast``, starts
+nothing, changes no stored state (except as stated for TEMPLATE and TILE
+below) and is answered with exactly one ERROR packet after its
+``s_axis_tlast``.
+
+CONFIG
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 1
+     - 10:0
+     - coarse threshold, 0 to 1024
+   * - 1
+     - 31:16
+     - fine threshold, squared NCC as a fraction of 65,536
+   * - 1
+     - 35:32
+     - candidate count, 1 to 8
+   * - 2
+     - 15:0
+     - search origin x, map coordinate of tile pixel (0, 0)
+   * - 2
+     - 31:16
+     - search origin y
+
+The payload is staged and committed at a well-formed end. A coarse threshold
+above 1024, or a candidate count of 0 or above 8, makes the packet an error
+(code 3) and nothing is committed. A bad CONFIG leaves the previous committed
+CONFIG in force.
+
+TEMPLATE
+~~~~~~~~
+
+Beats 1 to 16 carry the sign plane, two rows a beat: beat ``1 + k`` holds row
+``2k`` in bits 31:0 and row ``2k + 1`` in bits 63:32, with bit ``c`` of a row
+the sign of column ``c``. Beats 17 to 144 carry the gray plane, eight pixels a
+beat: beat ``17 + j`` holds pixels ``8j`` to ``8j + 7`` in raster order (pixel
+``p`` at row ``p / 32``, column ``p mod 32``), byte ``i`` in bits
+``8i + 7:8i``.
+
+The block keeps two template slots (T0 and T1) and one template sign
+register. Each TEMPLATE loads the slot that the previous TEMPLATE did not
+load, starting with T0 after a core reset. Its header clears the current
+template, so a TILE that arrives before the next well-formed TEMPLATE end is
+answered with ERROR code 4. A well-formed end makes the loaded slot the
+current template. Jobs that are already bound to a slot are not affected by a
+later TEMPLATE.
+
+The sign bit and the gray value of a pixel are independent inputs. The block
+does not check that they agree.
+
+TILE
+~~~~
+
+Beats 1 to 160 carry the sign plane: row ``y`` in beats ``1 + 2y`` (bits 63:0
+hold columns 0 to 63) and ``2 + 2y`` (bits 15:0 hold columns 64 to 79), with
+bit ``x`` the sign of column ``x``. Beats 161 to 960 carry the gray plane,
+eight pixels a beat in raster order (pixel ``p`` at row ``p / 80``, column
+``p mod 80``), byte ``i`` in bits ``8i + 7:8i``.
+
+At the TILE header the parser latches a job descriptor: the tag, both
+thresholds, the candidate count, the search origin, the current template slot,
+and that template's pixel sum and sum of squares. It travels with the job, so
+a later CONFIG or TEMPLATE never changes a job that has started. A TILE that
+arrives with no committed CONFIG or no current template is consumed and
+answered with ERROR code 4.
+
+A job is created at the TILE header. Its coarse pass may start once the sign
+plane is in, and stays provisional until the TILE ends. If the TILE ends badly
+(code 2), or a fab reset cuts it, the job is dropped: its coarse pass stops or
+its result is discarded, its buffers are freed, and no MATCH or record is
+written for it.
+
+READBACK
+~~~~~~~~
+
+The header alone, with ``s_axis_tlast``. It asks for the stored record of the
+job whose tag is in the header. The reply is a READBACK packet.
+
+
+Coarse stage
+------------
+
+The sign planes are bit arrays: ``Ts[r][c]`` for the template (0 to 31 each)
+and ``Ms[y][x]`` for the tile (0 to 79 each). The coarse score of offset
+``(ox, oy)``, for ``ox`` and ``oy`` in 0 to 47, counts the agreeing signs:
+
+.. code-block:: text
+
+   S(ox, oy) = sum over r, c in 0..31 of (Ts[r][c] == Ms[oy + r][ox + c])
+
+``S`` lies in 0 to 1024. The lane array evaluates one row of offsets (one
+``oy``) at a time. For each template row ``t`` it reads tile row ``oy + t``
+from the three sign macros in one cycle, and lane ``l`` adds the agreement
+count of template row ``t`` against tile bits ``l`` to ``l + 31`` to its
+accumulator. With LANES = 48 one pass takes 48 x 32 = 1,536 cycles. With
+LANES = 24 each row of offsets is run twice (``ox`` 0 to 23, then 24 to 47),
+and a pass takes 3,072 cycles. The XNOR and the two 16-bit counts form one
+pipeline stage, and the sum of both counts and the accumulation form the next,
+because a 32-input count tree behind the window fan-out does not fit one
+cycle.
+
+Peak selection
+--------------
+
+Offset ``p`` beats offset ``q`` when ``S(p) > S(q)``, or when the scores are
+equal and ``p`` comes first in raster order (``48 oy + ox`` smaller). An offset
+is a peak when its score is at least the coarse threshold and it beats each of
+its eight neighbours that lie inside the 48x48 grid. Two neighbouring offsets
+can never both be peaks.
+
+The peak list holds the eight peaks that beat every other peak, in that
+order (best first). Fewer than eight entries remain when the pass has fewer
+peaks. The survivors of a job are the first ``min(candidate count, peaks)``
+entries.
+
+A peak can be decided only once the row below it is known. The drain bank
+hands two scores a cycle, in raster order, into a chain of two row buffers,
+and a window of three rows and six columns decides two offsets of the middle
+row a cycle. Each decided peak is inserted into the sorted list in the same
+cycle, the earlier of the two first. An entry with a score equal to a listed
+one goes after it. After the last row, one more row of steps decides row 47.
+
+Because a listed entry is never removed by a later one, no peak is lost to an
+entry that a stronger neighbour would have suppressed.
+
+Fine stage
+----------
+
+The gray planes are ``T[r][c]`` (0 to 31) and ``M[y][x]`` (0 to 79), unsigned
+8-bit. For survivor ``i`` at ``(cx, cy)`` the fine stage evaluates the nine
+offsets ``(ox, oy) = (cx + dx, cy + dy)`` for ``dy`` and ``dx`` in -1, 0, +1,
+in the order survivor, then ``dy``, then ``dx``. For each offset:
+
+.. code-block:: text
+
+   sumTM = sum over r, c in 0..31 of T[r][c] * M[oy + r][ox + c]
+   sumM  = sum of M[oy + r][ox + c]
+   sumM2 = sum of M[oy + r][ox + c] squared
+   sumT, sumT2: the template's pixel sum and sum of squares (job descriptor)
+
+   num  = 1024 * sumTM - sumT * sumM        (signed, 38 bits)
+   varM = 1024 * sumM2 - sumM * sumM        (unsigned, 37 bits)
+   varT = 1024 * sumT2 - sumT * sumT        (unsigned, 37 bits)
+
+An offset outside 0 to 48 on either axis is computed (its map pixels are
+whatever the memories return) but is never eligible. An offset is eligible
+when ``0 <= ox <= 48``, ``0 <= oy <= 48``, ``num > 0`` and ``varM > 0``.
+
+The loop order is ``dy``, template row, 16-pixel block, ``dx``. One template
+block (four words of the template slot) serves the three ``dx`` offsets in
+three cycles, so three accumulator sets are kept, and a survivor takes
+3 x 32 x 2 x 3 = 576 cycles. Eight survivors take 4,608 cycles.
+
+Each cycle reads a 16-pixel map window at column ``x0 = ox + 16b`` of row
+``oy + r``. Word ``w = 20y + x / 4`` of the gray tile lies in macro ``w mod 4``
+at address ``5y + x / 16``. With ``q = 5(oy + r) + floor(x0 / 16)``, each of
+the four gray macros is read at ``q`` on port 0 and ``q + 1`` on port 1. The
+eight words hold 32 pixels from column ``16 floor(x0 / 16)`` on, and a 256-to-
+128-bit rotator takes 16 of them from byte ``x0 mod 16``. Both ports' read data
+are captured in registers beside the macro pins, and the rotator works on the
+captured words in the next cycle.
+
+Winner selection
+----------------
+
+The search starts with no winner. An eligible offset ``a`` replaces the
+winner ``b`` when
+
+.. code-block:: text
+
+   num_a^2 * varM_b  >  num_b^2 * varM_a
+
+so a tie keeps the earlier offset in evaluation order. The first eligible
+offset always becomes the winner. No divider is used. A single multiplier is
+shared over several cycles for every product of the selection.
+
+The job's status follows from the winner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Name
+     - Condition
+   * - 0
+     - MATCH
+     - a winner exists and ``num^2 * 65536 >= fine threshold * varT * varM``
+   * - 1
+     - WEAK
+     - a winner exists and fails the fine threshold
+   * - 2
+     - NO_FIT
+     - survivors exist but no offset is eligible
+   * - 3
+     - NO_PEAK
+     - the coarse pass found no peak
+
+A flat template has ``varT = 0``, which makes every ``num`` zero, so it gives
+NO_FIT. A fine threshold of 0 passes every winner.
+
+The MATCH packet reports the winner's offset and map position (search origin
+plus offset, modulo 2^16), the coarse score of the survivor whose 3x3
+neighbourhood gave the winner, the number of survivors evaluated, ``num``,
+``varM`` and ``varT``.
+
+
+Results and records
+-------------------
+
+Results leave on ``m_res_`` as packets of 32-bit words, the last word with
+``m_res_tlast``. Packets are never interleaved. There are three kinds: MATCH
+for every job that ends well, READBACK for every READBACK request, and ERROR
+for every bad packet. Their layouts are in the interface description.
+
+Each MATCH is also kept as a record in the result macro R, which holds the
+last eight jobs, 32 words each. A READBACK of a tag returns the newest record
+with that tag, or a not-found status. A record becomes visible only after its
+MATCH packet has left, and the slot of the oldest record is reused. The result
+unit removes the old tag before the first word of a new record is written and
+installs the new tag after the last, and it never reads a slot while writing
+it.
+
+When several packets are ready at the start of a packet, MATCH goes first,
+then ERROR, then READBACK. The parser holds at most one ERROR and one READBACK
+that have not started to leave, and stops reading the stream while a second
+one would be needed.
+
+
+Buffers and job flow
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Owned from
+     - Owned until
+   * - sign buffer A or B (S0 to S2)
+     - the TILE header that loads it
+     - its coarse pass ends, or its job is dropped
+   * - template sign register
+     - the TEMPLATE header
+     - the coarse pass of every job bound to it ends
+   * - template slot T0 or T1
+     - the TEMPLATE header
+     - the fine pass of every job bound to it ends
+   * - gray tile (G0 to G3)
+     - the TILE's first gray beat
+     - its fine pass has read its last word, or its job ends with no survivor
+       or is dropped
+   * - peak list
+     - the start of a coarse pass
+     - its survivors are copied into the fine stage
+   * - survivor register
+     - the copy from the peak list
+     - the job's record is written and its MATCH has left
+
+A write into an owned buffer waits. The parser stops at the header or beat
+that would write, and the stream backs up into the FIFO. A coarse pass starts
+when its sign plane is complete, the lane array is idle and the peak list is
+free. The finished list is copied into the survivor register only when the
+previous job has left the fine, select and result units. A fine pass starts
+when its survivors are copied, its TILE has ended well and its gray plane is
+complete.
+
+Latency
+~~~~~~~
+
+A TILE is 961 beats, at least 19.22 us or 1,499 ``clk_core`` cycles at full
+input rate. Its gray plane (800 beats) takes at least 1,248 ``clk_core``
+cycles, during which the coarse pass of 1,536 cycles runs. From the tile's
+last beat, with the block idle before, the budget at LANES = 48 is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - FIFO and parser
+     - about 10
+   * - coarse remainder (1,536 - 1,248) plus the last peak row
+     - about 320
+   * - fine pass, eight survivors
+     - 4,608
+   * - fine pipeline and the last selection
+     - about 200
+   * - result packet and record
+     - about 30
+   * - total
+     - about 5,170
+
+The requirement is 7,000 cycles.
+
+Throughput
+~~~~~~~~~~
+
+In a sustained stream the next TILE's sign plane, CONFIG and TEMPLATE load,
+and its coarse pass runs, during the fine pass. Its gray plane waits for the
+gray tile, which the fine pass frees when it has read its last word. A tile
+therefore takes about 4,608 + 1,248 + 250 = 6,100 ``clk_core`` cycles.
+TEMPLATE gray beats are written two words to one macro port, so a TEMPLATE
+is taken at 0.78 beats per ``clk_fab`` cycle.
+
