@@ -100,9 +100,12 @@ A fab reset alone closes ``s_axis_tready`` at once and clears the input
 register and the in-packet bit. Once the synchronized reset has stopped all
 writes, ingest raises a flush request, which crosses into ``clk_core``
 through a two-flop synchronizer. The core then sets the FIFO read pointer to
-the synchronized write pointer, drops the packet that the parser had open
-(with its partial CONFIG or TEMPLATE, and the job of a TILE that had not
-ended), and raises an acknowledgement, which crosses back. Ingest lowers the
+the synchronized write pointer, which drops every beat still in the FIFO,
+drops the packet that the parser had open (with its partial CONFIG or
+TEMPLATE, and the job of a TILE that had not ended), and raises an
+acknowledgement, which crosses back. A packet that was complete in the FIFO
+but not yet read is dropped with the rest, so the source must send again
+every packet that it had not seen answered. Ingest lowers the
 request on the acknowledgement, and ``s_axis_tready`` reopens once the fab
 reset has ended and the acknowledgement has fallen again. No ERROR packet is
 sent for a packet cut by a fab reset.

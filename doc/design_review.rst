@@ -1,0 +1,193 @@
+MCOR design review
+==================
+
+The plan was reviewed before any design work by reading it against the
+requirements and working concrete cases through it. A second review of the
+plan found five more cases. Each row gives the failing case, its severity, the
+fix in the specification (or the reason for none), and the bench run or flow
+run that covers it. Bench runs are named by their plusargs (see the test plan
+in the testbench's README).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - TEMPLATE, TILE 1, TILE 2 back to back. Tile 2's gray beats arrive about
+       250 cycles after tile 1 ends, before fine 1 has read tile 1's rows
+     - serious
+     - Owner bit on every buffer from the start of loading to its last use.
+       A fine pass starts only when its coarse pass is done, its TILE ended
+       well and its gray plane is complete
+     - ``test=sequence``, ``test=backpressure``
+   * - R2
+     - CONFIG A, TEMPLATE A, TILE 1, CONFIG B, TEMPLATE B, TILE 2. Job 1
+       finishes with B's thresholds, count, sums and origin
+     - serious
+     - Job descriptor latched at the TILE header and carried with the job
+     - ``test=workload``, ``test=sequence``
+   * - R3
+     - One top-8 list serves coarse 2 and fine 1. Coarse 2 drains into the
+       list while fine 1 still takes survivors from it
+     - serious
+     - The finished list is copied into the survivor register, and the next
+       pass drains only after the copy
+     - ``test=sequence``
+   * - R4
+     - A flat template gives ``num = 0`` everywhere and passes any threshold.
+       An incumbent with NCC -0.8 beats a later +0.7 because only squares are
+       compared
+     - serious
+     - No winner at the start; only offsets with ``num > 0`` and ``varM > 0``
+       are eligible; a job without one reports NO_FIT
+     - ``test=content``
+   * - R5
+     - The 512x32 macro has ``addr1[6:2]`` and ``csb1`` on its right edge,
+       so a macro flush with the east edge loses port 1
+     - serious
+     - True pin table in the plan, 60 um from the core edge on every used
+       side, port-1 addresses driven from the channel side
+     - floorplan check in CI, global route
+   * - R6
+     - The coarse pass started before the TILE was known to be good, with no
+       way to cancel it. A TILE with an early ``tlast`` was completed by the
+       next TILE's beats
+     - serious
+     - Only a well-formed end makes a job final. The provisional coarse pass
+       is dropped with its buffers on a bad end or a fab reset
+     - ``test=malformed``, ``test=reset_fab``
+   * - R7
+     - A core reset in mid-packet makes the parser read payload as a header.
+       A fab reset that clears pointers asynchronously while the core reads
+       gives mixed beats or a jumping Gray pointer
+     - serious
+     - Pointers are reset only by the core reset. Ingest drops to the next
+       ``tlast`` after a core reset alone. A fab reset alone flushes by a
+       synchronized request and acknowledgement
+     - ``test=reset_core``, ``test=reset_fab``, ``test=reset_sweep``
+   * - R8
+     - TEMPLATE B ends at beat 40 after its sign plane replaced the sign
+       register; the next TILE runs on a mixture
+     - serious
+     - CONFIG staged and committed at a good end with range checks. A
+       TEMPLATE header clears the current template. A TILE without a valid
+       CONFIG and template gets ERROR 4
+     - ``test=malformed``
+   * - R9
+     - Job 9 overwrites tag 1's record on port 0 while a READBACK of tag 1
+       reads it on port 1
+     - serious
+     - The old tag is removed before the first write and the new tag
+       installed after the last; a slot is never read while written; a
+       record is visible only after its MATCH
+     - ``test=readback``
+   * - R10
+     - A registered ``m_res_tready`` takes a word twice
+     - minor
+     - ``m_res_tready`` drives the output register's load enable directly
+     - ``test=backpressure``
+   * - R11
+     - The MATCH coarse score was undefined for a winner away from its
+       survivor
+     - minor
+     - It is the score of the survivor whose neighbourhood gave the winner
+     - model comparison in every run
+   * - R12
+     - ``set_max_delay -datapath_only`` is not an OpenSTA option
+     - minor
+     - ``-ignore_clock_latency`` with ``set_false_path -hold``
+     - ``signoff run --early`` in CI
+   * - R13
+     - An SRAM output pin drives about 28 fF, and a rotator behind the
+       half-cycle read leaves about 0.5 ns
+     - minor
+     - Capture registers beside both ports' pins; rotator in the next cycle
+     - placed timing (estimate, typical-only SRAM view)
+   * - R14
+     - Out-of-range CONFIG, fewer survivors than the count and a core reset
+       during a result packet had no stated outcome
+     - minor
+     - ERROR 3, a survivor count in each MATCH and record, and a cut packet
+       without ``tlast``
+     - ``test=malformed``, ``test=content``, ``test=reset_core``
+   * - R15
+     - A 32-input count tree behind the window fan-out misses the cycle by
+       about 1.8 ns
+     - minor
+     - Two 16-bit counts in one stage, their sum and the accumulation in the
+       next
+     - placed timing at the slow corner
+   * - R16
+     - About 4,600 to 5,200 full adders among 45,000 instances leave the
+       ECO's 85% placement figure little slack
+     - minor
+     - Full-adder, xor3 and xnor3 cells counted at the first synthesis; the
+       select multiplier is narrowed first if they pass about 10%
+     - synthesis cell report
+   * - R17
+     - The farthest ``clk_core`` sinks are about 3.2 mm from the pin, and an
+       extra gate level costs 0.45 to 0.67 ns of the 3.2 ns cap
+     - minor
+     - Those sinks are ungated, or their gate replaces a buffer level
+     - insertion-delay script after the clock tree (not built yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Tiles 1 and 2 back to back with eight survivors each. Coarse 2 ends
+       while fine 1 is on its third survivor, and the copy into the survivor
+       register replaces survivors 4 to 8
+     - serious
+     - The list is copied only when the previous job has left the fine,
+       select and result units. Until then the list is held and the next
+       pass waits
+     - ``test=sequence``
+   * - S2
+     - TEMPLATE A ends well, TEMPLATE B fails in its gray plane. A is still
+       valid, but the single sign register holds B's sign plane
+     - serious
+     - A TEMPLATE header clears the current template. TILEs before the next
+       good TEMPLATE end get ERROR 4. Jobs already bound continue
+     - ``test=malformed``
+   * - S3
+     - TEMPLATE A, TILE 1, TEMPLATE B, TEMPLATE C. C's gray beats change
+       slot 0's sums while select still uses them for job 1
+     - serious
+     - The template's pixel sum and sum of squares are latched into the job
+       descriptor at the TILE header
+     - ``test=sequence``
+   * - S4
+     - A row of equal peaks fills the list, an isolated weaker peak is
+       dropped, and the next row's stronger peaks then suppress the listed
+       ones. The list ends with free places and without the real peak
+     - serious
+     - Peaks are local maxima of the 8-neighbourhood with a raster tie-break,
+       decided from three buffered rows. A listed entry is never removed
+     - ``test=content``
+   * - S5
+     - ``rst_fab_n`` falls just before a ``clk_fab`` edge while the input
+       register holds a beat. The asynchronous clear of the valid flop
+       changes the pointer increment inside its setup window
+     - serious
+     - The fab reset acts synchronously on every register that feeds the
+       write pointer; only the ``tready`` register is cleared at once. The
+       flush request is raised after writes have stopped
+     - ``test=reset_sweep``
