@@ -199,7 +199,7 @@ beat: beat ``17 + j`` holds pixels ``8j`` to ``8j + 7`` in raster order (pixel
 The block keeps two template slots (T0 and T1) and one template sign
 register. Each TEMPLATE loads the slot that the previous TEMPLATE did not
 load, starting with T0 after a core reset. Its header clears the current
-template, so a TILE that arrives before the next well-formed TEMPLATE end is
+template, even when the packet later proves malformed, so a TILE that arrives before the next well-formed TEMPLATE end is
 answered with ERROR code 4. A well-formed end makes the loaded slot the
 current template. Jobs that are already bound to a slot are not affected by a
 later TEMPLATE.
