@@ -437,8 +437,9 @@ last beat, with the block idle before, the budget at LANES = 48 is:
      - Cycles
    * - FIFO and parser
      - about 10
-   * - coarse remainder (1,536 - 1,248) plus the last peak row
-     - about 320
+   * - coarse remainder (1,536 - 1,248), pipeline, last drain and the
+       flush row of the peak list
+     - about 350
    * - fine pass, eight survivors
      - 4,608
    * - fine pipeline and the last selection
@@ -446,7 +447,7 @@ last beat, with the block idle before, the budget at LANES = 48 is:
    * - result packet and record
      - about 30
    * - total
-     - about 5,170
+     - about 5,200
 
 The requirement is 7,000 cycles.
 
