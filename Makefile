@@ -1,0 +1,137 @@
+# MCOR build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+export THREADS
+PYTHON ?= python3
+OPENROAD := openroad -no_init -exit
+SIGNOFF_CONFIG := signoff/mcor.toml
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+export RTL_FILES
+FLOW_COMMON := flow/settings.tcl flow/load.tcl
+SRAM_MASTERS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+KIT_VIEWS := $(foreach master,$(SRAM_MASTERS),build/kit/$(master).lib build/kit/$(master).fast.lib build/kit/$(master).lef)
+SYNTH_VIEWS := $(foreach master,$(SRAM_MASTERS),build/kit/$(master).lib)
+OUTLINE_FIXED := $(wildcard flow/outline_fixed.tcl)
+
+.PHONY: all synth floorplan pdn scan taps place report ci ci-flow check-flow \
+  check-floorplan check-floorplan-selftest signoff-early clean FORCE
+
+all: place
+
+# Content stamps. A stage reruns when the content of its inputs changes, not
+# their dates, because a fresh checkout lays every file anew.
+define stamp
+build/stamps/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+
+$(eval $(call stamp,kit,flow/kit_views.py))
+$(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl flow/settings.tcl flow/cell_report.py $(SYNTH_VIEWS)))
+$(eval $(call stamp,outline,build/synth/mcor.v flow/outline.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,floorplan,build/synth/mcor.v build/floorplan/outline.tcl $(OUTLINE_FIXED) flow/floorplan.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,pdn,build/floorplan/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,scan,build/pdn/pdn.odb flow/scan.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,taps,build/scan/scan.odb flow/taps.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,global,build/taps/taps.odb flow/place_global.tcl constraints/func.sdc $(FLOW_COMMON)))
+$(eval $(call stamp,repair,build/place/global.odb flow/place_repair.tcl constraints/func.sdc $(FLOW_COMMON)))
+$(eval $(call stamp,detail,build/place/repaired.odb flow/place_detail.tcl constraints/func.sdc $(FLOW_COMMON)))
+$(eval $(call stamp,report,build/place/final.odb flow/report.tcl flow/layout_image.py constraints/func.sdc $(FLOW_COMMON)))
+
+# SRAM views for the tools
+$(KIT_VIEWS) &: build/stamps/kit.sha
+	$(PYTHON) flow/kit_views.py build/kit
+
+# Synthesis and the cell report by unit
+synth: build/synth/mcor.v
+build/synth/mcor.v: build/stamps/synth.sha
+	@mkdir -p build/synth
+	yosys -c flow/synth.tcl -l build/synth/synth.log > /dev/null
+	$(PYTHON) flow/cell_report.py build/synth/stat.json mcor build/synth/cells.txt
+
+# Outline from the synthesized area
+build/floorplan/outline.tcl: build/stamps/outline.sha
+	@mkdir -p build/floorplan
+	$(OPENROAD) flow/outline.tcl 2>&1 | tee build/floorplan/outline.log | grep -E "^outline|Error"
+
+# Physical stages, one checkpoint each
+floorplan: build/floorplan/floorplan.odb
+build/floorplan/floorplan.odb: build/stamps/floorplan.sha
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee build/floorplan/floorplan.log | grep -E "^macro|^checkpoint|Error|ERROR"
+
+pdn: build/pdn/pdn.odb
+build/pdn/pdn.odb: build/stamps/pdn.sha
+	@mkdir -p build/pdn
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee build/pdn/pdn.log | grep -E "^pdn|^checkpoint|Error|ERROR"
+
+scan: build/scan/scan.odb
+build/scan/scan.odb: build/stamps/scan.sha
+	@mkdir -p build/scan
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee build/scan/scan.log | grep -E "^scan|^checkpoint|Error|ERROR"
+
+taps: build/taps/taps.odb
+build/taps/taps.odb: build/stamps/taps.sha
+	@mkdir -p build/taps
+	$(OPENROAD) flow/taps.tcl 2>&1 | tee build/taps/taps.log | grep -E "TAP-|^checkpoint|Error|ERROR"
+
+build/place/global.odb: build/stamps/global.sha
+	@mkdir -p build/place
+	$(OPENROAD) flow/place_global.tcl 2>&1 | tee build/place/global.log | grep -E "GPL-10|^checkpoint|Error|ERROR"
+
+build/place/repaired.odb: build/stamps/repair.sha
+	$(OPENROAD) flow/place_repair.tcl 2>&1 | tee build/place/repair.log | grep -E "RSZ-|^worst|^tns|^checkpoint|Error|ERROR"
+
+build/place/final.odb: build/stamps/detail.sha
+	$(OPENROAD) flow/place_detail.tcl 2>&1 | tee build/place/detail.log | grep -E "DPL-|^checkpoint|Error|ERROR"
+
+place: report
+report: build/place/report.txt
+build/place/report.txt: build/stamps/report.sha
+	$(OPENROAD) flow/report.tcl 2>&1 | tee build/place/report.log | grep -E "^report|Error|ERROR"
+	sed -n '/Final congestion report/,/^Total/p' build/place/report.log | tee -a $@
+
+# Flow checks on the globally placed design, one run for each mode
+check-flow: build/place/check_func.log build/place/check_shift.log
+build/place/check_%.log: build/place/global.odb flow/check_flow.tcl constraints/%.sdc $(FLOW_COMMON)
+	CHECK_MODE=$* $(OPENROAD) flow/check_flow.tcl 2>&1 | tee $@.new | grep -E "^check_flow|Error|ERROR"
+	@if grep -E "^Warning|\[(WARNING|ERROR) (STA|ODB|DPL|PSM|PDN|ORD)-[0-9]+\]" $@.new; then \
+	  echo "check-flow: the tools warned in $*, see $@.new"; exit 1; fi
+	@grep -q "^check_flow: pass" $@.new
+	@mv $@.new $@
+
+# Floorplan and scan targets
+check-floorplan: build/place/floorplan.json
+	$(PYTHON) scripts/check_floorplan.py build/place/floorplan.json
+build/place/floorplan.json: build/place/global.odb flow/floorplan_report.tcl $(FLOW_COMMON)
+	$(OPENROAD) flow/floorplan_report.tcl 2>&1 | tee build/place/floorplan_report.log | grep -E "^floorplan_report|Error|ERROR"
+
+check-floorplan-selftest:
+	@for case in tests/cases/floorplan/*.json; do \
+	  expected=$$(sed -n 's/.*"expect": *"\([^"]*\)".*/\1/p' $$case); \
+	  if $(PYTHON) scripts/check_floorplan.py $$case > build/selftest.log 2>&1; then \
+	    echo "selftest: $$case passed, expected the failure '$$expected'"; exit 1; fi; \
+	  grep -q "FAIL.*$$expected" build/selftest.log || { cat build/selftest.log; \
+	    echo "selftest: $$case failed without '$$expected'"; exit 1; }; \
+	  echo "selftest: $$case fails on '$$expected' as it should"; \
+	done
+
+signoff-early: build/place/global.odb
+	signoff run $(SIGNOFF_CONFIG) --early build/place/global.odb --out build/signoff-early
+
+# Continuous integration through global placement
+ci-flow: check-floorplan-selftest check-flow check-floorplan signoff-early
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) ci-flow
+
+clean:
+	rm -rf build/synth build/floorplan build/pdn build/scan build/taps build/place build/stamps
+
+FORCE:

@@ -1,0 +1,74 @@
+# MCOR scan shift mode
+
+set shift_period 50.0
+
+# Both clocks shift at 20 MHz
+create_clock -name clk_core -period $shift_period [get_ports clk_core]
+create_clock -name clk_fab -period $shift_period [get_ports clk_fab]
+set_clock_uncertainty -setup 1.5 [get_clocks {clk_core clk_fab}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_fab}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM views are typical only, so their delays carry a wider derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
+
+# Shift with the scan path selected, every clock gate open and the reset
+# synchronizers bypassed
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+set_max_transition 1.0 [current_design]
+
+# Drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {clk_core clk_fab}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X \
+  [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast m_res_tready rst_core_n rst_fab_n scan_in*}]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set fabric [at_mean_arrival clk_fab]
+set core [at_mean_arrival clk_core]
+
+# Chain 0 shifts on clk_fab, chains 1 to 7 on clk_core. The tester gives
+# each scan pin 40% of the period on either side.
+set_input_delay {*}$fabric -max 20.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[0]}]
+set_output_delay {*}$fabric -max 20.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[0]}]
+set core_scan_in [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max 20.0 $core_scan_in
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_output_delay {*}$core -max 20.0 $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+
+# Functional ports keep their budgets in shift
+set stream_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
+set_input_delay {*}$fabric -max 10.0 $stream_inputs
+set_input_delay {*}$fabric -min 0.0 $stream_inputs
+set_output_delay {*}$fabric -max 10.0 [get_ports s_axis_tready]
+set_output_delay {*}$fabric -min 0.0 [get_ports s_axis_tready]
+set result_outputs [get_ports {m_res_tdata* m_res_tvalid m_res_tlast}]
+set_input_delay {*}$core -max 5.1 [get_ports m_res_tready]
+set_input_delay {*}$core -min 0.0 [get_ports m_res_tready]
+set_output_delay {*}$core -max 5.1 $result_outputs
+set_output_delay {*}$core -min 0.0 $result_outputs
+
+# The tester drives both resets, asynchronous to both clocks. They get an
+# input delay against their own domain's clock, and their paths are bounded
+# by one shift period with no hold check.
+set_input_delay {*}$core 0.0 [get_ports rst_core_n]
+set_input_delay {*}$fabric 0.0 [get_ports rst_fab_n]
+set asynchronous_inputs [get_ports {rst_core_n rst_fab_n}]
+set_max_delay $shift_period -ignore_clock_latency -from $asynchronous_inputs
+set_false_path -hold -from $asynchronous_inputs

@@ -1,0 +1,17 @@
+# MCOR global placement
+
+source flow/load.tcl
+set out build/place/global.odb
+
+load_stage build/taps/taps.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Pad the tie cells by a site, because some neighbours break npc.2 against them
+set_placement_padding -masters $tie_master -left $placement_padding -right $placement_padding
+
+# Place for wire length only. The timing-driven mode rebuffers the worst nets
+# at every pass, which took over 20 minutes at this size, so timing is
+# repaired in the next stage instead.
+global_placement -density $place_density
+
+save_stage $out
