@@ -77,8 +77,10 @@ module mcor_select (
   logic [71:0]         square_a;
   logic [71:0]         square_w;
   logic                winner_valid;
-  logic signed [109:0] accumulator;
-  logic                accumulator_positive;
+  logic [71:0]         result;
+  logic                result_negative;
+  logic                result_zero;
+  logic                result_positive;
   logic                result_valid;
   logic [2:0]          result_tag;
   logic                in_range;
@@ -237,43 +239,45 @@ module mcor_select (
   end
 
   mcor_select_multiplier u_multiplier (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .flush        (abort),
-    .issue        (issue),
-    .clear        (clear),
-    .shift        (shift),
-    .subtract     (subtract),
-    .last         (last),
-    .tag          (tag),
-    .operand      (operand),
-    .digit        (digit),
-    .accumulator  (accumulator),
-    .result_valid (result_valid),
-    .result_tag   (result_tag)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .flush           (abort),
+    .issue           (issue),
+    .clear           (clear),
+    .shift           (shift),
+    .subtract        (subtract),
+    .last            (last),
+    .tag             (tag),
+    .operand         (operand),
+    .digit           (digit),
+    .result          (result),
+    .result_negative (result_negative),
+    .result_zero     (result_zero),
+    .result_valid    (result_valid),
+    .result_tag      (result_tag)
   );
 
-  assign accumulator_positive = !accumulator[109] && |accumulator;
+  assign result_positive = !result_negative && !result_zero;
   assign in_range = offset_x >= 8'sd0 && offset_x <= 8'sd48 && offset_y >= 8'sd0 && offset_y <= 8'sd48;
-  assign eligible = in_range && num_positive && accumulator_positive;
+  assign eligible = in_range && num_positive && result_positive;
 
   // Step results
   always_ff @(posedge clk) begin
     if (result_valid) begin
       case (result_tag)
         TAG_VARIANCE_T: begin
-          var_t <= accumulator[36:0];
+          var_t <= result[36:0];
         end
         TAG_NUMERATOR: begin
-          num_a <= accumulator[37:0];
-          num_positive <= accumulator_positive;
+          num_a <= result[37:0];
+          num_positive <= result_positive;
         end
         TAG_VARIANCE_M: begin
-          var_m_a <= accumulator[36:0];
+          var_m_a <= result[36:0];
         end
         // square_a is free after the last offset and keeps threshold varT
         TAG_SQUARE, TAG_SCALE: begin
-          square_a <= accumulator[71:0];
+          square_a <= result;
         end
         default: begin
         end
@@ -350,7 +354,7 @@ module mcor_select (
       end
       // Replace only on a strictly better offset, so a tie keeps the earlier one
       WAIT_COMPARE: begin
-        if (result_valid && accumulator_positive) begin
+        if (result_valid && result_positive) begin
           state_next = REPLACE;
         end else if (result_valid) begin
           state_next = OFFSET_DONE;
@@ -425,7 +429,7 @@ module mcor_select (
         status <= NO_FIT;
       end
       if (state == WAIT_TEST && result_valid) begin
-        status <= accumulator[109] ? WEAK : MATCH;
+        status <= result_negative ? WEAK : MATCH;
       end
     end
   end
@@ -456,5 +460,9 @@ module mcor_select (
   // Interface rules
   assert property (@(posedge clk) !start || !busy);
   assert property (@(posedge clk) !offset_ready || offset_valid);
+
+  // Result ranges
+  assert property (@(posedge clk) !(result_valid && result_tag <= TAG_VARIANCE_M) || result[71:37] == {35{result_negative}});
+  assert property (@(posedge clk) !(result_valid && result_tag == TAG_SQUARE) || !result_negative);
 
 endmodule
