@@ -258,6 +258,19 @@ pipeline stage, and the sum of both counts and the accumulation form the next,
 because a 32-input count tree behind the window fan-out does not fit one
 cycle.
 
+Lane count
+~~~~~~~~~~
+
+LANES is 24. The first synthesis with the flow's mapping counted 46,565
+cells at LANES = 48 and 41,663 at LANES = 24 (the lane array alone 11,240
+and 6,067), and 24 lies nearer the planned 38,000. At 24 lanes the coarse
+pass takes 3,072 cycles, so it ends about 1,800 cycles after the tile's last
+beat, and the bench's workload run measures 6,685 cycles from the last beat
+to the MATCH, against the requirement of 7,000. The coarse pass of the next
+tile still fits inside a fine pass of 4,608 cycles, so the throughput is
+unchanged. The lane array also halves the fan-out of each window bit, which
+eases the routing of the array.
+
 Peak selection
 --------------
 

@@ -1,7 +1,7 @@
 // MCOR terrain correlator
 
 module mcor #(
-  parameter int LANES = 48
+  parameter int LANES = 24
 ) (
   input  logic        clk_fab,
   input  logic        rst_fab_n,
