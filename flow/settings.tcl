@@ -40,7 +40,10 @@ set dont_use {
 # Synthesis
 set clock_period_ps 12820
 set adder_map han-carlson
-set delay_modules {mcor_select_multiplier*}
+# Modules mapped for delay with the kit flow's area script, at about twice
+# the cells. None needs it since the select multiplier keeps its carry-save
+# rows in registers.
+set delay_modules {}
 set abc_driver sky130_fd_sc_hd__buf_4
 set abc_load_ff 10
 

@@ -20,8 +20,8 @@ setattr -unset init
 hierarchy -check -top $design
 
 # Optimize at word level, each module on its own. Carry chains get a
-# parallel prefix adder, because the default one ripples through the
-# 110-bit accumulator of the select multiplier.
+# parallel prefix adder, because the default carry logic ripples in groups
+# and left a 110-bit sum 15 ns over the period.
 synth -top $design -run :fine
 opt -full
 synth -top $design -run fine:check -noabc -extra-map +/choices/$adder_map.v
@@ -44,14 +44,17 @@ puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load [expr {$abc_load_ff / 1000.0}]"
 close $constraints
 
-# Map logic against the clock period. The modules named in delay_modules
-# get the kit flow's area script, which maps for delay, because the default
-# mapping leaves the select multiplier's 37x8 product over the period. The
-# rest keeps the default mapping, at about half the cells.
-abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $cell_lib {*}$dont_use_args \
-  -constr $out/abc.constr {*}$delay_modules
-abc -liberty $cell_lib {*}$dont_use_args -constr $out/abc.constr -D $clock_period_ps \
-  {*}$delay_modules %n
+# Map logic against the clock period. Modules named in delay_modules get the
+# kit flow's area script, which maps for delay, and the rest the default
+# mapping, at about half the cells.
+if {[llength $delay_modules]} {
+  abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $cell_lib {*}$dont_use_args \
+    -constr $out/abc.constr {*}$delay_modules
+  abc -liberty $cell_lib {*}$dont_use_args -constr $out/abc.constr -D $clock_period_ps \
+    {*}$delay_modules %n
+} else {
+  abc -liberty $cell_lib {*}$dont_use_args -constr $out/abc.constr -D $clock_period_ps
+}
 
 # Tie constants and clean up
 setundef -zero

@@ -36,14 +36,16 @@ ORIENTATIONS = [
 
 
 class Check:
-    def __init__(self):
+    def __init__(self, verbose):
         self.failures = 0
         self.passes = 0
+        self.verbose = verbose
 
     def expect(self, name, condition, detail):
         if condition:
             self.passes += 1
-            print(f"ok   {name}: {detail}")
+            if self.verbose:
+                print(f"ok   {name}: {detail}")
         else:
             self.failures += 1
             print(f"FAIL {name}: {detail}")
@@ -178,13 +180,16 @@ def check_scan(check, facts):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("facts", help="JSON written by flow/floorplan_report.tcl")
+    parser.add_argument("-v", "--verbose", action="store_true", help="print passed checks too")
     arguments = parser.parse_args()
     with open(arguments.facts) as handle:
         facts = json.load(handle)
 
-    check = Check()
+    check = Check(arguments.verbose)
     for part in (check_outline, check_macros, check_pins, check_layers, check_scan):
+        before = check.passes + check.failures
         part(check, facts)
+        print(f"check_floorplan: {part.__name__[6:]}, {check.passes + check.failures - before} checks")
     print(f"check_floorplan: {check.passes} passed, {check.failures} failed")
     sys.exit(1 if check.failures else 0)
 

@@ -1,0 +1,110 @@
+Runs
+====
+
+Every run here went from synthesis to detailed placement on the full design
+(``make place``), except where the stage column says otherwise. Slack is at
+the slow corner (ss_100C_1v60) with the 5% derates, the 10% SRAM derate and
+the locked uncertainty, from placement parasitics and ideal clocks. Hold is at
+the fast corner (ff_n40C_1v95). Overflow is the global router's total on met1
+to met4 with the flow's layer adjustments. No run has been routed yet, so the
+DRC column is empty. The commit is the checkout that the RTL came from; the
+flow files were not yet committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - place-01
+     - 2026-12-24
+     - 27a9f40
+     - global placement, stopped after 30 min
+     -
+     -
+     -
+     -
+     -
+     - 77,585 cells, 0.559 mm2
+   * - place-02
+     - 2026-12-24
+     - 27a9f40
+     - detailed placement
+     - -15.554
+     - -656.7
+     - 0.109
+     - not run
+     -
+     - 44,993 cells, 0.441 mm2
+   * - place-03
+     - 2026-12-24
+     - 576bf7a
+     - detailed placement
+     - -0.797
+     - -7.74
+     - 0.106
+     - 346
+     -
+     - 44,971 cells, 45.8%
+   * - place-04
+     - 2026-12-24
+     - 76ce5e6
+     - detailed placement
+     - -1.361
+     - -12.62
+     - 0.106
+     - not read
+     -
+     - 44,971 cells, 45.8%
+   * - place-05
+     - 2026-12-24
+     - 76ce5e6
+     - detailed placement
+     - -3.332
+     - -61.01
+     - 0.107
+     - 0
+     -
+     - 45,820 cells, 45.8%
+   * - place-07
+     - 2026-12-24
+     - 6abc235
+     - detailed placement
+     - 0.095
+     - 0.00
+     - 0.106
+     - 0
+     -
+     - 47,460 cells, 0.450 mm2, 45.8%
+   * - place-08
+     - 2026-12-24
+     - b9c2175
+     - detailed placement
+     - 0.029
+     - 0.00
+     - 0.105
+     - 0
+     -
+     - 46,565 cells, 0.450 mm2, 45.8%
+   * - place-09
+     - 2026-12-24
+     - 89da760
+     - detailed placement
+     - 0.095
+     - 0.00
+     - 0.111
+     - 0
+     -
+     - 40,823 cells, 0.395 mm2, 45.8%
+
+Area gives the synthesized cell count and area, or the core utilization after
+repair. place-06 was a trial of the place-07 mapping in a scratch build
+(WNS -0.055 ns, TNS -0.42 ns with no setup margin in repair) and has no
+record of its own.
