@@ -18,7 +18,7 @@ KIT_VIEWS := $(foreach master,$(SRAM_MASTERS),build/kit/$(master).lib build/kit/
 SYNTH_VIEWS := $(foreach master,$(SRAM_MASTERS),build/kit/$(master).lib)
 OUTLINE_FIXED := $(wildcard flow/outline_fixed.tcl)
 
-.PHONY: all synth floorplan pdn scan taps place report ci ci-flow check-flow \
+.PHONY: reset-x-check formal own-checks signoff all synth floorplan pdn scan taps place report ci ci-flow check-flow \
   check-floorplan check-floorplan-selftest signoff-early clean FORCE
 
 all: place
@@ -31,6 +31,10 @@ build/stamps/$(1).sha: $(2) FORCE
 	@sha256sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
 endef
+
+include mk/cases.mk
+include mk/scan.mk
+-include mk/backend.mk
 
 $(eval $(call stamp,kit,flow/kit_views.py))
 $(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl flow/settings.tcl flow/cell_report.py $(SYNTH_VIEWS)))
@@ -128,10 +132,25 @@ signoff-early: build/place/global.odb
 ci-flow: check-floorplan-selftest check-flow check-floorplan signoff-early
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) ci-flow
 
+# Checks of our own that the sign-off command does not make
+reset-x-check:
+	bash scripts/reset_x_check.sh
+
+formal: build/formal/fifo_bmc/PASS build/formal/fifo_cover/PASS
+build/formal/fifo_%/PASS: formal/fifo.sby formal/fifo_crossing.sv formal/fifo_crossing_formal.sv formal/crossing_models.v formal/clock_gate_cell.sv rtl/mcor_ingest.sv rtl/mcor_fifo_read.sv rtl/mcor_sync.sv
+	@mkdir -p build/formal
+	sby -f -d build/formal/fifo_$* formal/fifo.sby $*
+
+own-checks: check-floorplan check-clock-tree check-scan-shift reset-x-check
+
+# Full rebuild to GDS and the whole sign-off, outside CI
+signoff: final views own-checks
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/mcor
+
 clean:
-	rm -rf build/synth build/floorplan build/pdn build/scan build/taps build/place build/stamps
+	rm -rf build/synth build/floorplan build/pdn build/scan build/taps build/place build/scan_stitch build/cts build/route build/clock build/views build/stamps
 
 FORCE:

@@ -11,3 +11,61 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Ports that the locked budgets leave open
+[[timing.port]]
+name = "clk_*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_*"
+input_ns = [0.0, 0.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 5.1]
+output_ns = [0.0, 5.1]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "m_res_*"
+modes = ["shift"]
+input_ns = [0.0, 5.1]
+output_ns = [0.0, 5.1]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after detailed placement; the RTL leaves scan_in open and ties scan_out low"
+
+# Crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fab_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, and the tester holds both resets inactive while shifting"
