@@ -107,7 +107,10 @@ acknowledgement, which crosses back. A packet that was complete in the FIFO
 but not yet read is dropped with the rest, so the source must send again
 every packet that it had not seen answered. Ingest lowers the
 request on the acknowledgement, and ``s_axis_tready`` reopens once the fab
-reset has ended and the acknowledgement has fallen again. No ERROR packet is
+reset has ended and the acknowledgement has fallen again. The request and
+the acknowledgement each rise and fall through two-stage synchronizers, so
+``s_axis_tready`` stays low for at least 12 ``clk_fab`` cycles after
+``rst_fab_n`` falls (the bench has seen 14 to 16). No ERROR packet is
 sent for a packet cut by a fab reset.
 
 Minimum reset length

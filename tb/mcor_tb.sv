@@ -41,6 +41,7 @@ module mcor_tb;
   localparam int READY_QUARTER = 3;
 
   localparam int STALL_CYCLES = 40000;
+  localparam int FLUSH_CLOSED_EDGES = 12;
   localparam int ERROR_LIMIT = 12;
 
   // Clocks, resets and ports
@@ -175,6 +176,8 @@ module mcor_tb;
     $display("%s checked %0d MATCH, %0d ERROR, %0d READBACK packets (%0d, %0d, %0d optional not seen)",
              stamp(), received[KIND_MATCH], received[KIND_ERROR], received[KIND_READBACK],
              skipped[KIND_MATCH], skipped[KIND_ERROR], skipped[KIND_READBACK]);
+    if (flush_least < 1000)
+      $display("%s shortest closure after a fab reset: %0d clk_fab edges", stamp(), flush_least);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -539,6 +542,30 @@ module mcor_tb;
     if (checks_on && (!rst_fab_n || !rst_core_n) && s_axis_tready)
       fail($sformatf("s_axis_tready high at a clk_fab edge while a reset is low (core %0d, fab %0d)",
                      rst_core_n, rst_fab_n));
+  end
+
+  // Flush handshake keeps the stream closed
+  int flush_edges;
+  bit flush_counting;
+  int flush_least = 1000;
+  always @(negedge rst_fab_n) begin
+    flush_edges = 0;
+    flush_counting = rst_core_n;
+  end
+  always @(negedge rst_core_n)
+    flush_counting = 0;
+  always @(posedge clk_fab) begin
+    if (flush_counting) begin
+      flush_edges++;
+      if (s_axis_tready) begin
+        flush_counting = 0;
+        if (flush_edges < flush_least)
+          flush_least = flush_edges;
+        if (checks_on && flush_edges < FLUSH_CLOSED_EDGES)
+          fail($sformatf("s_axis_tready reopened at clk_fab edge %0d after rst_fab_n fell, before the flush handshake could end (at least %0d)",
+                         flush_edges, FLUSH_CLOSED_EDGES));
+      end
+    end
   end
 
   // Watchdog
