@@ -103,6 +103,26 @@ flow files were not yet committed.
      - 0
      -
      - 40,823 cells, 0.395 mm2, 45.8%
+   * - cts-01
+     - 2026-12-24
+     - 89da760
+     - clock tree and repair (build E)
+     - 0.10
+     - 0.00
+     - 0.07
+     - not run
+     -
+     - 24 lanes, on the unstitched placement
+   * - route-01
+     - 2026-12-24
+     - 89da760
+     - detailed route, fill and GDS
+     - 0.20
+     - 0.00
+     - 0.01 (func), -1.34 (shift)
+     - 0
+     - 0
+     - 24 lanes, on the unstitched placement
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build

@@ -1,0 +1,46 @@
+# MCOR back-end settings
+
+# Run
+set threads 8
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
+
+# Clock tree
+# The trunk runs on met3 and met4, so the tree is estimated with met4's
+# resistance and capacitance per micron.
+set clock_wire_layer met4
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# A clkbuf_16 drives 400 um of met4 (59 fF) plus the next buffer in about
+# 0.2 ns at the slow corner, which keeps the slew on long branches low.
+set clock_buffer_distance 400
+# Leaf clusters of 30 flops within 100 um keep each leaf net under 0.1 pF,
+# which a leaf clkbuf_16 drives with under 0.2 ns of slew.
+set clock_cluster_size 30
+set clock_cluster_diameter 100
+set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
+set clock_macro_cluster_size 4
+set clock_macro_cluster_diameter 400
+
+# Timing repair after the tree
+set cts_setup_margin 0.1
+set cts_hold_margin 0.05
+set cts_max_utilization 75
+
+# Global route
+set congestion_iterations 100
+# Start detailed routing only if setup is within this of closure at global route
+set route_wns_floor -0.3
+
+# Antennas
+set diode_master sky130_fd_sc_hd__diode_2
+set antenna_iterations 5
+set antenna_ratio_margin 30
+
+# Detailed route
+set droute_end_iteration 64
+
+# Fill
+set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set decap_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}

@@ -1,0 +1,66 @@
+# MCOR back end: clock tree, routing, final database and hand-off views
+
+# Back-end runs take 8 threads unless THREADS is given on the command line
+# or in the environment
+BACKEND_THREADS := $(if $(filter command line environment,$(origin THREADS)),$(THREADS),8)
+BACKEND_RUN := THREADS=$(BACKEND_THREADS) $(OPENROAD)
+BACKEND_COMMON := $(FLOW_COMMON) flow/settings_backend.tcl
+CTS_INPUT ?= build/scan_stitch/stitched.odb
+CLOCK_ODB ?= build/cts/cts.odb
+CLOCK_DUMPS := $(foreach mode,func shift,$(foreach corner,slow fast,build/clock/$(mode)_$(corner).txt))
+
+.PHONY: cts route final views check-clock-tree check-clock-tree-selftest
+
+$(eval $(call stamp,cts,$(CTS_INPUT) flow/cts.tcl constraints/func.sdc $(BACKEND_COMMON)))
+$(eval $(call stamp,route,build/cts/cts.odb flow/route.tcl constraints/func.sdc $(BACKEND_COMMON)))
+$(eval $(call stamp,final,build/route/route.odb flow/final.tcl $(BACKEND_COMMON)))
+$(eval $(call stamp,views,build/route/final.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND_COMMON)))
+$(eval $(call stamp,clock,$(CLOCK_ODB) scripts/clock_tree_dump.tcl constraints/func.sdc constraints/shift.sdc flow/settings.tcl))
+
+# Clock tree and timing repair
+cts: build/cts/cts.odb
+build/cts/cts.odb: build/stamps/cts.sha
+	@mkdir -p build/cts
+	CTS_INPUT=$(CTS_INPUT) $(BACKEND_RUN) flow/cts.tcl 2>&1 | tee build/cts/cts.log | grep -E "^cts|^worst|^tns|^checkpoint|Error|ERROR"
+
+# Global route, antennas and detailed route
+route: build/route/route.odb
+build/route/route.odb: build/stamps/route.sha
+	@mkdir -p build/route
+	$(BACKEND_RUN) flow/route.tcl 2>&1 | tee build/route/route.log | grep -E "^route|GRT-0018|^checkpoint|Error|ERROR"
+
+# Fill, final database, netlist, DEF, SPEF and GDS
+final: build/route/final.gds
+build/route/final.odb build/route/final.v build/route/final.gds &: build/stamps/final.sha
+	$(BACKEND_RUN) flow/final.tcl 2>&1 | tee build/route/final.log | grep -E "^final|^checkpoint|Error|ERROR"
+
+# Hand-off views: LEF abstract, Liberty per corner and mode, netlist, SDC by mode
+views: build/stamps/views.done
+build/stamps/views.done: build/stamps/views.sha
+	@mkdir -p build/views
+	@for mode in func shift; do for corner in slow typical fast; do \
+	  echo "views: $$mode at $$corner"; \
+	  VIEW_MODE=$$mode VIEW_CORNER=$$corner $(BACKEND_RUN) flow/views.tcl > build/views/$${mode}_$${corner}.log 2>&1 \
+	    || { tail -20 build/views/$${mode}_$${corner}.log; exit 1; }; \
+	done; done
+	@touch $@
+
+# Clock arrival at every flop and macro clock pin, one session for each mode
+# and corner, judged against the insertion and skew limits
+check-clock-tree: $(CLOCK_DUMPS) scripts/clock_tree_check.py
+	$(PYTHON) scripts/clock_tree_check.py $(CLOCK_DUMPS) --sdc constraints/func.sdc constraints/shift.sdc
+build/clock/%.txt: build/stamps/clock.sha
+	@mkdir -p build/clock
+	CLOCK_ODB=$(CLOCK_ODB) CLOCK_MODE=$(word 1,$(subst _, ,$*)) CLOCK_CORNER=$(word 2,$(subst _, ,$*)) CLOCK_DUMP=$@.new \
+	  $(OPENROAD) scripts/clock_tree_dump.tcl 2>&1 | tee build/clock/$*.log | grep -E "^clock_tree_dump|Error|ERROR"
+	@mv $@.new $@
+
+check-clock-tree-selftest:
+	@for case in tests/cases/clock_tree/*.txt; do \
+	  expected=$$(sed -n 's/^# expect \(.*\)/\1/p' $$case); \
+	  if $(PYTHON) scripts/clock_tree_check.py $$case --sdc tests/cases/clock_tree/clock_path_slew.sdc > build/selftest_clock.log 2>&1; then \
+	    echo "selftest: $$case passed, expected the failure '$$expected'"; exit 1; fi; \
+	  grep -q "FAIL.*$$expected" build/selftest_clock.log || { cat build/selftest_clock.log; \
+	    echo "selftest: $$case failed without '$$expected'"; exit 1; }; \
+	  echo "selftest: $$case fails on '$$expected' as it should"; \
+	done

@@ -1,0 +1,2 @@
+# Clock path slew limit for the check's own cases
+set_max_transition 0.5 -clock_path [all_clocks]
