@@ -72,3 +72,38 @@ set_input_delay {*}$fabric 0.0 [get_ports rst_fab_n]
 set asynchronous_inputs [get_ports {rst_core_n rst_fab_n}]
 set_max_delay $shift_period -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
+
+# The input FIFO's crossings stay crossings in shift: each first stage takes
+# its scan input, and its functional input from the other clock is bounded by
+# one shift period with no hold check, as in functional mode.
+
+# FIFO storage words are read only after the synchronized write pointer has
+# passed them, so they are stable for a core period at least
+set storage_words [get_cells {u_ingest.g_word*}]
+set beat_register [get_cells {u_fifo_read.beat_data* u_fifo_read.beat_last*}]
+set_max_delay $shift_period -ignore_clock_latency -from $storage_words -to $beat_register
+set_false_path -hold -from $storage_words -to $beat_register
+
+# Gray-coded write pointer into its clk_core synchronizer
+set write_pointer [get_cells {u_ingest.write_gray*}]
+set write_pointer_sync [get_cells {u_fifo_read.u_write_gray_sync.first_stage*}]
+set_max_delay $shift_period -ignore_clock_latency -from $write_pointer -to $write_pointer_sync
+set_false_path -hold -from $write_pointer -to $write_pointer_sync
+
+# Gray-coded read pointer into its clk_fab synchronizer
+set read_pointer [get_cells {u_fifo_read.read_gray*}]
+set read_pointer_sync [get_cells {u_ingest.u_read_gray_sync.first_stage*}]
+set_max_delay $shift_period -ignore_clock_latency -from $read_pointer -to $read_pointer_sync
+set_false_path -hold -from $read_pointer -to $read_pointer_sync
+
+# Flush request into clk_core, a level held until acknowledged
+set flush_request [get_cells {u_ingest.flush_request*}]
+set flush_request_sync [get_cells {u_fifo_read.u_flush_request_sync.first_stage*}]
+set_max_delay $shift_period -ignore_clock_latency -from $flush_request -to $flush_request_sync
+set_false_path -hold -from $flush_request -to $flush_request_sync
+
+# Flush acknowledgement into clk_fab, a level held until the request falls
+set flush_ack [get_cells {u_fifo_read.flush_ack*}]
+set flush_ack_sync [get_cells {u_ingest.u_flush_ack_sync.first_stage*}]
+set_max_delay $shift_period -ignore_clock_latency -from $flush_ack -to $flush_ack_sync
+set_false_path -hold -from $flush_ack -to $flush_ack_sync

@@ -47,7 +47,10 @@ proc buffer_groups {pins master size prefix} {
   for {set first 0} {$first < [llength $pins]} {incr first $size} {
     set name ${prefix}_$count
     set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+
+    # Give the net a name of its own, because a net named like its driver
+    # loses its parasitics in the sign-off extraction and breaks Icarus
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm X] connect $net
     foreach pin [lrange $pins $first [expr {$first + $size - 1}]] {
       $pin disconnect

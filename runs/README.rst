@@ -1,14 +1,16 @@
 Runs
 ====
 
-Every run here went from synthesis to detailed placement on the full design
-(``make place``), except where the stage column says otherwise. Slack is at
-the slow corner (ss_100C_1v60) with the 5% derates, the 10% SRAM derate and
-the locked uncertainty, from placement parasitics and ideal clocks. Hold is at
+Runs place-01 to place-09 went from synthesis to detailed placement on the
+full design (``make place``). Their slack is at the slow corner
+(ss_100C_1v60) with the 5% derates, the 10% SRAM derate and the locked
+uncertainty, from placement parasitics and ideal clocks, and their hold is at
 the fast corner (ff_n40C_1v95). Overflow is the global router's total on met1
-to met4 with the flow's layer adjustments. No run has been routed yet, so the
-DRC column is empty. The commit is the checkout that the RTL came from; the
-flow files were not yet committed.
+to met4 with the flow's layer adjustments. The cts and route rows continue
+from place-09 and give their own basis in their records: route-01's slack is
+from the flow's own extraction of the routed database, one corner a session,
+not from the sign-off rules. The commit column names the checkout that the
+RTL came from; the flow files of the placement runs were not yet committed.
 
 .. list-table::
    :header-rows: 1

@@ -69,3 +69,12 @@ scheme = "other"
 from = ["rst_core_n", "rst_fab_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, and the tester holds both resets inactive while shifting"
+
+# The kit's SRAM views set a 0.04 ns slew limit on the address and mask
+# inputs that no cell of the kit meets; they are held to the SDC's 1.0 ns
+[[timing.macro_pin]]
+name = ["u_sign*.u_macro/addr0*", "u_sign*.u_macro/addr1*", "u_sign*.u_macro/wmask0*",
+        "u_gray*.u_macro/addr0*", "u_gray*.u_macro/addr1*", "u_gray*.u_macro/wmask0*",
+        "u_template*.u_macro/addr0*", "u_template*.u_macro/addr1*", "u_template*.u_macro/wmask0*",
+        "u_record.u_macro/addr0*", "u_record.u_macro/addr1*", "u_record.u_macro/wmask0*"]
+reason = "the kit's SRAM Liberty limits address and mask slew to 0.04 ns, which no standard cell meets"
