@@ -125,6 +125,16 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      - 0
      - 24 lanes, on the unstitched placement
+   * - signoff-02
+     - 2026-12-24
+     - 89da760
+     - sign-off timing on route-01 (extracted, sign-off rules)
+     - 0.159
+     - 0.00
+     - 0.034
+     - 0
+     - 0 (router check), decks not run
+     - 50,619 placed cells, 46.3%
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build
