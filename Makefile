@@ -144,11 +144,21 @@ build/formal/fifo_%/PASS: formal/fifo.sby formal/fifo_crossing.sv formal/fifo_cr
 	@mkdir -p build/formal
 	sby -f -d build/formal/fifo_$* formal/fifo.sby $*
 
-own-checks: check-floorplan check-clock-tree check-scan-shift reset-x-check
+OWN_CHECKS := check-floorplan check-clock-tree check-scan-shift check-scan-shift-selftest reset-x-check
+own-checks: $(OWN_CHECKS)
 
-# Full rebuild to GDS and the whole sign-off, outside CI
-signoff: final views own-checks
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/mcor
+# Full rebuild to GDS, the whole sign-off and our own checks, outside CI.
+# Every check runs even after another has failed, and the target fails at
+# the end if any did.
+signoff: final views
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/mcor --record -j $(BACKEND_THREADS) || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own check: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
 
 clean:
 	rm -rf build/synth build/floorplan build/pdn build/scan build/taps build/place build/scan_stitch build/cts build/route build/clock build/views build/stamps

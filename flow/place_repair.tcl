@@ -16,14 +16,16 @@ unset_case_analysis [get_ports $scan_enable_port]
 buffer_ports -inputs -outputs
 repair_tie_fanout -separation 2 $tie_master/HI
 repair_tie_fanout -separation 2 $tie_master/LO
-repair_design -max_utilization $repair_max_utilization
+repair_design -max_utilization $repair_max_utilization \
+  -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 estimate_parasitics -placement
 
 # Fix setup at the slow corner
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 
 # Clean up the slews that the timing moves left
-repair_design -max_utilization $repair_max_utilization
+repair_design -max_utilization $repair_max_utilization \
+  -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 report_worst_slack -max
 report_tns
 

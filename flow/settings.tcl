@@ -111,3 +111,8 @@ set place_density 0.55
 set placement_padding 1
 set setup_margin 0.2
 set repair_max_utilization 70
+# The placement wire model reads lighter than the kit's extraction of the
+# routed wires (3,818 slew misses at sign-off after a margin-free repair),
+# so repair keeps this share of the slew and capacitance limits in hand.
+set repair_slew_margin 25
+set repair_cap_margin 25

@@ -10,17 +10,17 @@ build/scan_stitch/stitched.odb build/scan_stitch/stitched.v build/scan_stitch/ch
 	@mkdir -p build/scan_stitch
 	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee build/scan_stitch/stitch.log | grep -E "^scan_stitch|^checkpoint|Error|ERROR"
 
-# Shift a pattern through every chain of the stitched netlist
-check-scan-shift: build/scan_stitch/stitched.v build/scan_stitch/chains.txt
-	$(PYTHON) scripts/scan_shift_check.py --out build/scan_stitch/shift
+# Shift a pattern through every chain of the final netlist
+check-scan-shift: build/route/final.v build/scan_stitch/chains.txt
+	$(PYTHON) scripts/scan_shift_check.py --netlist build/route/final.v --out build/scan_stitch/shift
 
 # Each case cuts one link and must fail on the chain that it names
-check-scan-shift-selftest: build/scan_stitch/stitched.v build/scan_stitch/chains.txt build/scan_stitch/order.txt
+check-scan-shift-selftest: build/route/final.v build/scan_stitch/chains.txt build/scan_stitch/order.txt
 	@for case in tests/cases/scan/*.json; do \
 	  cut=$$(sed -n 's/.*"cut": *"\([^"]*\)".*/\1/p' $$case); \
 	  expected=$$(sed -n 's/.*"expect": *"\([^"]*\)".*/\1/p' $$case); \
 	  name=$$(basename $$case .json); \
-	  if $(PYTHON) scripts/scan_shift_check.py --cut $$cut --out build/scan_stitch/$$name > build/scan_stitch/$$name.log 2>&1; then \
+	  if $(PYTHON) scripts/scan_shift_check.py --netlist build/route/final.v --cut $$cut --out build/scan_stitch/$$name > build/scan_stitch/$$name.log 2>&1; then \
 	    echo "selftest: $$case passed, expected the failure '$$expected'"; exit 1; fi; \
 	  grep -q "$$expected" build/scan_stitch/$$name.log || { tail -20 build/scan_stitch/$$name.log; \
 	    echo "selftest: $$case failed without '$$expected'"; exit 1; }; \

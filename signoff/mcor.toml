@@ -1,16 +1,24 @@
 include = "signoff/mcor.limits.toml"
 design = "design.json"
 
+# Folder of the final database and GDS, so that a trial layout can be judged
+# with -D layout=FOLDER
+[vars]
+layout = "build/route"
+
 [files]
 synth = "build/synth/mcor.v"
-odb = "build/route/final.odb"
-gds = "build/route/final.gds"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
+# The run-time LEFs add the antenna gate area that the kit's LEFs leave out
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # Modes
 [[mode]]
