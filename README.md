@@ -82,6 +82,26 @@ macro pin is an estimate. The locked `cells = 76000` is read by `signoff` as
 the planned size, so its size check allows 1.5 times that, three times the
 requirement's 38,000 cells; the design is at 40,823 and is not affected.
 
+## RTL freeze
+
+The RTL is frozen as of commit 89da760 (the files in `rtl/` have not changed
+since), declared in the commit that adds `flow/outline_fixed.tcl`. After
+freeze, an RTL change needs a failing test, a review finding or a report
+that calls for it, named in its commit. At freeze the synthesized
+standard-cell area is 394,994 um2 (40,823 cells, 8,510 flops), and scan
+replacement adds 53,257 um2. With the ten SRAMs (2,282,429 um2) and taps,
+45% starting utilization at 1.3:1 gives this outline, which the floorplan
+now takes from `flow/outline_fixed.tcl`:
+
+| Figure | Value |
+|---|---|
+| Core width x height | 2,841.88 x 2,186.88 um |
+| Core area | 6,214,850.5 um2 |
+| Die width x height | 2,862.12 x 2,208.64 um |
+| die_area_um2 | 6,321,392.7 |
+
+The die figures are the sign-off placement check's (signoff-01).
+
 ## Using it
 
 You need the tools of the `chip` machine: Yosys (with `read_slang`),
