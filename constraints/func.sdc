@@ -27,8 +27,9 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
 
-# Scan shift is off in functional mode
+# Scan shift and test mode are off in functional mode
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
 
 # The SRAM pins' own slew limit is dropped from the run-time view, and this
 # limit binds them instead
@@ -63,17 +64,21 @@ set_output_delay {*}$core -min 0.0 $result_outputs
 # Chain 0 is on clk_fab and chains 1 to 7 on clk_core.
 set core_scan_in [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$fabric 8.0 [get_ports {scan_in[0]}]
-set_output_delay {*}$fabric 8.0 [get_ports {scan_out[0]}]
-set_input_delay {*}$core 5.1 $core_scan_in
-set_output_delay {*}$core 5.1 $core_scan_out
+set_input_delay {*}$fabric -max 8.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[0]}]
+set_output_delay {*}$fabric -max 8.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[0]}]
+set_input_delay {*}$core -max 5.1 $core_scan_in
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_output_delay {*}$core -max 5.1 $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
 
-# Both resets and the test mode input are asynchronous to both clocks. They
-# get an input delay against their own domain's clock, and their paths are
-# bounded by one core period with no hold check.
-set_input_delay {*}$core 0.0 [get_ports {rst_core_n scan_mode}]
+# Both resets are asynchronous to both clocks. They get an input delay
+# against their own domain's clock, and their paths are bounded by one core
+# period with no hold check.
+set_input_delay {*}$core 0.0 [get_ports rst_core_n]
 set_input_delay {*}$fabric 0.0 [get_ports rst_fab_n]
-set asynchronous_inputs [get_ports {rst_core_n rst_fab_n scan_mode}]
+set asynchronous_inputs [get_ports {rst_core_n rst_fab_n}]
 set_max_delay $core_period -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
 

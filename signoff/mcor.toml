@@ -72,6 +72,34 @@ stage = "layout"
 reason = "the chains are stitched after detailed placement; the RTL leaves scan_in open and ties scan_out low"
 
 # Crossings
+# FIFO pointers and the flush handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingest.write_gray", "u_fifo_read.read_gray", "u_ingest.flush_request", "u_fifo_read.flush_ack"]
+reason = "Gray-coded FIFO pointers and the flush request and acknowledge levels, each through a two-flop synchronizer"
+
+# FIFO words
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingest.g_word[*].word"]
+to = ["u_fifo_read.beat_data", "u_fifo_read.beat_last"]
+reason = "A storage word is read only after the synchronized write pointer has passed it, and is not written again before the synchronized read pointer has passed it"
+
+# The fab reset closes tready at once
+[[crossing]]
+scheme = "other"
+from = ["rst_fab_n"]
+to = ["u_ingest.s_axis_tready"]
+modes = ["func"]
+reason = "rst_fab_n clears the tready register asynchronously so that no beat is taken during the reset. At its release the flush sequence, held by the synchronized fab reset for two more cycles and then waiting for the acknowledge, keeps the register's input low, so the release cannot change it"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fab_n"]
+modes = ["func"]
+reason = "Each reset is asserted asynchronously and released through its two-stage reset synchronizer"
+
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_fab_n"]
