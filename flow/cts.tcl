@@ -8,9 +8,17 @@ set input build/place/final.odb
 if {[info exists ::env(CTS_INPUT)]} {
   set input $::env(CTS_INPUT)
 }
+set tree_output build/cts/tree.odb
+if {[info exists ::env(CTS_TREE)]} {
+  set tree_output $::env(CTS_TREE)
+}
+set output build/cts/cts.odb
+if {[info exists ::env(CTS_OUTPUT)]} {
+  set output $::env(CTS_OUTPUT)
+}
 load_stage $input
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_wire_rc -clock -layer $clock_wire_layer
+source flow/clock_rc.tcl
 set_dont_use $dont_use
 unset_case_analysis [get_ports $scan_enable_port]
 puts "cts: input $input"
@@ -50,12 +58,29 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_pins] macro clock pins held back"
 
-# Drive every gated branch from the strongest gate of the kit
-foreach inst [$block getInsts] {
-  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
-    $inst swapMaster [$db findMaster $clock_gate_master]
+# Take the clk_core gates out of the tree and hang their registers on the
+# root net. The builder would put each gate a level above its own subtree,
+# one level deeper than the free registers, and the farthest registers have
+# no room for that level. Gates come back as leaf drivers below.
+set gates {}
+set gated_pins {}
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match *clkp* [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  set gated_net [[$inst findITerm GCLK] getNet]
+  dict set gates $name [list [[$inst findITerm GATE] getNet] [[$inst findITerm SCE] getNet]]
+  foreach load [$gated_net getITerms] {
+    if {[$load getInst] eq $inst} continue
+    set load_inst [$load getInst]
+    dict set gated_pins [list [$load_inst getName] [[$load getMTerm] getName]] $name
+    $load disconnect
+    $load connect $root_net
   }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $gated_net
 }
+puts "cts: [dict size $gates] clk_core gates taken out, [dict size $gated_pins] registers on the root net"
 
 # Build both trees. The tree gets no non-default rule, because repair after
 # the tree stops on one (ODB-0445) and global routing fails on it (GRT-0183).
@@ -71,9 +96,8 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets
 
-# Take out the delay chains that the tree builder adds to balance the gated
-# branches. They put 0.9 ns in front of every sink, which alone breaks the
-# 3.2 ns insertion limit, so the branches are balanced by level instead.
+# Take out the delay chains that the tree builder adds to balance the clk_fab
+# gated branches. They would put 0.9 ns in front of every sink.
 set removed 0
 foreach inst [$block getInsts] {
   if {![string match delaybuf_* [$inst getName]]} continue
@@ -90,32 +114,178 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $removed delay buffers removed"
 
-# Feed every clock gate from one level above its leaf. A gated branch has
-# the gate and its own subtree below the leaf, which put the gated flops
-# 0.6 ns behind the free ones.
-foreach inst [$block getInsts] {
-  if {![string match *clkp* [[$inst getMaster] getName]]} continue
-  set clock_pin [$inst findITerm CLK]
-  set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
-  if {![string match clkbuf_* [$leaf getName]]} continue
-  set upper_net [[$leaf findITerm A] getNet]
-  $clock_pin disconnect
-  $clock_pin connect $upper_net
-  puts "cts: [$inst getName] moved up to [$upper_net getName]"
+# Drive the first branch level straight from the root buffer. The builder
+# puts its own root buffer at the centre of the sinks, 1.3 mm from the pin,
+# and that extra level cost about 0.7 ns behind the root's slow edge.
+set centre [$block findInst clkbuf_0_clock_root_net]
+set centre_net [[$centre findITerm X] getNet]
+foreach iterm [$centre_net getITerms] {
+  if {[$iterm getInst] eq $centre} continue
+  $iterm disconnect
+  $iterm connect $root_net
+}
+odb::dbInst_destroy $centre
+odb::dbNet_destroy $centre_net
+
+# Split a list of {iterm x y} into groups of at most size members, halving
+# each group across its longer side
+proc split_by_place {members size} {
+  if {[llength $members] <= $size} {
+    return [list $members]
+  }
+  set xs {}
+  set ys {}
+  foreach member $members {
+    lappend xs [lindex $member 1]
+    lappend ys [lindex $member 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
+            [split_by_place [lrange $sorted $half end] $size]]
 }
 
-# Give each SRAM clock pin a buffer of its own, fed from the input of the
-# nearest leaf buffer of the ungated register tree, so that the macros
-# arrive with the flops. The buffer stands beside that leaf and drives the
-# wire to the pin, up to 1.4 mm, which on the leaf's input net slowed every
-# leaf behind it by 0.5 ns.
+# Put each gate back as a leaf driver. Where a leaf buffer drives registers
+# of a gate, a copy of that gate for each group of up to
+# clock_gate_group_size of them is placed at the leaf buffer and fed from its
+# input, so the gate stands where the leaf buffer stood. Every copy keeps the
+# gate's GATE and SCE nets. A leaf buffer left with no load is removed.
+set gate_master [$db findMaster $clock_gate_master]
+set leaf_groups {}
+dict for {pin name} $gated_pins {
+  lassign $pin inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set leaf [[[$iterm getNet] getFirstOutput] getInst]
+  lassign [$iterm getAvgXY] found x y
+  dict lappend leaf_groups [list [$leaf getName] $name] [list $iterm $x $y]
+}
+set copies 0
+set leaves_removed 0
+dict for {key members} $leaf_groups {
+  lassign $key leaf_name name
+  set leaf [$block findInst $leaf_name]
+  set upper_net [[$leaf findITerm A] getNet]
+  lassign [dict get $gates $name] enable_net test_net
+  foreach group [split_by_place $members $clock_gate_group_size] {
+    set copy_name ${name}_$copies
+    set copy [odb::dbInst_create $block $gate_master $copy_name]
+    set net [odb::dbNet_create $block ${copy_name}_clock]
+    $net setSigType CLOCK
+    [$copy findITerm CLK] connect $upper_net
+    [$copy findITerm GATE] connect $enable_net
+    [$copy findITerm SCE] connect $test_net
+    [$copy findITerm GCLK] connect $net
+    foreach member $group {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}[$leaf getLocation]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+  set leaf_net [[$leaf findITerm X] getNet]
+  if {[llength [$leaf_net getITerms]] == 1} {
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+    incr leaves_removed
+  }
+}
+global_connect
+puts "cts: $copies gate copies as leaf drivers, $leaves_removed leaf buffers removed"
+
+# Give registers that hang on a branch net of clk_core a leaf buffer of
+# their own, so that every register stays at leaf depth
+set buffer_master [$db findMaster $clock_root_buffer]
+set added_leaves 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_[0-9]+_.*clock_root_net$} [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    if {[string match *clkp* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend registers [list $iterm $x $y]
+  }
+  if {[llength $registers] == 0} continue
+  set leaf [odb::dbInst_create $block $buffer_master clock_leaf_$added_leaves]
+  set leaf_net [odb::dbNet_create $block clock_leaf_net_$added_leaves]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $net
+  [$leaf findITerm X] connect $leaf_net
+  set sum_x 0
+  set sum_y 0
+  foreach member $registers {
+    lassign $member iterm x y
+    $iterm disconnect
+    $iterm connect $leaf_net
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $leaf setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+  $leaf setPlacementStatus PLACED
+  incr added_leaves
+}
+
+# Split the branch nets that the gate copies overload, from the lowest level
+# up. A copy of the branch buffer, fed from the same net, takes each further
+# group of up to clock_branch_fanout loads.
+set branches 0
+for {set level 9} {$level >= 1} {incr level -1} {
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_${level}_*_clock_root_net [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    set upper_net [[$inst findITerm A] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] <= $clock_branch_fanout} continue
+    foreach group [lrange [split_by_place $loads $clock_branch_fanout] 1 end] {
+      set branch [odb::dbInst_create $block $buffer_master clock_branch_$branches]
+      set branch_net [odb::dbNet_create $block clock_branch_net_$branches]
+      $branch_net setSigType CLOCK
+      [$branch findITerm A] connect $upper_net
+      [$branch findITerm X] connect $branch_net
+      set sum_x 0
+      set sum_y 0
+      foreach member $group {
+        lassign $member iterm x y
+        $iterm disconnect
+        $iterm connect $branch_net
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      $branch setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $branch setPlacementStatus PLACED
+      incr branches
+    }
+  }
+}
+global_connect
+puts "cts: $branches branch buffers and $added_leaves leaf buffers added"
+
+# Find the leaf buffers of the free registers on clk_core
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_*_clock_root_net_regs [$inst getName]]} {
+  if {[string match clkbuf_leaf_*_clock_root_net [$inst getName]] || [string match clock_leaf_* [$inst getName]]} {
     lappend leaves $inst
   }
 }
+
+# Give each SRAM clock pin a buffer of its own, fed from the input of the
+# nearest leaf buffer of the free registers, so that the macros arrive with
+# the flops. The buffer stands beside that leaf and drives the wire to the
+# pin, because on the leaf's input net that wire slowed every leaf behind it.
 set count 0
+set near_macro_buffers {}
 foreach entry $macro_pins {
   lassign $entry iterm
   lassign [$iterm getAvgXY] found x y
@@ -129,14 +299,36 @@ foreach entry $macro_pins {
       set best_distance $distance
     }
   }
-  set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clock_macro_$count]
+  set buffer [odb::dbInst_create $block $buffer_master clock_macro_$count]
   set net [odb::dbNet_create $block clock_macro_net_$count]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm X] connect $net
-  $iterm connect $net
-  set leaf_box [$best getBBox]
-  $buffer setLocation [$leaf_box xMax] [$leaf_box yMin]
+  if {$best_distance <= $clock_macro_reach * 1000} {
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set leaf_box [$best getBBox]
+    $buffer setLocation [$leaf_box xMax] [$leaf_box yMin]
+    $iterm connect $net
+    if {$best_distance <= $clock_balance_macro_reach * 1000} {
+      lappend near_macro_buffers $buffer
+    }
+  } else {
+    # Drive a far pin with two buffers, the first beside the branch buffer
+    # above the leaf and the second at the pin, which keeps the pin's slew
+    # sharp and its arrival at leaf depth.
+    set branch [[[$best findITerm A] getNet] getFirstOutput]
+    set branch [$branch getInst]
+    [$buffer findITerm A] connect [[$branch findITerm A] getNet]
+    set branch_box [$branch getBBox]
+    $buffer setLocation [$branch_box xMax] [$branch_box yMin]
+    set last [odb::dbInst_create $block $buffer_master clock_macro_end_$count]
+    set last_net [odb::dbNet_create $block clock_macro_end_net_$count]
+    $last_net setSigType CLOCK
+    [$last findITerm A] connect $net
+    [$last findITerm X] connect $last_net
+    $iterm connect $last_net
+    $last setLocation [expr {int($x)}] [expr {int($y)}]
+    $last setPlacementStatus PLACED
+  }
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s/%s from %s, %.0f um away" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
@@ -144,10 +336,9 @@ foreach entry $macro_pins {
 }
 global_connect
 
-# Legalize the clock buffers
+# Legalize the clock buffers and gates
 set_placement_padding -masters $tie_master -left $placement_padding -right $placement_padding
 detailed_placement
-save_stage build/cts/tree.odb
 
 # Read the constraints again with propagated clocks, so that the port
 # budgets follow the built tree's mean arrival
@@ -155,9 +346,65 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
+
+# Slow the early branches of clk_core. A branch buffer above leaf drivers,
+# or the buffer of an SRAM pin within clock_balance_macro_reach, whose latest
+# output arrives more than clock_balance_window before the latest leaf of the
+# tree becomes a clkbuf_8. A farther SRAM pin would then see too slow an edge.
+proc latest_output {inst} {
+  set latest 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {![regexp {clkbuf|clkp} [[$load getMaster] getName]]} continue
+    foreach output [$load getITerms] {
+      if {![$output isOutputSignal]} continue
+      set arrival [get_property [get_pins [$load getName]/[[$output getMTerm] getName]] arrival_max_rise]
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  return $latest
+}
+set balanced {}
+foreach buffer $near_macro_buffers {
+  lappend balanced [list $buffer [get_property [get_pins [$buffer getName]/X] arrival_max_rise]]
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(clkbuf_[1-9][0-9]*_.*_clock_root_net|clock_branch_[0-9]+)$} $name]} continue
+  set net [[$inst findITerm X] getNet]
+  set lowest 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(clkbuf_[1-9][0-9]*_|clock_branch_)} [[$iterm getInst] getName]]} {
+      set lowest 0
+      break
+    }
+  }
+  if {$lowest} {
+    lappend balanced [list $inst [latest_output $inst]]
+  }
+}
+set latest [tcl::mathfunc::max {*}[lmap entry $balanced {lindex $entry 1}]]
+set slowed 0
+set slow_master [$db findMaster $clock_balance_buffer]
+foreach entry $balanced {
+  lassign $entry inst arrival
+  if {$latest - $arrival > $clock_balance_window} {
+    $inst swapMaster $slow_master
+    incr slowed
+  }
+}
+puts [format "cts: %d of %d branch and macro buffers slowed, latest leaf %.3f ns" $slowed [llength $balanced] $latest]
+
+# Estimate again, because the swaps leave the parasitics stale (EST-0104)
+estimate_parasitics -placement
+save_stage $tree_output
 report_clock_min_period
 report_worst_slack -max
 report_worst_slack -min
+
+# Buffer the enable nets, which now reach every copy of their gate
+repair_design -max_utilization $cts_max_utilization
 
 # Repair setup, then hold at the fast corner
 repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $cts_max_utilization
@@ -174,4 +421,4 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
-save_stage build/cts/cts.odb
+save_stage $output

@@ -12,14 +12,25 @@ if {[info exists ::env(THREADS)]} {
 set clock_wire_layer met4
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-# A clkbuf_16 drives 400 um of met4 (59 fF) plus the next buffer in about
-# 0.2 ns at the slow corner, which keeps the slew on long branches low.
-set clock_buffer_distance 400
+# Buffers every 800 um along the builder's branches. At 400 um the clk_core
+# tree had one level more and arrived about 0.15 ns later.
+set clock_buffer_distance 800
 # Leaf clusters of 30 flops within 100 um keep each leaf net under 0.1 pF,
 # which a leaf clkbuf_16 drives with under 0.2 ns of slew.
 set clock_cluster_size 30
 set clock_cluster_diameter 100
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
+# A gate copy drives at most this many registers, which keeps its output
+# under about 45 fF and the registers' clock slew under 150 ps at typical.
+set clock_gate_group_size 10
+# Fanout limit of the clk_core branch nets once the gates are copied
+set clock_branch_fanout 16
+# An SRAM clock pin farther than this (um) from its leaf gets a second buffer
+set clock_macro_reach 400
+# Branches whose leaves are this much (ns) early get a weaker buffer
+set clock_balance_window 0.3
+set clock_balance_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_balance_macro_reach 200
 set clock_macro_cluster_size 4
 set clock_macro_cluster_diameter 400
 

@@ -6,16 +6,16 @@ BACKEND_THREADS := $(if $(filter command line environment,$(origin THREADS)),$(T
 BACKEND_RUN := THREADS=$(BACKEND_THREADS) $(OPENROAD)
 BACKEND_COMMON := $(FLOW_COMMON) flow/settings_backend.tcl
 CTS_INPUT ?= build/scan_stitch/stitched.odb
-CLOCK_ODB ?= build/cts/cts.odb
-CLOCK_DUMPS := $(foreach mode,func shift,$(foreach corner,slow fast,build/clock/$(mode)_$(corner).txt))
+CLOCK_ODB ?= build/route/final.odb
+CLOCK_DUMPS := $(foreach mode,func shift,$(foreach corner,slow typical fast,build/clock/$(mode)_$(corner).txt))
 
 .PHONY: cts route final views check-clock-tree check-clock-tree-selftest
 
-$(eval $(call stamp,cts,$(CTS_INPUT) flow/cts.tcl constraints/func.sdc $(BACKEND_COMMON)))
+$(eval $(call stamp,cts,$(CTS_INPUT) flow/cts.tcl flow/clock_rc.tcl constraints/func.sdc $(BACKEND_COMMON)))
 $(eval $(call stamp,route,build/cts/cts.odb flow/route.tcl constraints/func.sdc $(BACKEND_COMMON)))
 $(eval $(call stamp,final,build/route/route.odb flow/final.tcl $(BACKEND_COMMON)))
 $(eval $(call stamp,views,build/route/final.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND_COMMON)))
-$(eval $(call stamp,clock,$(CLOCK_ODB) scripts/clock_tree_dump.tcl constraints/func.sdc constraints/shift.sdc flow/settings.tcl))
+$(eval $(call stamp,clock,$(CLOCK_ODB) scripts/clock_tree_dump.tcl flow/clock_rc.tcl constraints/func.sdc constraints/shift.sdc flow/settings.tcl))
 
 # Clock tree and timing repair
 cts: build/cts/cts.odb

@@ -56,17 +56,22 @@ def main():
     parser.add_argument("--macros", type=int, default=20)
     parser.add_argument("--sdc", nargs="*", default=[])
     parser.add_argument("--slow", default="ss_100C_1v60")
+    parser.add_argument("--typical", default="tt_025C_1v80")
+    parser.add_argument("--clock-pin-slew", type=float, default=0.15)
     args = parser.parse_args()
 
     slew_limit = clock_path_slew_limit(args.sdc)
     failures = 0
     slow_seen = False
+    typical_seen = False
     for path in args.dumps:
         header, sinks, tree = read_dump(path)
         corner = header.get("corner", "?")
         mode = header.get("mode", "?")
         is_slow = corner == args.slow
+        is_typical = corner == args.typical
         slow_seen |= is_slow
+        typical_seen |= is_typical
         clock_sinks = [sink for sink in sinks if sink[0] == args.clock]
         macros = [sink for sink in clock_sinks if sink[1] == "macro"]
         registers = [sink for sink in clock_sinks if sink[1] == "register"]
@@ -103,6 +108,16 @@ def main():
                       f"between {latest[2]} and {earliest[2]}")
                 failures += 1
 
+        # Judge the slew at register and macro clock pins at the typical corner
+        pin_worst = max(sinks, key=lambda sink: sink[5])
+        print(f"  clock pin slew {pin_worst[5]:.3f} ns at {pin_worst[2]}")
+        if is_typical:
+            over = [sink for sink in sinks if sink[5] > args.clock_pin_slew]
+            if over:
+                print(f"FAIL {path}: clock pin slew over {args.clock_pin_slew} ns at {len(over)} pins, "
+                      f"worst {pin_worst[5]:.3f} ns at {pin_worst[2]}")
+                failures += 1
+
         if slew_limit is not None:
             over = [pin for pin in tree + sinks if pin[5] > slew_limit]
             worst = max(tree + sinks, key=lambda pin: pin[5])
@@ -114,6 +129,9 @@ def main():
 
     if not slow_seen:
         print(f"FAIL no dump at the slow corner {args.slow}")
+        failures += 1
+    if not typical_seen:
+        print(f"FAIL no dump at the typical corner {args.typical}")
         failures += 1
     if failures:
         print(f"clock_tree_check: FAIL, {failures} failures")

@@ -12,8 +12,9 @@ set corner [set corner_$corner_role]
 # Load one corner alone, so that no arrival mixes two corners
 define_corners $corner_role
 read_liberty -corner $corner_role $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
+set sram_view [dict get {slow lib typical lib fast fast.lib} $corner_role]
 foreach master $sram_masters {
-  read_liberty -corner $corner_role $kit_views/$master.lib
+  read_liberty -corner $corner_role $kit_views/$master.$sram_view
 }
 read_lef $tech_lef
 read_lef $cell_lef
@@ -25,9 +26,10 @@ read_db $odb
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer met4
+source flow/clock_rc.tcl
 
-# Take parasitics from the routed wires where there are any
+# Take parasitics from the routed wires where there are any, unless the
+# estimate is asked for
 set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
@@ -36,10 +38,27 @@ foreach net [$block getNets] {
     break
   }
 }
+if {[info exists ::env(CLOCK_ESTIMATE)] && $::env(CLOCK_ESTIMATE)} {
+  set routed 0
+}
 if {$routed} {
+  # Extract with the kit's rules for this corner and its via resistances,
+  # as sign-off does
+  set rules_file [dict get {slow max typical nom fast min} $corner_role]
+  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules_file.calibre
+  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set parasitics extracted
+  extract_parasitics -ext_model_file $rules
+
+  # Pass the extraction to the timer through a SPEF. The timer does not see
+  # extract_parasitics on its own and would time the wires as pin loads only.
+  set spef [file rootname $out].spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+  set parasitics extracted_$rules_file
 } else {
   estimate_parasitics -placement
   set parasitics placement
