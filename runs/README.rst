@@ -135,6 +135,16 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      - 0 (router check), decks not run
      - 50,619 placed cells, 46.3%
+   * - signoff-03
+     - 2026-12-24
+     - 22e4f18
+     - full ``make signoff`` from a clean checkout, sign-off command by hand after the clock check stopped make
+     - 0.016
+     - 0.00
+     - 0.034
+     - 0
+     - 0 (DRC and LVS clean)
+     - 50,893 placed cells, 46.3%
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build

@@ -114,3 +114,10 @@ name = ["u_sign*.u_macro/addr0*", "u_sign*.u_macro/addr1*", "u_sign*.u_macro/wma
         "u_template*.u_macro/addr0*", "u_template*.u_macro/addr1*", "u_template*.u_macro/wmask0*",
         "u_record.u_macro/addr0*", "u_record.u_macro/addr1*", "u_record.u_macro/wmask0*"]
 reason = "the kit's SRAM Liberty limits address and mask slew to 0.04 ns, which no standard cell meets"
+
+# Synthesis infers memories for small register arrays and merges their words
+# into wider ones, so those registers change names and bit order
+[[retimed]]
+registers = ["u_fine.pixel_square*", "u_fine.product*", "u_fine.pixel_sum*", "u_fine.square_sum*",
+             "u_parser.square*", "u_peak.centre*", "u_peak.entry*", "u_peak.left*", "u_peak.right*"]
+reason = "Yosys maps these register arrays as memories and merges their words into wider ones, so the registers' names and bit order differ from the RTL's"
