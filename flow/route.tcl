@@ -7,7 +7,7 @@ set_thread_count $threads
 set ::clock_tree_built 1
 load_stage build/cts/cts.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_wire_rc -clock -layer $clock_wire_layer
+source flow/clock_rc.tcl
 set_dont_use $dont_use
 unset_case_analysis [get_ports $scan_enable_port]
 
@@ -21,13 +21,16 @@ set_placement_padding -masters $tie_master -left $placement_padding -right $plac
 global_route -congestion_iterations $congestion_iterations \
   -congestion_report_file build/route/congestion.rpt -verbose
 
-# Repair timing on the global routes' parasitics, then reroute the nets
-# that the repair touched
+# Repair slew, capacitance and timing on the global routes' parasitics,
+# then reroute the nets that the repair touched. Nothing repairs slew after
+# detailed routing, so this pass keeps the placement margins.
 estimate_parasitics -global_routing
 puts "route: before repair at global route"
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
+repair_design -max_utilization $cts_max_utilization \
+  -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $cts_max_utilization
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin \
   -max_utilization $cts_max_utilization
@@ -56,14 +59,29 @@ detailed_route \
   -droute_end_iter $droute_end_iteration \
   -output_drc build/route/drc.rpt \
   -verbose 1
+
+# Repair the antennas that the detailed routes break, and route again, for
+# a few rounds at most
+set antenna_rounds 3
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  set antenna_nets [check_antennas -report_file build/route/antenna.rpt]
+  puts "route: antenna round $round, $antenna_nets nets over the rule"
+  if {$antenna_nets == 0} break
+  repair_antennas $diode_master -ratio_margin $antenna_ratio_margin
+  check_placement
+  detailed_route \
+    -droute_end_iter $droute_end_iteration \
+    -output_drc build/route/drc.rpt \
+    -verbose 1
+}
 save_stage build/route/route.odb
 
 # Report what is left
-check_antennas -report_file build/route/antenna.rpt
+set antenna_nets [check_antennas -report_file build/route/antenna.rpt]
 set violations 0
 if {[file exists build/route/drc.rpt]} {
   set file [open build/route/drc.rpt]
   set violations [regexp -all -line {^violation type} [read $file]]
   close $file
 }
-puts "route: $violations detailed route violations"
+puts "route: $antenna_nets antenna nets, $violations detailed route violations"

@@ -23,9 +23,11 @@ foreach master $sram_masters {
 }
 read_db build/route/final.odb
 
+# Read the parasitics ahead of the SDC, whose port budgets follow the
+# extracted clock arrival
 set ::clock_tree_built 1
+read_spef build/route/final_$corner_role.spef
 read_sdc constraints/$mode.sdc
-read_spef build/route/final.spef
 
 # Write the timing model of this mode and corner
 write_timing_model -library_name ${design}_${mode}_$corner_role build/views/${design}_${mode}_$corner_role.lib

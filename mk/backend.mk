@@ -9,12 +9,13 @@ CTS_INPUT ?= build/scan_stitch/stitched.odb
 CLOCK_ODB ?= build/route/final.odb
 CLOCK_DUMPS := $(foreach mode,func shift,$(foreach corner,slow typical fast,build/clock/$(mode)_$(corner).txt))
 
-.PHONY: cts route final views check-clock-tree check-clock-tree-selftest
+.PHONY: cts route eco final views check-clock-tree check-clock-tree-selftest
 
 $(eval $(call stamp,cts,$(CTS_INPUT) flow/cts.tcl flow/clock_rc.tcl constraints/func.sdc $(BACKEND_COMMON)))
 $(eval $(call stamp,route,build/cts/cts.odb flow/route.tcl constraints/func.sdc $(BACKEND_COMMON)))
+$(eval $(call stamp,eco,build/route/route.odb flow/eco.tcl constraints/func.sdc $(BACKEND_COMMON)))
 $(eval $(call stamp,final,build/route/route.odb flow/final.tcl $(BACKEND_COMMON)))
-$(eval $(call stamp,views,build/route/final.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND_COMMON)))
+$(eval $(call stamp,views,build/route/final.odb build/route/final_slow.spef build/route/final_typical.spef build/route/final_fast.spef flow/views.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND_COMMON)))
 $(eval $(call stamp,clock,$(CLOCK_ODB) scripts/clock_tree_dump.tcl flow/clock_rc.tcl constraints/func.sdc constraints/shift.sdc flow/settings.tcl))
 
 # Clock tree and timing repair
@@ -29,9 +30,15 @@ build/route/route.odb: build/stamps/route.sha
 	@mkdir -p build/route
 	$(BACKEND_RUN) flow/route.tcl 2>&1 | tee build/route/route.log | grep -E "^route|GRT-0018|^checkpoint|Error|ERROR"
 
-# Fill, final database, netlist, DEF, SPEF and GDS
+# Repair round on the extracted routed database, outside the main path
+# until its detailed route converges in time
+eco: build/route/eco.odb
+build/route/eco.odb: build/stamps/eco.sha
+	$(BACKEND_RUN) flow/eco.tcl 2>&1 | tee build/route/eco.log | grep -E "^eco|^checkpoint|Error|ERROR"
+
+# Fill, final database, netlist, DEF, SPEF by corner and GDS
 final: build/route/final.gds
-build/route/final.odb build/route/final.v build/route/final.gds &: build/stamps/final.sha
+build/route/final.odb build/route/final.v build/route/final.gds build/route/final_slow.spef build/route/final_typical.spef build/route/final_fast.spef &: build/stamps/final.sha
 	$(BACKEND_RUN) flow/final.tcl 2>&1 | tee build/route/final.log | grep -E "^final|^checkpoint|Error|ERROR"
 
 # Hand-off views: LEF abstract, Liberty per corner and mode, netlist, SDC by mode
