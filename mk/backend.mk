@@ -9,7 +9,7 @@ CTS_INPUT ?= build/scan_stitch/stitched.odb
 CLOCK_ODB ?= build/route/final.odb
 CLOCK_DUMPS := $(foreach mode,func shift,$(foreach corner,slow typical fast,build/clock/$(mode)_$(corner).txt))
 
-.PHONY: cts route eco final views check-clock-tree check-clock-tree-selftest
+.PHONY: cts route eco final views picture check-clock-tree check-clock-tree-selftest
 
 $(eval $(call stamp,cts,$(CTS_INPUT) flow/cts.tcl flow/clock_rc.tcl constraints/func.sdc $(BACKEND_COMMON)))
 $(eval $(call stamp,route,build/cts/cts.odb flow/route.tcl constraints/func.sdc $(BACKEND_COMMON)))
@@ -40,6 +40,11 @@ build/route/eco.odb: build/stamps/eco.sha
 final: build/route/final.gds
 build/route/final.odb build/route/final.v build/route/final.gds build/route/final_slow.spef build/route/final_typical.spef build/route/final_fast.spef &: build/stamps/final.sha
 	$(BACKEND_RUN) flow/final.tcl 2>&1 | tee build/route/final.log | grep -E "^final|^checkpoint|Error|ERROR"
+
+# Picture of the routed GDS for the run records
+picture: build/route/layout.png
+build/route/layout.png: build/route/final.gds scripts/layout_picture.py
+	$$PYTHON_EXE scripts/layout_picture.py build/route/final.gds $@
 
 # Hand-off views: LEF abstract, Liberty per corner and mode, netlist, SDC by mode
 views: build/stamps/views.done
