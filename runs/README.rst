@@ -145,6 +145,26 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      - 0 (DRC and LVS clean)
      - 50,893 placed cells, 46.3%
+   * - cts-02
+     - 2026-12-24
+     - 22e4f18
+     - clock tree with gate copies, trial route (scratch build)
+     - 0.064
+     - 0.00
+     - 0.051
+     - 0
+     - 0 (router), antennas not repaired
+     - clk_core 2.43 to 3.01 ns, skew 0.575 ns
+   * - eco-01
+     - 2026-12-24
+     - 22e4f18
+     - repair round on route-01, detailed route stopped with 13 shorts
+     - 0.100 (estimated)
+     - 0.00
+     - 0.064 (estimated)
+     -
+     - 13 shorts at pass 32
+     - 78 buffers, 956 resized, 633 diodes
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build
