@@ -85,6 +85,42 @@ def cut_link(netlist, copy, flop):
         target.write(text)
 
 
+def ideal_clocks(netlist, copy, order_path, chains):
+    """Drive every chained flop's clock pin from its port in a copy of the netlist.
+
+    The simulation has no delays, so a flop behind more clock buffers than
+    its neighbour in the chain would take the neighbour's new value in the
+    same edge. Shift timing is left to the sign-off shift mode.
+    """
+    clocks = {}
+    with open(order_path) as order:
+        for line in order:
+            if line.startswith("#") or not line.strip():
+                continue
+            chain, _, flop = line.split()
+            clocks[flop.replace("\\", "")] = chains[int(chain)]["clock"]
+    with open(netlist) as source:
+        statements = source.read().split(";")
+    instance = re.compile(r"\s*(sky130_fd_sc_hd__\S+)\s+(\\\S+|\S+)\s*\(")
+    clock_pin = re.compile(r"\.CLK\([^()]*\)")
+    driven = 0
+    for index, statement in enumerate(statements):
+        match = instance.match(statement)
+        if match is None:
+            continue
+        name = match.group(2).lstrip("\\").replace("\\", "")
+        port = clocks.get(name)
+        if port is None:
+            continue
+        statements[index], count = clock_pin.subn(f".CLK({port})", statement, count=1)
+        driven += count
+    if driven != len(clocks):
+        fail(f"found the clock pins of {driven} of {len(clocks)} chained flops in {netlist}")
+    with open(copy, "w") as target:
+        target.write(";".join(statements))
+    print(f"scan_shift: {driven} register clock pins driven from their ports, since the simulation has no delays")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", default="build/scan_stitch/stitched.v")
@@ -119,6 +155,11 @@ def main():
         chain, position = (int(field) for field in arguments.cut.split(":"))
         netlist = os.path.join(arguments.out, "cut.v")
         cut_link(arguments.netlist, netlist, find_flop(arguments.order, chain, position))
+
+    # Bypass the clock trees
+    ideal = os.path.join(arguments.out, "ideal_clocks.v")
+    ideal_clocks(netlist, ideal, arguments.order, chains)
+    netlist = ideal
 
     # Compile the netlist with the kit's cell models
     image = os.path.join(arguments.out, "shift.vvp")
