@@ -165,6 +165,16 @@ RTL came from; the flow files of the placement runs were not yet committed.
      -
      - 13 shorts at pass 32
      - 78 buffers, 956 resized, 633 diodes
+   * - signoff-04
+     - 2026-12-25
+     - 6c2b924
+     - full ``make signoff`` from a clean checkout, cts-02 tree, repair at global route, antenna rounds
+     - 0.189
+     - 0.00
+     - 0.025
+     - 0
+     - 0 (DRC and LVS clean), 1 antenna net
+     - 53,345 placed cells, 46.9%
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build

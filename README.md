@@ -11,76 +11,86 @@ gray planes at the 3x3 offsets around each peak and picks the winner by
 cross-multiplication. The block is one flat sky130hd level, `mcor`, with
 ten SRAM macros.
 
-![Routed layout, run route-01](runs/route-01.png)
+![Routed layout, run signoff-04](runs/signoff-04.png)
 
-The picture is the routed design of run route-01 (sign macros along the
-north edge, the fine block in the south-east, the result macro in the
-south-west).
+The picture is the routed GDS of run signoff-04 (sign macros along the
+north edge, the fine block's six macros in the south-east, the result macro
+in the south-west, logic between them and along the west pins).
 
 ## Targets and results
 
-Placement figures come from run place-09 and routed figures from route-01
-and the sign-off checks signoff-01 and signoff-02 (`runs/`), all on the RTL
-of commit 89da760 (24 lanes) and the flow as committed in 1e4c45a and
-05e775f. The routed database was built on the placement before scan
-stitching. The block is **not signed off**: no full `signoff run` has been
-made, and several sign-off checks fail (below).
+All figures come from run signoff-04, one `make signoff` from a clean
+checkout of commit 6c2b924 (RTL of 89da760, 24 lanes), unless the row names
+another run. The block is **not signed off**: the sign-off command ended
+SIGNOFF FAIL with 26 checks passed and two failed (antenna and electrical),
+and those misses stand in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, ss_100C_1v60, 5% OCV, both modes | >= 0 | +0.159 ns (func, clk_core), routed and extracted | signoff-02 |
-| Hold, all corners, both modes | >= 0 | +0.034 ns (func, ff_n40C_1v95) | signoff-02 |
-| Port register skew | 2% / 3% of the period | clk_fab 0.38 ns, clk_core 0.14 ns | signoff-01 |
-| clk_core insertion delay | 3.2 ns | 3.23 ns mean at ss_100C_1v60 (sign-off extraction); 2.05 ns maximum with the flow's extraction | signoff-01, cts-01 |
-| clk_core skew | 0.6 ns | 1.07 ns (sign-off extraction); 0.59 ns with the flow's extraction | signoff-01, cts-01 |
-| Slew, capacitance | Liberty and 1.0 ns SDC limit | 3,818 pins over 1.0 ns at ss, 30 over capacitance (SRAM outputs) | signoff-02 |
-| Clock-pin slew at typical | 150 ps | 348 ps on 4 pins | signoff-02 |
-| Routing | 0 violations, no opens or shorts | 0 router violations, routing check passes | signoff-01 |
-| Antennas | none | 57 nets | signoff-01 |
-| Global route overflow, met1 to met4 | 0 | 0 | route-01 |
-| Starting utilization at 1.3:1 | 45% | 45.0%, core 2,841.88 x 2,186.88 um | place-09 |
-| Standard cells (estimate) | about 38,000 | 40,823 after synthesis, 8,510 flops | place-09 |
+| Setup, both modes, all corners, 5% OCV | >= 0 | +0.189 ns (func, ss_100C_1v60) | signoff-04 |
+| Hold, both modes, all corners | >= 0 | +0.025 ns (ff_n40C_1v95) | signoff-04 |
+| clk_core insertion to every flop and SRAM clock pin, ss_100C_1v60 | 3.2 ns | 2.339 to 2.938 ns | signoff-04, `make check-clock-tree` |
+| clk_core skew, ss_100C_1v60 | 0.6 ns | 0.598 ns | signoff-04, `make check-clock-tree` |
+| Clock-pin slew at typical | 150 ps | 145.9 ps at registers (sign-off); 151 ps at `u_gray1.u_macro/clk0` (own check, over) | signoff-04 |
+| Port register skew | 2% / 3% of the period | 0.518 ns, passes | signoff-04 |
+| Slew (SDC 1.0 ns), capacitance | none over | 110 pins over slew at ss (worst 3.47 ns on a constant net), 1 over capacitance | signoff-04 |
+| Antennas | none | 1 net (ratio 445 against 400) | signoff-04 |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS clean (SRAMs as black boxes) | signoff-04 |
+| Global route overflow, met1 to met4 | 0 | 0 | signoff-04 |
+| Static IR drop per rail | 3% | 0.51% (9.2 mV) at 137.9 mW of workload power | signoff-04 |
+| Crossings, equivalence with the netlist and the RTL | pass | pass | signoff-04 |
+| Starting utilization at 1.3:1 | 45% | 45.0% at global placement, 46.9% routed | place-09, signoff-04 |
+| Standard cells (estimate) | about 38,000 | 40,799 after synthesis, 8,510 flops | signoff-04 |
 | Full-adder, xor3 and xnor3 cells | under about 10% | 504 of 40,823 (1.2%) | place-09 |
-| Tile's last beat to MATCH, idle start | 7,000 cycles | 6,685 cycles | bench `test=workload` |
-| clk_core cycles per tile, sustained | (none) | 5,856 | bench `test=workload` |
-| Bench against the model | pass | 11 of 11 runs pass | CI, `--only bench` |
-| Line and branch coverage | 90% | 99.8% of lines, 99.5% of branches | CI, `--only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 | `--only mutants` at 349a57e |
-| Scan | 8 chains, chain 0 on clk_fab | 618 and 7 x 1,127 to 1,128 flops; the shift simulation passes | `make check-scan-shift` |
-| IR drop per rail | 3% | not analysed | |
-| DRC, LVS | clean | not run | |
+| Tile's last beat to MATCH, idle start | 7,000 cycles | 6,685 cycles | signoff-04 |
+| clk_core cycles per tile, sustained | (none) | 5,856 | signoff-04 |
+| Bench against the model, gate-level simulation | pass | 11 of 11 runs on RTL, gate-level simulation passes | signoff-04 |
+| Line and branch coverage | 90% | 99.8% of lines, 99.5% of branches | signoff-04 |
+| Mutants | 26 of 30, 14 of 20 control | 100% and 100% | signoff-04 |
+| Scan | 8 chains, chain 0 on clk_fab | 618 and 7 x 1,127 to 1,128 flops; the shift simulation on the final netlist passes with ideal clocks | signoff-04, see below |
+
+The own checks of signoff-04 ran after the sign-off command. The
+floorplan check and the four-state reset check passed. The clock tree check
+failed on one SRAM clock pin's slew at the typical corner (151 ps against
+150 ps), which sign-off's own clock check, at 145.9 ps, does not count. The
+scan shift simulation failed on the final netlist, chain 0 measuring 616
+flops for 618: with no delays in the simulation, flops behind deeper clock
+branches took their neighbour's new value in the same edge. The check now
+drives every chained flop's clock pin from its port and leaves shift timing
+to sign-off's shift mode (hold +0.025 ns). Run by hand on the signoff-04
+netlist, it then passed on all eight chains and failed, as it should, on a
+cut link in chain 3. The pending clock tree miss stands in
+`signoff/pending`.
 
 ## Closed and open
 
 Closed: the specification, the interface description and the design review
 (`doc/`); the reference model and the self-checking testbench with mutants
-and coverage; the RTL at full size; constraints for the `func` and `shift`
-modes; the flow from synthesis to a routed GDS on the designed floorplan;
-scan stitching into eight chains with a shift simulation; CI.
+and coverage; the RTL at full size, frozen; constraints for `func` and
+`shift`, with every crossing listed; the flow from synthesis to a routed
+GDS and the hand-off views (GDS, LEF, Liberty for each mode and corner,
+netlist, SPEF for each corner, SDC by mode); scan stitching into eight
+chains; the clock tree to the plan, with gate copies as leaf drivers; CI;
+one full `make signoff` from a clean checkout (signoff-04).
 
 Open, in the order of the next work:
 
-- the routed database was built before scan stitching; the flow must be
-  rerun from `scan-stitch` (the clock tree takes the stitched database);
-- 3,818 slew and 30 capacitance misses with the sign-off extraction, among
-  them the template macros' shared `addr1[0]` driver and the result
-  macro's port-1 data pins, whose capture registers are not beside the
-  macro;
-- antenna repair after detailed routing (57 nets);
-- the clock tree misses 3.2 ns insertion and 0.6 ns skew with the sign-off
-  extraction, and four clock pins exceed 150 ps of slew;
-- the scan-enable nets lost their parasitics in the sign-off extraction
-  because each was named like its buffer; the scan stage now names them apart
-  (not yet rerun);
-- gate-level simulation, equivalence, crossings, power, IR drop, DRC, LVS,
-  the hand-off views and a full `make signoff` from a clean checkout;
-- RTL freeze is not declared; the late kit update and its ECO wait for the
-  first clean sign-off.
+- slew on three constant nets (`fine_t_addr1[0]`, `u_fine.abort`,
+  `scan_mode`) and on a few dozen SRAM address and capture nets, one SRAM
+  output over its capacitance limit, and one antenna net (signoff-04, each
+  listed in `signoff/pending`);
+- the post-route repair stage (`make eco`, eco-01) is written but its
+  detailed route did not converge in two hours, so it is not in the main
+  path;
+- the clock tree meets its limits with little margin, which the late kit
+  update's 12% more wire capacitance will use up (cts-02);
+- the late kit update and its ECO.
 
 The SRAM views are typical only, so every slack that starts or ends at a
-macro pin is an estimate. The locked `cells = 76000` is read by `signoff` as
-the planned size, so its size check allows 1.5 times that, three times the
-requirement's 38,000 cells; the design is at 40,823 and is not affected.
+macro pin is an estimate, and the SRAMs' power is the 5 mW estimate of the
+limits plus what their Liberty states. The locked `cells = 76000` is read
+by `signoff` as the planned size, so its size check allows three times the
+requirement's 38,000 cells; the design is at 40,799 and is not affected.
 
 ## RTL freeze
 
@@ -120,15 +130,21 @@ an empty build it takes about 6 minutes on 4 threads.
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan replacement, taps, placement and the placement report |
-| `make scan-stitch check-scan-shift` | stitches the chains and shifts a pattern through each |
-| `make cts route final views` | clock trees, routing, final database and GDS, hand-off views |
-| `make signoff` | everything to GDS, the project's own checks, then `signoff run signoff/mcor.toml` |
+| `make scan-stitch` | stitches the chains in placement order |
+| `make cts route final views` | clock trees, routing with antenna repair, final database, GDS and SPEF for each corner, hand-off views in `build/views/` |
+| `make signoff` | everything to GDS and the views, then `signoff run signoff/mcor.toml --record` and every own check (floorplan, clock tree, scan shift and its self-test, four-state reset check); it runs them all and fails at the end if any failed |
+| `make check-clock-tree` | insertion, skew and clock-pin slew at every flop and SRAM clock pin, each mode and corner, on the kit's extraction of the final database |
+| `make check-scan-shift` | shifts a pattern through every chain of the final netlist |
+| `make eco` | repair round on the extracted routed database (not in the main path, see eco-01) |
+| `make picture` | small picture of the routed GDS |
 | `make cases` | regenerates the bench cases in `tests/cases/` from the model |
 | `make formal` | bounded proof of the input FIFO crossing |
 | `make reset-x-check` | four-state Icarus simulation: no control output is unknown after reset |
 
 Stages rerun when the content of their inputs changes. Make `build/` a link
-to a folder outside the checkout.
+to a folder outside the checkout. From an empty build, `make signoff` took
+83 minutes with the default threads (signoff-04): 47 to the views, 29 for
+the sign-off command and the rest for the own checks.
 
 ## Layout of the repository
 
