@@ -137,8 +137,8 @@ First review
        extra gate level costs 0.45 to 0.67 ns of the 3.2 ns cap
      - minor
      - Those sinks are ungated, or their gate replaces a buffer level
-     - ``make check-clock-tree`` and the sign-off clocks check; still
-       missed with the sign-off extraction (signoff-01)
+     - ``make check-clock-tree`` and the sign-off clocks check; met with
+       gate copies as leaf drivers (signoff-04: 2.94 ns, 0.598 ns of skew)
 
 Second review
 -------------

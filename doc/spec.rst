@@ -674,7 +674,9 @@ corner (1.8 V), with 50 mW spread over the core:
 The met1 rails between met4 straps add about 1 mV, and each macro's 5 mW
 enters through its own straps, so the static drop should stay well inside 3%
 of the supply (54 mV). The 50 mW total is an estimate ahead of the power
-analysis, and the drop has not been analysed yet. The met4 pitch is set by
+analysis. The sign-off analysis of run signoff-04, fed at the west and
+east pins with the workload's 137.9 mW, gives 0.51% (9.2 mV).
+The met4 pitch is set by
 routing, not by drop, because met4 also carries signals.
 
 Clock tree plan
@@ -726,6 +728,20 @@ when every path from the pin has the same number of levels and the near sinks
 are reached through the same trunk stages as the far ones, which is why the
 trunk is balanced by construction rather than left to the stock tree
 builder.
+
+As built, the tree is one register tree. The registers behind the 28
+``clk_core`` gates join the free registers while the tree builder clusters
+them, and each leaf cluster of gated registers then gets its own copy of its
+gate (``sdlclkp_4``, with the same enable and test enable), which stands
+where the leaf buffer stood and drives up to ten registers. The gate so
+replaces a buffer level, and the gated and free registers see the same
+number of stages. The buffer at the pin drives the first branch level
+itself, branch nets are split above 16 loads, and branch buffers whose
+leaves arrive more than 0.3 ns early are weakened to ``clkbuf_8``. Each
+SRAM clock pin gets a ``clkbuf_16`` beside its nearest leaf, fed one level
+up, and a second one at the pin when it lies more than 400 um away. On the
+kit's extraction of run signoff-04 the insertion delay is 2.34 to 2.94 ns
+and the skew 0.598 ns at the slow corner.
 
 
 Scan chains
