@@ -88,6 +88,13 @@ violations. Antenna repair inserted 2,971 diodes at global route, and the
 three rounds after detailed routing took the count from 47 nets to 4, 1
 and 1.
 
+The worst setup path is in the fine block's product accumulator, from
+``u_fine.product[1][2]`` through the xor3 and maj3 adder tree to
+``u_fine.product_sum[0][17]`` (+0.189 ns at ss_100C_1v60, launched at
+2.72 ns of clock insertion). The worst hold path is in the input FIFO,
+from ``u_ingest.in_data[6]`` to ``u_ingest.g_word[0].word[6]`` on the
+gated clk_fab branch (+0.025 ns at ff_n40C_1v95).
+
 Remaining misses and their causes:
 
 * Slew: the worst items are not real signals. ``fine_t_addr1[0]``, bit 0
