@@ -175,6 +175,16 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      - 0 (DRC and LVS clean), 1 antenna net
      - 53,345 placed cells, 46.9%
+   * - route-02
+     - 2026-12-25
+     - (working build, flow of the commit that adds this record)
+     - placement repair to GDS, then antenna, electrical, slack, clocks and routing checks
+     - 0.189
+     - 0.00
+     - 0.030
+     - 0
+     - 0 (router), 2 antenna nets, DRC not run
+     - 63 slew and 1 capacitance misses at ss
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build

@@ -22,8 +22,9 @@ in the south-west, logic between them and along the west pins).
 All figures come from run signoff-04, one `make signoff` from a clean
 checkout of commit 6c2b924 (RTL of 89da760, 24 lanes), unless the row names
 another run. The block is **not signed off**: the sign-off command ended
-SIGNOFF FAIL with 26 checks passed and two failed (antenna and electrical),
-and those misses stand in `signoff/pending`.
+SIGNOFF FAIL with 26 checks passed and two failed (antenna and electrical).
+A later flow change was checked in run route-02 (below), and
+`signoff/pending` lists the misses as the latest run found them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,6 +49,20 @@ and those misses stand in `signoff/pending`.
 | Line and branch coverage | 90% | 99.8% of lines, 99.5% of branches | signoff-04 |
 | Mutants | 26 of 30, 14 of 20 control | 100% and 100% | signoff-04 |
 | Scan | 8 chains, chain 0 on clk_fab | 618 and 7 x 1,127 to 1,128 flops; the shift simulation on the final netlist passes with ideal clocks | signoff-04, see below |
+
+After signoff-04, `flow/place_repair.tcl` was changed to give each
+constant load its own tie cell and to buffer `scan_mode` (route-02, a
+rebuild of the working build from placement repair with the committed flow,
+checked for antennas, electrical, slack, clocks and routing only). The slew
+misses at the slow corner fell from 110 to 63 (worst 1.397 ns on
+`u_sign0.u_macro/addr0[3]`), those at the typical and fast corners from 80
+to 0, and one capacitance miss moved to `u_record.u_macro/dout1[1]`
+(30.5 fF). Setup stayed at +0.189 ns and hold rose to +0.030 ns, but two
+antenna nets remain, and the same clock tree, routed again, gave 0.637 ns
+of skew, over the 0.6 ns limit, with 149 ps of clock-pin slew. No full
+`make signoff` has been run on the changed flow. `signoff/pending` lists
+the misses as the latest run of each check found them (route-02 for
+antennas, electrical and the clock tree, signoff-04 for the rest).
 
 The own checks of signoff-04 ran after the sign-off command. The
 floorplan check and the four-state reset check passed. The clock tree check
@@ -75,15 +90,16 @@ one full `make signoff` from a clean checkout (signoff-04).
 
 Open, in the order of the next work:
 
-- slew on three constant nets (`fine_t_addr1[0]`, `u_fine.abort`,
-  `scan_mode`) and on a few dozen SRAM address and capture nets, one SRAM
-  output over its capacitance limit, and one antenna net (signoff-04, each
-  listed in `signoff/pending`);
+- a full `make signoff` of the flow after the constant-net fix (route-02);
+- slew on 63 SRAM address, control and capture nets at the slow corner, one
+  SRAM output over its capacitance limit and two antenna nets (route-02,
+  each listed in `signoff/pending`);
+- the clock tree's skew, 0.598 ns in signoff-04 and 0.637 ns in route-02
+  against 0.6 ns: the tree has no margin, so routing noise decides it, and
+  the late kit update's 12% more wire capacitance will take more (cts-02);
 - the post-route repair stage (`make eco`, eco-01) is written but its
   detailed route did not converge in two hours, so it is not in the main
   path;
-- the clock tree meets its limits with little margin, which the late kit
-  update's 12% more wire capacitance will use up (cts-02);
 - the late kit update and its ECO.
 
 The SRAM views are typical only, so every slack that starts or ends at a
