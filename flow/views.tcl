@@ -42,14 +42,33 @@ read_db $view_input/final.odb
 # extracted clock arrival
 set ::clock_tree_built 1
 read_spef $view_input/final_$corner_role.spef
-read_sdc $view_sdc_dir/$mode.sdc
+
+# Read the mode's constraints without their set_driving_cell commands.
+# write_timing_model counts a port's driving cell into every arc from that
+# port (about 25 ps on a clock port), and the parent's own driver would add
+# it again and hide hold misses at the top ('signoff help closing').
+set file [open $view_sdc_dir/$mode.sdc]
+set constraints [read $file]
+close $file
+set removed [regsub -all -line {^[ \t]*set_driving_cell([^\n]*\\\n)*[^\n]*$} $constraints "" constraints]
+if {$removed == 0} {
+  error "views: no set_driving_cell in $view_sdc_dir/$mode.sdc to leave out"
+}
+set view_sdc $view_output/${mode}_${corner_role}_without_drivers.sdc
+set file [open $view_sdc w]
+puts -nonewline $file $constraints
+close $file
+read_sdc $view_sdc
+file delete $view_sdc
+puts "views: $removed set_driving_cell commands of $mode.sdc left out"
 
 # Write the timing model of this mode and corner
 set library $view_output/${design}_${mode}_$corner_role.lib
 write_timing_model -library_name ${design}_${mode}_$corner_role $library
 puts "views: $library"
 
-# Write the constraints as read, once for each mode
+# Write the constraints as read, without the driving cells, once for each
+# mode
 if {$corner_role eq "slow"} {
   write_sdc $view_output/${design}_$mode.sdc
   puts "views: $view_output/${design}_$mode.sdc"
