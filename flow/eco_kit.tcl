@@ -94,32 +94,7 @@ foreach name [dict get $swap nets] {
   dict set touched [string map {\\ {}} $name] 1
 }
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  set in [open $eco_dir/frozen_$corner.spef]
-  set out [open $eco_dir/frozen_${corner}_untouched.spef w]
-  set names [dict create]
-  set skip 0
-  set dropped 0
-  while {[gets $in line] >= 0} {
-    if {[regexp {^\*D_NET (\S+)} $line -> key]} {
-      set name [string map {\\ {}} [expr {[dict exists $names $key] ? [dict get $names $key] : $key}]]
-      set skip [dict exists $touched $name]
-      incr dropped $skip
-    } elseif {[regexp {^(\*[0-9]+) (\S+)$} $line -> key name]} {
-      dict set names $key $name
-    }
-    if {!$skip} {
-      puts $out $line
-    }
-    if {$skip && [string match {\*END*} $line]} {
-      set skip 0
-    }
-  }
-  close $in
-  close $out
-  read_spef -corner $corner $eco_dir/frozen_${corner}_untouched.spef
-  puts "eco_kit: $dropped of [dict size $touched] touched nets left out of the $corner parasitics"
-}
+read_untouched_spef $eco_dir/frozen $touched
 report_state "banned cells replaced, new wires estimated"
 
 # Repair slew and capacitance, then setup and hold with a margin. The limits

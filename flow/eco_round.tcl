@@ -33,6 +33,39 @@ proc extract_corners {odb prefix} {
   puts "eco: parasitics of $odb from $rcx_rules_dir read from ${prefix}_slow.spef, ${prefix}_fast.spef"
 }
 
+# Read the extraction in PREFIX_slow.spef and PREFIX_fast.spef again after
+# an edit, without the nets named in the dict TOUCHED: their SPEF networks
+# still end on the pins they had, and they keep the placement estimate,
+# which must be made first
+proc read_untouched_spef {prefix touched} {
+  foreach corner {slow fast} {
+    set in [open ${prefix}_$corner.spef]
+    set out [open ${prefix}_${corner}_untouched.spef w]
+    set names [dict create]
+    set skip 0
+    set dropped 0
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\*D_NET (\S+)} $line -> key]} {
+        set name [string map {\\ {}} [expr {[dict exists $names $key] ? [dict get $names $key] : $key}]]
+        set skip [dict exists $touched $name]
+        incr dropped $skip
+      } elseif {[regexp {^(\*[0-9]+) (\S+)$} $line -> key name]} {
+        dict set names $key $name
+      }
+      if {!$skip} {
+        puts $out $line
+      }
+      if {$skip && [string match {\*END*} $line]} {
+        set skip 0
+      }
+    }
+    close $in
+    close $out
+    read_spef -corner $corner ${prefix}_${corner}_untouched.spef
+    puts "eco: $dropped of [dict size $touched] touched nets left out of the $corner parasitics"
+  }
+}
+
 # Print the electrical misses and the slack at both corners
 proc report_state {label} {
   set slew [sta::max_slew_violation_count]
@@ -208,6 +241,46 @@ proc place_only {cells} {
   }
 }
 
+# Route in detail, and where the router stops on a pin without an access
+# point (DRT-1231), drop the wires of that pin's net and route again. On a
+# routed block this happens on nets that the edit never touched ('signoff
+# help closing', ECOs).
+proc detailed_route_retry {report} {
+  global droute_end_iteration
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    file delete $report
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -droute_end_iter $droute_end_iteration -output_drc $report -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {[llength $pins] == 0} {
+      error "eco: detailed route failed: $message"
+    }
+    foreach {line name} $pins {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $name]]
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: detailed route stopped on $name, which names no connected pin"
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "eco: $name had no access point, wires of [[$iterm getNet] getName] dropped"
+    }
+    puts "eco: detailed route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins, routing again"
+  }
+  error "eco: detailed route still stops on pins without access points after 3 attempts"
+}
+
 # Route the nets whose pins changed or moved. Their wires are dropped, so
 # that the router connects them afresh, and every other net keeps its wires.
 proc route_changes {dir} {
@@ -228,11 +301,7 @@ proc route_changes {dir} {
   global_route -end_incremental -congestion_report_file $dir/congestion_eco.rpt
   report_time "global route done"
 
-  file delete $dir/eco_drc.rpt
-  detailed_route \
-    -droute_end_iter $droute_end_iteration \
-    -output_drc $dir/eco_drc.rpt \
-    -verbose 1
+  detailed_route_retry $dir/eco_drc.rpt
   report_time "detailed route done"
 
   # Repair antennas for a few rounds at most, while each round lowers the
@@ -275,10 +344,7 @@ proc route_changes {dir} {
       global_route -congestion_iterations $congestion_iterations
     }
     check_placement
-    detailed_route \
-      -droute_end_iter $droute_end_iteration \
-      -output_drc $dir/eco_drc.rpt \
-      -verbose 1
+    detailed_route_retry $dir/eco_drc.rpt
     report_time "antenna round $round routed"
     set last_count $antenna_nets
   }
