@@ -55,6 +55,11 @@ set route_max_wire_length 500
 # Start detailed routing only if setup is within this of closure at global route
 set route_wns_floor -0.3
 
+# Post-route stage: an SRAM pin net that the kit's extraction reads over
+# this load (fF) at the slow corner loses its wires and is routed again.
+# The pin target is 22 fF.
+set sram_pin_route_load 20.0
+
 # Antennas
 set diode_master sky130_fd_sc_hd__diode_2
 # Two passes at global route. Later passes mostly add diodes that find no

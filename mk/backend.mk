@@ -11,14 +11,15 @@ CLOCK_DUMPS := $(foreach mode,func shift,$(foreach corner,slow typical fast,buil
 CLOCK_SCALED_RULES ?= build/kit_update
 CLOCK_SCALED_DUMPS := $(foreach mode,func shift,$(foreach corner,slow typical fast,build/clock_scaled/$(mode)_$(corner).txt))
 
-.PHONY: cts route eco final views picture check-clock-tree check-clock-tree-margin check-clock-tree-scaled \
+.PHONY: cts route post-route eco final views picture check-clock-tree check-clock-tree-margin check-clock-tree-scaled \
   check-sram-pins check-sram-pins-selftest \
   check-clock-tree-selftest
 
 $(eval $(call stamp,cts,$(CTS_INPUT) flow/cts.tcl flow/clock_rc.tcl constraints/func.sdc $(BACKEND_COMMON)))
 $(eval $(call stamp,route,build/cts/cts.odb flow/route.tcl constraints/func.sdc $(BACKEND_COMMON)))
 $(eval $(call stamp,eco,build/route/route.odb flow/eco.tcl flow/eco_round.tcl flow/clock_rc.tcl constraints/func.sdc $(BACKEND_COMMON)))
-$(eval $(call stamp,final,build/route/route.odb flow/final.tcl $(BACKEND_COMMON)))
+$(eval $(call stamp,post,build/route/route.odb flow/post_route.tcl flow/eco_round.tcl flow/clock_rc.tcl constraints/func.sdc $(BACKEND_COMMON)))
+$(eval $(call stamp,final,build/route/post.odb flow/final.tcl $(BACKEND_COMMON)))
 $(eval $(call stamp,views,build/route/final.odb build/route/final_slow.spef build/route/final_typical.spef build/route/final_fast.spef flow/views.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND_COMMON)))
 $(eval $(call stamp,clock,$(CLOCK_ODB) scripts/clock_tree_dump.tcl flow/clock_rc.tcl constraints/func.sdc constraints/shift.sdc flow/settings.tcl))
 $(eval $(call stamp,clock_scaled,$(CLOCK_ODB) $(foreach rules,max nom min,$(CLOCK_SCALED_RULES)/rules.openrcx.sky130A.$(rules).calibre) scripts/clock_tree_dump.tcl flow/clock_rc.tcl constraints/func.sdc constraints/shift.sdc flow/settings.tcl))
@@ -35,6 +36,12 @@ build/route/route.odb: build/stamps/route.sha
 	@mkdir -p build/route
 	$(BACKEND_RUN) flow/route.tcl 2>&1 | tee build/route/route.log | grep -E "^route|GRT-0018|^checkpoint|Error|ERROR"
 
+# Post-route stage on the kit's extraction: SRAM clock pins balanced, SRAM
+# pin nets over their load routed again, slew and hold repaired
+post-route: build/route/post.odb
+build/route/post.odb: build/stamps/post.sha
+	$(BACKEND_RUN) flow/post_route.tcl 2>&1 | tee build/route/post.log | grep -E "^post_route|^eco|^checkpoint|Error|ERROR"
+
 # Repair round on the extracted routed database, outside the main path
 # until its detailed route converges in time
 eco: build/route/eco.odb
@@ -44,7 +51,7 @@ build/route/eco.odb: build/stamps/eco.sha
 # Fill, final database, netlist, DEF, SPEF by corner and GDS
 final: build/route/final.gds
 build/route/final.odb build/route/final.v build/route/final.gds build/route/final_slow.spef build/route/final_typical.spef build/route/final_fast.spef &: build/stamps/final.sha
-	$(BACKEND_RUN) flow/final.tcl 2>&1 | tee build/route/final.log | grep -E "^final|^checkpoint|Error|ERROR"
+	FINAL_INPUT=build/route/post.odb $(BACKEND_RUN) flow/final.tcl 2>&1 | tee build/route/final.log | grep -E "^final|^checkpoint|Error|ERROR"
 
 # Picture of the routed GDS for the run records
 picture: build/route/layout.png
