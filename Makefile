@@ -9,6 +9,9 @@ export THREADS
 PYTHON ?= python3
 OPENROAD := openroad -no_init -exit
 SIGNOFF_CONFIG := signoff/mcor.toml
+# Checks that the sign-off command runs side by side. Six leave room for
+# the eight threads of the kit update ECO, which runs at the same time.
+SIGNOFF_JOBS ?= 6
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 export RTL_FILES
@@ -18,18 +21,20 @@ KIT_VIEWS := $(foreach master,$(SRAM_MASTERS),build/kit/$(master).lib build/kit/
 SYNTH_VIEWS := $(foreach master,$(SRAM_MASTERS),build/kit/$(master).lib)
 OUTLINE_FIXED := $(wildcard flow/outline_fixed.tcl)
 
-.PHONY: reset-x-check formal formal-selftest own-checks signoff all synth floorplan pdn scan taps place report ci ci-flow check-flow \
+.PHONY: reset-x-check formal formal-selftest own-checks signoff signoff-frozen signoff-eco all synth floorplan pdn scan taps place report ci ci-flow check-flow \
   check-floorplan check-floorplan-selftest signoff-early clean FORCE
 
 all: place
 
 # Content stamps. A stage reruns when the content of its inputs changes, not
-# their dates, because a fresh checkout lays every file anew.
+# their dates, because a fresh checkout lays every file anew. The new sum
+# takes the shell's process number, so that two makes side by side never
+# write the same file.
 define stamp
 build/stamps/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+	@sha256sum $(2) > $$@.new.$$$$$$$$
+	@if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; echo "stamp: $(1) inputs changed"; fi
 endef
 
 include mk/cases.mk
@@ -157,21 +162,51 @@ formal-selftest:
 
 OWN_CHECKS := check-floorplan check-clock-tree check-clock-tree-margin check-clock-tree-scaled check-clock-tree-selftest \
   check-sram-pins check-sram-pins-selftest check-scan-shift check-scan-shift-selftest reset-x-check \
-  formal formal-selftest check-kit-update check-kit-update-selftest check-handoff
+  formal formal-selftest check-kit-update check-kit-update-selftest check-handoff check-handoff-selftest
 own-checks: $(OWN_CHECKS)
 
-# Full rebuild to GDS, the whole sign-off and our own checks, outside CI.
-# Every check runs even after another has failed, and the target fails at
-# the end if any did.
-signoff: final views picture handoff
+# Own checks of the updated block after the kit update ECO
+ECO_OWN_CHECKS := check-kit-swap check-eco-cells-selftest check-eco-banned check-eco-kept check-eco-clock-tree \
+  check-handoff-eco
+SIGNOFF_ECO_CONFIG := signoff/mcor_eco.toml
+
+# Full rebuild of both blocks to GDS, the whole sign-off of each and every
+# own check, outside CI. The frozen block's sign-off runs while the kit
+# update ECO builds the updated block from the frozen final database. Every
+# check runs even after another has failed, and the target fails at the end
+# if any did. Each half writes the checks that failed into build/signoff/.
+signoff:
+	@mkdir -p build/signoff
+	@rm -f build/signoff/frozen.result build/signoff/eco.result
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory -j2 signoff-frozen signoff-eco
+	@failed="$$(cat build/signoff/frozen.result build/signoff/eco.result)"; \
+	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed:" $$failed; exit 1; fi; \
+	echo "make signoff: every check of both blocks passed"
+
+# Frozen block: views, picture, hand-off, sign-off with --record, own checks
+signoff-frozen: views picture handoff
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/mcor --record -j $(BACKEND_THREADS) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/mcor --record -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  echo "own check: $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every check passed"
+	echo "$$failed" > build/signoff/frozen.result; \
+	echo "signoff-frozen: failed:$${failed:- none}"
+
+# Updated block: kit update, ECO, views, picture, hand-off, sign-off with
+# --record, own checks. Make passes no -o to a sub-make, so the own checks
+# name the frozen input and the ECO's outputs old.
+signoff-eco: eco-kit eco-picture handoff-eco
+	@failed=""; \
+	signoff run $(SIGNOFF_ECO_CONFIG) --out build/signoff/mcor_eco --record -j $(SIGNOFF_JOBS) || failed="$$failed signoff-eco"; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  echo "own check: $$check"; \
+	  $(MAKE) --no-print-directory $(ECO_KIT_KEEP) $$check || failed="$$failed $$check"; \
+	done; \
+	echo "$$failed" > build/signoff/eco.result; \
+	echo "signoff-eco: failed:$${failed:- none}"
 
 clean:
 	rm -rf build/synth build/floorplan build/pdn build/scan build/taps build/place build/scan_stitch build/cts build/route build/clock build/views build/stamps

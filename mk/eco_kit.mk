@@ -7,7 +7,7 @@ ECO_KIT_OUTPUTS := $(foreach file,final.odb final.gds final.v final_slow.spef fi
 ECO_CLOCK_DUMPS := $(foreach mode,func shift,$(foreach corner,slow typical fast,build/clock_eco/$(mode)_$(corner).txt))
 ECO_CELL_CHECK := $(PYTHON) scripts/eco_cell_check.py
 
-.PHONY: eco-kit check-eco-banned check-eco-kept check-eco-clock-tree check-eco-cells-selftest eco-kit-checks
+.PHONY: eco-kit eco-picture check-eco-banned check-eco-kept check-eco-clock-tree check-eco-cells-selftest eco-kit-checks
 
 $(eval $(call stamp,eco_kit,$(ECO_KIT_INPUT) $(ECO_KIT_RULES) $(KIT_UPDATE_DIR)/setRC.tcl $(KIT_UPDATE_DIR)/banned_cells.txt \
   flow/eco_kit.tcl flow/eco.tcl flow/eco_round.tcl flow/kit_swap.tcl flow/final.tcl $(KIT_UPDATE_DIR)/clock_rc.tcl $(KIT_UPDATE_DIR)/signal_rc.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND_COMMON)))
@@ -16,20 +16,39 @@ $(eval $(call stamp,eco_cells,build/eco_kit/final.odb scripts/eco_cell_dump.tcl)
 $(eval $(call stamp,clock_eco,build/eco_kit/final.odb $(ECO_KIT_RULES) scripts/clock_tree_dump.tcl constraints/func.sdc constraints/shift.sdc flow/settings.tcl))
 
 # Swap and repair round on the frozen database with the updated rules and
-# cells, a second repair round on the extraction of the routed swap, then
-# fill, extraction with the updated rules, GDS and the SDC by mode. The
-# second round is needed because the swapped nets route longer than their
-# estimate.
+# cells, then repair rounds, each on the extraction of the last routed
+# result, until that extraction shows no slew, capacitance, setup or hold
+# miss or ECO_KIT_ROUNDS rounds have run in all. Then fill, extraction with
+# the updated rules, GDS and the SDC by mode. Repair rounds are needed
+# because the swapped nets route longer than their estimate (eco-04).
+ECO_KIT_ROUNDS ?= 4
+ECO_KIT_CLEAN := ^eco: after routing: 0 slew and 0 capacitance misses, setup WNS [0-9.]+ ns TNS [-0-9.]+ ns, hold WNS [0-9.]+ ns
 eco-kit: build/eco_kit/final.gds
 $(ECO_KIT_OUTPUTS) &: build/stamps/eco_kit.sha
 	@mkdir -p build/eco_kit
 	ECO_INPUT=$(ECO_KIT_INPUT) ECO_DIR=build/eco_kit KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) $(BACKEND_RUN) flow/eco_kit.tcl 2>&1 \
 	  | tee build/eco_kit/eco_kit.log | grep -E "^eco|^checkpoint|Error|ERROR"
-	ECO_INPUT=build/eco_kit/eco.odb ECO_OUTPUT=build/eco_kit/repaired.odb KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) $(BACKEND_RUN) flow/eco.tcl 2>&1 \
-	  | tee build/eco_kit/repair.log | grep -E "^eco|^checkpoint|Error|ERROR"
-	FINAL_INPUT=build/eco_kit/repaired.odb FINAL_DIR=build/eco_kit RCX_RULES_DIR=$(KIT_UPDATE_DIR) $(BACKEND_RUN) flow/final.tcl 2>&1 \
+	@input=build/eco_kit/eco.odb; log=build/eco_kit/eco_kit.log; \
+	for round in $$(seq 2 $(ECO_KIT_ROUNDS)); do \
+	  state=$$(grep '^eco: after routing:' $$log | tail -1); \
+	  [ -n "$$state" ] || { echo "eco-kit: $$log has no state after routing"; exit 1; }; \
+	  if echo "$$state" | grep -qE '$(ECO_KIT_CLEAN)'; then \
+	    echo "eco-kit: round $$((round - 1)) left no miss, no further round"; break; fi; \
+	  echo "eco-kit: round $$((round - 1)) left misses, repair round $$round"; \
+	  output=build/eco_kit/round$$round.odb; log=build/eco_kit/round$$round.log; \
+	  ECO_INPUT=$$input ECO_OUTPUT=$$output KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) $(BACKEND_RUN) flow/eco.tcl 2>&1 \
+	    | tee $$log | grep -E "^eco|^checkpoint|Error|ERROR"; \
+	  input=$$output; \
+	done; \
+	echo "eco-kit: $$input is the updated block"; \
+	FINAL_INPUT=$$input FINAL_DIR=build/eco_kit RCX_RULES_DIR=$(KIT_UPDATE_DIR) $(BACKEND_RUN) flow/final.tcl 2>&1 \
 	  | tee build/eco_kit/final.log | grep -E "^final|^checkpoint|Error|ERROR"
 	cp constraints/func.sdc constraints/shift.sdc build/eco_kit/
+
+# Picture of the updated block's GDS for the run records
+eco-picture: build/eco_kit/layout.png
+build/eco_kit/layout.png: build/eco_kit/final.gds scripts/layout_picture.py
+	$$PYTHON_EXE scripts/layout_picture.py build/eco_kit/final.gds $@
 
 # Cell lists of the frozen and the updated database
 build/eco_kit/frozen_cells.txt: build/stamps/eco_frozen_cells.sha

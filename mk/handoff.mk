@@ -69,7 +69,10 @@ build/handoff/mcor_eco/MANIFEST: $(HANDOFF_ECO_SCRIPTS) mk/handoff.mk build/view
 # Every expected file is present and matches its manifest line
 HANDOFF_FILES := MANIFEST mcor.gds $(HANDOFF_VIEWS) $(foreach corner,$(HANDOFF_CORNERS),mcor_$(corner).spef)
 HANDOFF_FOLDER ?= build/handoff/mcor
-.PHONY: check-handoff check-handoff-selftest
+.PHONY: check-handoff check-handoff-eco check-handoff-selftest
+check-handoff-eco:
+	$(MAKE) --no-print-directory check-handoff HANDOFF_FOLDER=build/handoff/mcor_eco
+
 check-handoff:
 	@sums=$$(mktemp); trap 'rm -f $$sums' EXIT; \
 	cd $(HANDOFF_FOLDER) || { echo "check-handoff: FAIL no folder $(HANDOFF_FOLDER)"; exit 1; }; \
