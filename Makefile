@@ -33,8 +33,8 @@ all: place
 define stamp
 build/stamps/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new.$$$$$$$$
-	@if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; echo "stamp: $(1) inputs changed"; fi
+	@new=$$@.new.$$$$$$$$; sha256sum $(2) > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "stamp: $(1) inputs changed"; fi
 endef
 
 include mk/cases.mk
