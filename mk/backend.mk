@@ -1,8 +1,12 @@
 # MCOR back end: clock tree, routing, final database and hand-off views
 
 # Back-end runs take 8 threads unless THREADS is given on the command line
-# or in the environment
+# or in the environment. The value is passed down, because the top-level
+# make exports THREADS, which a sub-make would otherwise read as given.
+ifeq ($(origin BACKEND_THREADS),undefined)
 BACKEND_THREADS := $(if $(filter command line environment,$(origin THREADS)),$(THREADS),8)
+endif
+export BACKEND_THREADS
 BACKEND_RUN := THREADS=$(BACKEND_THREADS) $(OPENROAD)
 BACKEND_COMMON := $(FLOW_COMMON) flow/settings_backend.tcl
 CTS_INPUT ?= build/scan_stitch/stitched.odb
