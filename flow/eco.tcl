@@ -62,6 +62,9 @@ report_time "loaded"
 # Remove any fill and note the layout before the edits. Antennas are
 # repaired only once the patch is routed, so that no diode joins the patch.
 remove_fill
+set stage_script flow/eco.tcl
+set drop_list $eco_dir/[file rootname [file tail $eco_output]]_drop_list.txt
+start_drop_list
 record_layout
 
 # Open the global routes for the edits

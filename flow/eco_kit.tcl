@@ -53,6 +53,9 @@ report_time "loaded"
 
 # Remove the fill and note the layout before the edits
 remove_fill
+set stage_script flow/eco_kit.tcl
+set drop_list $eco_dir/eco_drop_list.txt
+start_drop_list
 record_layout
 
 # Open the global routes for the edits

@@ -241,44 +241,74 @@ proc place_only {cells} {
   }
 }
 
-# Route in detail, and where the router stops on a pin without an access
-# point (DRT-1231), drop the wires of that pin's net and route again. On a
-# routed block this happens on nets that the edit never touched ('signoff
-# help closing', ECOs).
-proc detailed_route_retry {report} {
-  global droute_end_iteration
+# Pins without an access point. Where the router stops on one (DRT-1231),
+# which happens on a routed block on nets that no edit touched ('signoff
+# help closing', ECOs), the session cannot route again: a second
+# detailed_route in it started from the failed attempt's 1,529 violations
+# and stalled at about 1,550 (trial on signoff-07). So the stage names the
+# pins in its drop list and runs again in a fresh session, which drops the
+# wires of those pins' nets before its edits. A stage sets stage_script and
+# drop_list before it calls start_drop_list.
+proc start_drop_list {} {
+  global drop_list
   set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    file delete $report
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -droute_end_iter $droute_end_iteration -output_drc $report -verbose 1
-    } message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {[llength $pins] == 0} {
-      error "eco: detailed route failed: $message"
-    }
-    foreach {line name} $pins {
-      set iterm [$block findITerm $name]
-      if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {\\ {}} $name]]
-      }
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco: detailed route stopped on $name, which names no connected pin"
-      }
-      set wire [[$iterm getNet] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      puts "eco: $name had no access point, wires of [[$iterm getNet] getName] dropped"
-    }
-    puts "eco: detailed route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins, routing again"
+  if {![info exists ::env(ECO_ATTEMPT)]} {
+    file delete $drop_list
+    return
   }
-  error "eco: detailed route still stops on pins without access points after 3 attempts"
+  set file [open $drop_list]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  foreach name $names {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $name]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: drop list names $name, which is no connected pin"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: attempt $::env(ECO_ATTEMPT), wires of [[$iterm getNet] getName] dropped for $name"
+  }
+}
+
+# Route in detail, or on DRT-1231 add the pins to the drop list and run the
+# whole stage again in a fresh session, three attempts at most
+proc detailed_route_checked {report} {
+  global droute_end_iteration drop_list stage_script
+  file delete $report
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -droute_end_iter $droute_end_iteration -output_drc $report -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  set pins {}
+  foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+    lappend pins $name
+  }
+  if {[llength $pins] == 0} {
+    error "eco: detailed route failed: $message"
+  }
+  set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+  if {$attempt >= 3} {
+    error "eco: detailed route stopped on pins without access points in attempt $attempt: $pins"
+  }
+  set file [open $drop_list a]
+  foreach name $pins {
+    puts $file $name
+  }
+  close $file
+  puts "eco: attempt $attempt stopped on [llength $pins] pins without access points ([join $pins { }]),\
+    running $stage_script again in a fresh session"
+  set ::env(ECO_ATTEMPT) [expr {$attempt + 1}]
+  exec openroad -no_init -exit $stage_script >@ stdout 2>@ stderr
+  exit 0
 }
 
 # Route the nets whose pins changed or moved. Their wires are dropped, so
@@ -301,7 +331,7 @@ proc route_changes {dir} {
   global_route -end_incremental -congestion_report_file $dir/congestion_eco.rpt
   report_time "global route done"
 
-  detailed_route_retry $dir/eco_drc.rpt
+  detailed_route_checked $dir/eco_drc.rpt
   report_time "detailed route done"
 
   # Repair antennas for a few rounds at most, while each round lowers the
@@ -344,7 +374,7 @@ proc route_changes {dir} {
       global_route -congestion_iterations $congestion_iterations
     }
     check_placement
-    detailed_route_retry $dir/eco_drc.rpt
+    detailed_route_checked $dir/eco_drc.rpt
     report_time "antenna round $round routed"
     set last_count $antenna_nets
   }

@@ -111,6 +111,9 @@ proc report_clock_window {port label} {
 }
 
 remove_fill
+set stage_script flow/post_route.tcl
+set drop_list $post_dir/post_drop_list.txt
+start_drop_list
 record_layout
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
