@@ -280,4 +280,43 @@ Closure findings
      - An unbounded proof (PDR) over any number of flushes and core
        resets, with the handshake bounds proven and reached by covers
      - ``make formal``, ``make formal-selftest``
-
+   * - C8
+     - The clock tree missed its 0.45 ns skew margin (0.476 ns, signoff-07)
+       on two SRAM clock pins that the extraction puts ahead of every
+       register (``u_template0.u_macro/clk0`` 2.152 ns,
+       ``u_template1.u_macro/clk1`` 2.179 ns, registers from 2.209 ns). The
+       tree stage's estimate of the SRAM pins was off from the extraction
+       by -0.41 to +0.47 ns, so they cannot be balanced there
+     - minor
+     - A post-route stage on the kit's extraction puts a ``clkbuf_16`` at
+       every SRAM clock pin that arrives before the first register. The
+       SRAM read paths keep 3 ns or more of setup slack
+     - post-01, the next clean sign-off run
+   * - C9
+     - One dout pin's 14 um net to its buffer was routed on a 180 um loop
+       through the crowded met3 band above the macro (49.3 fF against
+       27.56 fF, signoff-07), and five more SRAM pin nets read 20 to 57 fF
+     - serious
+     - The post-route stage drops the wires of every SRAM pin net over
+       20 fF on the extraction and routes them again
+     - post-01, the next clean sign-off run
+   * - C10
+     - Every detailed route on a reloaded routed database (a one-net
+       reroute, the post-route stage, the kit update ECO) stopped on
+       DRT-1231 at ``u_parser.g_sign_pair[7].u_gate.u_cell_413/CLK``, a
+       clock pin that no edit touched. Routing again in the same session
+       started from the failed attempt's 1,529 violations and stalled at
+       about 1,550
+     - serious
+     - The stage writes the pins to a drop list and runs again in a fresh
+       session, which drops those pins' net wires before its edits
+     - post-01
+   * - C11
+     - The hand-off timing models counted the constraints' ``buf_4`` on the
+       clock ports into every arc: ``clk_core``'s fast clock tree path read
+       0.765 ns with it and 0.686 ns without, which would hide hold misses
+       at the parent
+     - serious
+     - The views are written from the constraints without their
+       ``set_driving_cell`` commands
+     - the views of the next clean sign-off run

@@ -33,7 +33,8 @@ is named ``mcor`` in each.
    * - ``mcor_slow.spef``, ``mcor_typical.spef``, ``mcor_fast.spef``
      - parasitics of the routed block at each corner
    * - ``mcor_func.sdc``, ``mcor_shift.sdc``
-     - the block's constraints for each mode, as the timer read them
+     - the block's constraints for each mode, as the timer read them for the
+       timing models (without the ports' driving cells)
    * - ``MANIFEST``
      - source commit, the sha256 of every file and of the flow scripts that
        made them
@@ -174,8 +175,13 @@ Every budget below is the time used outside the block, counted from the
 mean clock arrival at the block's registers. An input must arrive within the
 maximum after that clock edge, and your logic after an output may take up
 to the maximum. The minimum of 0.0 ns means that the block meets hold with
-no delay outside it. The constraints assume a ``sky130_fd_sc_hd__buf_4``
-driving each input and a 10 fF load on each output.
+no delay outside it. The block's own constraints assume a
+``sky130_fd_sc_hd__buf_4`` driving each input and a 10 fF load on each
+output. The timing models and the hand-off SDC are written without those
+driving cells, because a timing model counts a port's driving cell into
+every arc from that port (on ``clk_core`` about 80 ps of the fast corner's
+clock tree path in the signoff-07 database), and your own drivers take
+their place.
 
 .. list-table::
    :header-rows: 1

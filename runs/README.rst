@@ -275,6 +275,16 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      - 0 (DRC and LVS clean), 0 antenna nets
      - 590,192 um2 of cells, 47.2%, 1 capacitance miss
+   * - post-01
+     - 2026-12-25
+     - 1c9912f
+     - post-route stage on signoff-07's routed database, by hand
+     - 0.184
+     - 0.00
+     - 0.037
+     - 0
+     - 0 router violations, 0 antenna nets (no GDS)
+     - clk_core skew 0.407 ns
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build
