@@ -291,7 +291,7 @@ Closure findings
      - A post-route stage on the kit's extraction puts a ``clkbuf_16`` at
        every SRAM clock pin that arrives before the first register. The
        SRAM read paths keep 3 ns or more of setup slack
-     - post-01, the next clean sign-off run
+     - post-01, signoff-08 (skew 0.407 ns)
    * - C9
      - One dout pin's 14 um net to its buffer was routed on a 180 um loop
        through the crowded met3 band above the macro (49.3 fF against
@@ -299,7 +299,7 @@ Closure findings
      - serious
      - The post-route stage drops the wires of every SRAM pin net over
        20 fF on the extraction and routes them again
-     - post-01, the next clean sign-off run
+     - post-01, signoff-08 (worst dout load 22.0 fF)
    * - C10
      - Every detailed route on a reloaded routed database (a one-net
        reroute, the post-route stage, the kit update ECO) stopped on
@@ -310,7 +310,7 @@ Closure findings
      - serious
      - The stage writes the pins to a drop list and runs again in a fresh
        session, which drops those pins' net wires before its edits
-     - post-01
+     - post-01, signoff-08
    * - C11
      - The hand-off timing models counted the constraints' ``buf_4`` on the
        clock ports into every arc: ``clk_core``'s fast clock tree path read
@@ -319,4 +319,5 @@ Closure findings
      - serious
      - The views are written from the constraints without their
        ``set_driving_cell`` commands
-     - the views of the next clean sign-off run
+     - the views of signoff-08 (the fast view's clock tree path of the
+       frozen block reads 0.688 ns)

@@ -5,8 +5,8 @@ MCOR is one flat sky130hd block (``mcor``) with ten SRAM macros, two clocks
 and a single supply. You place it as a hard macro, feed its supply at the
 met5 pins on its west and east edges, and connect its signal pins on the
 west and south edges. Nothing of the parent may be routed over it. The
-figures below are read from the database of run signoff-05 unless another
-run is named.
+figures below are read from the frozen block's database of run signoff-08
+unless another run is named.
 
 Hand-off files
 --------------
@@ -53,8 +53,8 @@ The die is 2,862.12 x 2,208.64 um (6,321,393 um2) with its origin at the
 lower-left corner. The core is inset 10.12 um on the west and east and
 10.88 um on the south and north. No pin is placed on the north or east edge
 apart from the supplies. The spans below are along the edge, measured from
-the die origin, and were read from the signoff-05 database with
-``scripts/pin_table.tcl``.
+the die origin, and were read from the signoff-08 database with
+``scripts/pin_table.tcl`` (the same as in signoff-05).
 
 .. list-table::
    :header-rows: 1
@@ -120,13 +120,14 @@ Clocks
      - 50 ns (20 MHz)
      - 618 flops
 
-The two clocks are asynchronous to each other. Balance your tree to the
-insertion below, which is the clock arrival at the block's sinks from the
-clock pin, taken from the clock tree dumps of signoff-05 (extracted
-parasitics, late arrival with the 1.05 late derate of the constraints). The
-figures are the same in both modes.
+The two clocks are asynchronous to each other. The table gives the clock
+arrival at the block's sinks as the block's own sign-off sees it, from the
+clock tree dumps of signoff-08 (extracted parasitics, late arrival with the
+1.05 late derate of the constraints, and the constraints'
+``sky130_fd_sc_hd__buf_4`` driving the clock pin). The figures are the same
+in both modes.
 
-.. list-table:: Clock insertion in signoff-05 (ns)
+.. list-table:: Clock arrival in signoff-08, block sign-off view (ns)
    :header-rows: 1
 
    * - Corner
@@ -135,28 +136,31 @@ figures are the same in both modes.
      - ``clk_fab`` earliest
      - ``clk_fab`` latest
    * - slow
-     - 2.345
-     - 2.982
-     - 1.236
-     - 1.921
+     - 2.210
+     - 2.617
+     - 1.223
+     - 1.971
    * - typical
-     - 1.311
-     - 1.669
-     - 0.697
-     - 1.059
+     - 1.238
+     - 1.488
+     - 0.689
+     - 1.089
    * - fast
-     - 0.862
-     - 1.101
-     - 0.467
-     - 0.700
+     - 0.805
+     - 0.987
+     - 0.460
+     - 0.720
 
-The timing models carry the same arrivals without the derate as
-``min_clock_tree_path`` and ``max_clock_tree_path`` (``clk_core`` at the slow
-corner 2.233 to 2.840 ns in the views of the signoff-05 database), so a tool
-that reads them gets the insertion from the model.
+Balance your tree to the timing models instead. They carry the insertion
+from the clock pin to the sinks without the derate and without a driving
+cell as ``min_clock_tree_path`` and ``max_clock_tree_path``: ``clk_core``
+rises at 1.893 to 2.281 ns at the slow corner, 1.062 to 1.300 ns at
+typical and 0.688 to 0.861 ns at fast in the ``func`` views of signoff-08.
+The difference to the table is mostly the ``buf_4`` driving the clock pin's
+net, about 0.2 ns at the slow corner, which your own clock driver replaces.
 ``scripts/clock_insertion.py`` prints the table from the dumps in
-``build/clock/``. Note that the ``clk_core`` skew of 0.637 ns at the slow
-corner is over the block's own 0.6 ns limit in signoff-05.
+``build/clock/``. The ``clk_core`` skew is 0.407 ns at the slow corner,
+within the block's 0.6 ns limit and its own 0.45 ns margin.
 
 Resets
 ------
@@ -217,9 +221,9 @@ their place.
 
 Because the budgets follow the mean clock arrival, a late tree in the parent
 takes time from the budget. Run your timing with the block's Liberty model
-and your own tree rather than from these figures alone. In signoff-05 the
-worst setup slack in the block was 0.189 ns and the worst hold slack
-0.030 ns with these budgets.
+and your own tree rather than from these figures alone. In signoff-08 the
+worst setup slack in the block was 0.184 ns and the worst hold slack
+0.037 ns with these budgets.
 
 Power
 -----
@@ -254,9 +258,9 @@ and 10 um deep, on its met5 straps. ``VGND`` pins run from y = 36.48 um and
 alternate every 27.2 um. Abut your met5 ring or straps to the pins on both
 edges, because every other layer under the pins is obstructed.
 
-signoff-05 reports 137.9 mW for the workload. The IR drop check passed
-against its 3% limit in signoff-05, and signoff-04 gave 0.51% (9.2 mV) fed
-at the same pins.
+signoff-08 reports 138.6 mW for the workload, and a static IR drop of
+0.49% (8.76 mV) on ``VPWR`` and 0.45% (8.09 mV) on ``VGND`` fed at these
+pins, against the 3% limit.
 
 Routing over the block
 ----------------------
@@ -265,8 +269,9 @@ Signals inside the block use met1 to met4, clocks met3 and met4, and met5
 carries the supply straps only. The abstract obstructs every layer from li1
 to met5 over the whole outline up to y = 2,198 um, so you can route nothing
 over the block, and your met5 grid must stop at its west and east edges. The
-strip above that, 10.64 um along the north edge, holds no shapes in the
-signoff-05 GDS and is left open in the abstract.
+strip above that, 10.64 um along the north edge, holds no shape that starts
+above y = 2,198 um in the signoff-08 GDS (read with KLayout) and is left
+open in the abstract.
 
 Scan
 ----

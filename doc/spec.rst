@@ -832,12 +832,18 @@ above 16 loads, and leaf nets whose clock pins read over 0.165 ns of slew
 at the slow corner on placement are split in halves. Each SRAM clock pin
 gets a ``clkbuf_16`` beside its nearest leaf, fed from the leaf's input,
 or, when the pin lies more than 250 um away, one beside the branch buffer
-above that leaf and a second one at the pin. On the kit's extraction of
-run signoff-06 the insertion delay is 2.07 to 2.67 ns and the skew
-0.602 ns at the slow corner, and the clock-pin slew at the typical corner
-is at most 103 ps. The earliest sink is an SRAM pin
-(``u_gray3.u_macro/clk0``, 2.068 ns) and the latest a register behind a
-branch net that the leaf splits had loaded to 27 pins (2.671 ns).
+above that leaf and a second one at the pin. The tree stage's estimate of
+the SRAM pins is off from the extraction by -0.41 to +0.47 ns, so the
+post-route stage balances them on the kit's extraction instead: every SRAM
+clock pin that arrives before the first register gets a further
+``clkbuf_16`` at the pin, about 0.2 ns later. On the kit's extraction of
+run signoff-08 the insertion delay is 2.210 to 2.617 ns and the skew
+0.407 ns at the slow corner, and the clock-pin slew at the typical corner
+is at most 104 ps. The two SRAM pins that arrived first (2.152 and
+2.179 ns) got the extra buffer and now arrive at 2.378 and 2.389 ns; the
+earliest sink is ``u_sign1.u_macro/clk1`` (2.210 ns) and the latest
+``u_gray2.u_macro/clk1`` (2.617 ns), whose far-pin buffer is fed through a
+long wire.
 
 
 Scan chains

@@ -285,6 +285,16 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      - 0 router violations, 0 antenna nets (no GDS)
      - clk_core skew 0.407 ns
+   * - signoff-08
+     - 2026-12-25
+     - 1c9912f
+     - full ``make signoff`` of both blocks from a clean checkout; frozen block SIGNOFF PASS
+     - 0.184
+     - 0.00
+     - 0.037
+     - 0
+     - 0 (DRC and LVS clean), 0 antenna nets
+     - 590,772 um2 of cells, 47.2%
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build

@@ -1,0 +1,126 @@
+signoff-08: both blocks in one make signoff; the frozen block signed off
+=========================================================================
+
+.. image:: signoff-08.png
+
+``make signoff`` ran from a clean checkout of 1c9912f with the default
+threads (8 for the back end), started at 09:49 with no other run on the
+machine but the post-01 trial until 10:52. It builds the frozen block to
+its final database, then runs the frozen block's views, hand-off, sign-off
+and own checks side by side with the kit update ECO and the updated
+block's sign-off. Two earlier starts of the same target were stopped within
+minutes and left nothing: one at 5eecc61 on the stamp rule, whose two
+recipe lines named different files, and one at 7f7ed8a whose post-route
+stage had the same-session retry that post-01 records as stalling.
+
+The flow up to the route stage is that of signoff-07, and ``route.odb``
+came out with the same sha256 as signoff-07's. The new post-route stage
+(post-01) then ran on it, and the hand-off views are written without the
+ports' driving cells.
+
+Frozen block
+------------
+
+.. code-block:: text
+
+   route: global route setup WNS 0.085 ns, TNS 0.000 ns, hold WNS 0.050 ns
+   route: antenna round 1, 167 nets over the rule
+   route: antenna round 4, 0 nets over the rule
+   route: 0 antenna nets, 0 detailed route violations
+   eco: attempt 1 stopped on 1 pins without access points (u_parser.g_sign_pair\[7\].u_gate.u_cell_413/CLK), running flow/post_route.tcl again in a fresh session
+   post_route: clock_balance_0 at u_template0.u_macro/clk0, 0.057 ns before the first register
+   post_route: clock_balance_1 at u_template1.u_macro/clk1, 0.029 ns before the first register
+   post_route: 6 SRAM pin nets over 20.0 fF routed again
+   eco: detailed route done at 39.8 min
+   eco: 0 antenna nets, 0 detailed route violations
+   eco: after routing: 0 slew and 0 capacitance misses, setup WNS 0.184 ns TNS 0.000 ns, hold WNS 0.037 ns TNS 0.000 ns
+
+   SIGNOFF PASS mcor: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every own check of the frozen block passed: floorplan, the clock tree
+against its limits, against the 0.45 ns margin and on the kit update's
+scaled rules, the clock tree selftest, the SRAM pins and their selftest,
+the scan shift and its selftest, the four-state reset check, the FIFO
+proof and its selftest, the kit update check and its selftest, and the
+hand-off folder and its selftest (the lines of each are in the run's log,
+``build/signoff.log`` of the checkout; the post-route stage's figures
+equal post-01's).
+
+``lock`` is not applicable because the clean checkout lies outside the
+working tree that holds the locked folder; ``signoff lock`` passes in the
+working checkout. ``record`` wrote the figures to ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-07
+     - signoff-08
+   * - sign-off verdict
+     - FAIL, 26 passed
+     - PASS, 28 passed
+   * - setup, hold (ns)
+     - +0.174, +0.029
+     - +0.184, +0.037
+   * - slew and capacitance misses
+     - 0, 1 pin (49.3 fF)
+     - 0, 0 (worst ``u_template0.u_macro/dout1[29]`` 22.0 fF of 27.56)
+   * - worst SRAM input slew, worst dout load at ss
+     - 0.350 ns, 49.3 fF
+     - 0.344 ns, 22.00 fF
+   * - clk_core insertion at ss (ns)
+     - 2.152 to 2.628
+     - 2.210 to 2.617
+   * - clk_core skew at ss (ns), margin 0.45
+     - 0.476
+     - 0.407
+   * - clock-pin slew at tt (ps), margin 140
+     - 104
+     - 104
+   * - the same tree on the scaled rules: insertion, skew, slew
+     - 2.774 ns, 0.535 ns, 110 ps
+     - 2.762 ns, 0.498 ns, 110 ps
+   * - antenna nets, opens, router violations
+     - 0, 0, 0
+     - 0, 0, 0
+   * - DRC, LVS
+     - clean
+     - clean
+   * - power, IR drop
+     - 138.5 mW, 0.49%
+     - 138.6 mW, 0.49% (8.76 mV)
+   * - cell area, utilization
+     - 590,192 um2, 47.2%
+     - 590,772 um2, 47.2%
+
+Worst paths by group, from the sign-off command's slack check:
+
+.. code-block:: text
+
+   setup/func/ss_100C_1v60         0.18433 ns  u_fine.product[1][2]$_DFF_P_/Q to u_fine.product_sum[0][17]$_DFF_P_/D
+   output_setup/func/ss_100C_1v60  5.1181 ns   u_result.m_res_tvalid$_DFFE_PN0P_/Q to m_res_tvalid
+   hold/func/ss_100C_1v60          0.22457 ns  u_ingest.in_data[52]$_DFFE_PP_/Q to u_ingest.g_word[5].word[52]$_DFF_P_/D
+   output_hold/func/ss_100C_1v60   0.62303 ns  u_ingest.s_axis_tready$_DFF_PN0_/Q to s_axis_tready
+   setup/func/tt_025C_1v80         4.3573 ns   u_template1.u_macro/dout1[14] to u_fine.template_capture[46]$_DFF_P_/D
+   hold, all corners and modes     0.036622 ns (ff_n40C_1v95)
+
+Weaknesses seen in this run:
+
+- ``u_template0.u_macro/dout1[29]`` reads 22.00 fF at ss, on the 22 fF
+  target of the SRAM pin check. The check compares the table's value,
+  which is rounded to 0.01 fF, so a load of up to 22.005 fF passes it.
+  The net was routed again by the post-route stage and came back the same.
+- Three ``u_gray2`` inputs and ``u_template0.u_macro/addr1[0]`` read 20.9
+  to 56.7 fF of net load after routing again. Their slew is within 0.8 ns,
+  which is what the inputs are held to; why the nets are that long was not
+  traced.
+- Every incremental detailed route on this database meets DRT-1231 at the
+  same clock gate pin, and the stage runs twice (about 5 minutes lost).
+- The SRAM views are typical only, so the slacks at SRAM pins are
+  estimates.
+
+Updated block
+-------------
+
+The kit update ECO ran from the frozen final database of this run, side by
+side with the frozen block's sign-off. Its figures follow.

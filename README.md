@@ -11,60 +11,58 @@ gray planes at the 3x3 offsets around each peak and picks the winner by
 cross-multiplication. The block is one flat sky130hd level, `mcor`, with
 ten SRAM macros.
 
-![Routed layout, run signoff-07](runs/signoff-07.png)
+![Routed layout, run signoff-08](runs/signoff-08.png)
 
-The picture is the routed GDS of run signoff-07 (sign macros along the
-north edge, the fine block's six macros in the south-east, the result macro
-in the south-west, logic between them and along the west pins).
+The picture is the routed GDS of the frozen block in run signoff-08 (sign
+macros along the north edge, the fine block's six macros in the south-east,
+the result macro in the south-west, logic between them and along the west
+pins).
+
+## Release 1.0
+
+Release 1.0 is commit 1c9912f: the RTL of 89da760 (frozen), the flow, the
+constraints and both sign-off configurations. Run signoff-08 is one
+`make signoff` of both blocks from a clean checkout of that commit.
+
+- **The frozen block is signed off**: `signoff run signoff/mcor.toml`
+  ended SIGNOFF PASS with 28 checks passed, and every own check of the
+  frozen block passed, the margins of the late kit update included.
+- **The updated block (after the late kit update) is not signed off.**
+  Its ECO ran inside the same `make signoff`; see below for how far it
+  came.
 
 ## Targets and results
 
-All figures come from run signoff-07, one `make signoff` from a clean
-checkout of commit fa24e2b (RTL of 89da760, 24 lanes), unless the row names
-another run. The block is **not signed off**: the sign-off command ended
-SIGNOFF FAIL with 26 checks passed. Electrical failed on one SRAM output
-pin over its capacitance limit, and antenna failed only because the
-checkout's pending list still held rows under which nothing failed. Two own
-checks failed: the clock tree's skew margin and the SRAM pin check (the
-same dout pin). `signoff/pending` lists every miss with its figure. The
-commits after fa24e2b change records, documents, the SRAM pin table script
-and the kit update ECO, not the frozen block's flow.
-
-| Target | Limit | Measured | Run |
+| Target | Limit | Frozen block | Run |
 |---|---|---|---|
-| Setup, both modes, all corners, 5% OCV | >= 0 | +0.174 ns (func, ss_100C_1v60) | signoff-07 |
-| Hold, both modes, all corners | >= 0 | +0.029 ns (ff_n40C_1v95) | signoff-07 |
-| clk_core insertion to every flop and SRAM clock pin, ss_100C_1v60 | 3.2 ns (2.9 ns margin) | 2.152 to 2.628 ns | signoff-07, `make check-clock-tree` |
-| clk_core skew, ss_100C_1v60 | 0.6 ns (0.45 ns margin) | 0.476 ns: within the limit, **over the margin** | signoff-07, `make check-clock-tree` |
-| Clock-pin slew at typical | 150 ps (140 ps margin) | 104 ps | signoff-07 |
-| The same tree with the kit update's scaled rules | 3.2 ns, 0.6 ns, 150 ps | 2.774 ns, 0.535 ns, 110 ps | signoff-07, `make check-clock-tree-scaled` |
-| Port register skew | 2% / 3% of the period | 0.543 ns, passes | signoff-07 |
-| Slew (SDC 1.0 ns), capacitance | none over | 0 slew misses; 1 SRAM dout pin over capacitance (`u_template0.u_macro/dout1[14]`, 49.3 fF at ss) | signoff-07 |
-| SRAM input slew, dout load at ss | 0.8 ns, 22 fF | worst input 0.350 ns; 1 dout pin at 49.3 fF | signoff-07, `make check-sram-pins` |
-| Antennas | none | 0 nets | signoff-07 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 opens, DRC and LVS clean (SRAMs as black boxes) | signoff-07 |
-| Global route overflow, met1 to met4 | 0 | 0 | signoff-07 |
-| Static IR drop per rail | 3% | 0.49% (8.7 mV) at 138.5 mW of workload power | signoff-07 |
-| Crossings, equivalence with the netlist and the RTL | pass | pass | signoff-07 |
-| Die area (outline fixed at RTL freeze) | 6,320,000 to 6,322,000 um2 | 6,321,392.7 um2 | signoff-07 |
-| Starting utilization at 1.3:1 | 45% | 45.0% at global placement, 47.2% routed | place-09, signoff-07 |
-| Standard cells (estimate) | about 38,000 | 40,799 after synthesis, 8,510 flops | signoff-07 |
+| Setup, both modes, all corners, 5% OCV | >= 0 | +0.184 ns (func, ss_100C_1v60) | signoff-08 |
+| Hold, both modes, all corners | >= 0 | +0.037 ns (ff_n40C_1v95) | signoff-08 |
+| clk_core insertion to every flop and SRAM clock pin, ss_100C_1v60 | 3.2 ns (2.9 ns margin) | 2.210 to 2.617 ns | signoff-08, `make check-clock-tree` |
+| clk_core skew, ss_100C_1v60 | 0.6 ns (0.45 ns margin) | 0.407 ns | signoff-08, `make check-clock-tree` |
+| Clock-pin slew at typical | 150 ps (140 ps margin) | 104 ps | signoff-08 |
+| The same tree on the kit update's scaled rules | 3.2 ns, 0.6 ns, 150 ps | 2.762 ns, 0.498 ns, 110 ps | signoff-08, `make check-clock-tree-scaled` |
+| Port register skew | 0.5 ns clk_core, 0.6 ns clk_fab (func) | 0.164 ns, 0.542 ns | signoff-08 |
+| Slew (SDC 1.0 ns), capacitance | none over | 0 and 0 (worst SRAM dout 22.0 fF of 27.56) | signoff-08 |
+| SRAM input slew, dout load at ss | 0.8 ns, 22 fF | worst input 0.344 ns, worst dout 22.00 fF | signoff-08, `make check-sram-pins` |
+| Antennas | none | 0 nets | signoff-08 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 opens, DRC and LVS clean (SRAMs as black boxes) | signoff-08 |
+| Global route overflow, met1 to met4 | 0 | 0 | signoff-08 |
+| Static IR drop per rail | 3% | 0.49% (8.76 mV) at 138.6 mW of workload power | signoff-08 |
+| Crossings, equivalence with the netlist and the RTL | pass | pass | signoff-08 |
+| Die area (outline fixed at RTL freeze) | 6,320,000 to 6,322,000 um2 | 6,321,392.7 um2 | signoff-08 |
+| Starting utilization at 1.3:1 | 45% | 45.0% at global placement, 47.2% routed | place-09, signoff-08 |
+| Standard cells (estimate) | about 38,000 | 40,799 after synthesis, 8,510 flops | signoff-08 |
 | Full-adder, xor3 and xnor3 cells | under about 10% | 504 of 40,823 (1.2%) | place-09 |
-| Tile's last beat to MATCH, idle start | 7,000 cycles | 6,685 cycles | signoff-07 |
-| clk_core cycles per tile, sustained | (none) | 5,856 on average, 5,956 for the slowest tile | signoff-07 |
-| Bench against the model, gate-level simulation | pass | pass | signoff-07 |
-| Line and branch coverage | 90% | 99.8% of lines, 99.5% of branches | signoff-07 |
-| Mutants | 26 of 30, 14 of 20 control | 100% and 100% | signoff-07 |
-| Scan | 8 chains, chain 0 on clk_fab | 618 and 7 x 1,127 to 1,128 flops; the shift simulation on the final netlist passes with ideal clocks | signoff-07 |
-| Input FIFO crossing proof | pass | unbounded (PDR) through any number of flushes and core resets | signoff-07, `make formal` |
+| Tile's last beat to MATCH, idle start | 7,000 cycles | 6,685 cycles | signoff-08 |
+| clk_core cycles per tile, sustained | (none) | 5,856 on average, 5,956 for the slowest tile | signoff-08 |
+| Bench against the model, gate-level simulation | pass | pass | signoff-08 |
+| Line and branch coverage | 90% | 99.8% of lines, 99.5% of branches | signoff-08 |
+| Mutants | 26 of 30, 14 of 20 control | 100% and 100% | signoff-08 |
+| Scan | 8 chains, chain 0 on clk_fab | 618 and 7 x 1,127 to 1,128 flops; the shift simulation on the final netlist passes with ideal clocks | signoff-08 |
+| Input FIFO crossing proof | pass | unbounded (PDR) through any number of flushes and core resets | signoff-08, `make formal` |
 
-The late kit update has been carried as an ECO only in trials so far, not
-on the signoff-07 database and not in `make signoff`. On a layout of the
-signoff-06 flow (eco-04, partial sign-off on the scaled rules) it left no
-banned instance and kept 98.74% of the frozen instances in place, and two
-repair rounds brought setup to -0.071 ns with 9 slew pins and 2 open nets
-(since addressed by a full global route after antenna buffers, not yet
-run). It is not signed off.
+The updated block's figures come in the next section once its run has
+ended.
 
 ## Closed and open
 
@@ -74,24 +72,18 @@ self-checking testbench with mutants and coverage; the RTL at full size,
 frozen; constraints for `func` and `shift`, with every crossing listed; the
 flow from synthesis to a routed GDS with a signal wire model fitted to the
 kit's extraction, SRAM pin drivers beside every macro, antenna repair to
-zero nets and a post-route repair round that reroutes only what it changed
-(eco-02); the hand-off folders (`make handoff`, `make handoff-eco`); the
+zero nets, and a post-route stage that balances the SRAM clock pins and
+routes overloaded SRAM pin nets again on the kit's extraction; the frozen
+block's sign-off (signoff-08); its hand-off folder (`make handoff`); the
 late kit update by script with its check (`make kit-update`,
 `check-kit-update`); scan stitching into eight chains; an unbounded proof
 of the input FIFO crossing; CI.
 
-Open, in the order of the next work:
+Open:
 
-- one SRAM output pin over its capacitance limit
-  (`u_template0.u_macro/dout1[14]`, 49.3 fF, signoff-07), whose short net
-  to its buffer routes far longer than the 14 um between them;
-- the clock tree's skew margin: 0.476 ns against the 0.45 ns margin, set by
-  the far SRAM clock pins (the limit of 0.6 ns is met, also on the kit
-  update's rules at 0.535 ns);
-- the kit update ECO on the signed-off database and its own sign-off
-  (`signoff/mcor_eco.toml`) inside `make signoff`: setup and the slew left
-  after two repair rounds (eco-04);
-- release 1.0.
+- the updated block: the kit update ECO inside `make signoff`, its
+  sign-off (`signoff/mcor_eco.toml`) and its own checks;
+- the release run (`signoff run --release`) of each configuration.
 
 The SRAM views are typical only, so every slack that starts or ends at a
 macro pin is an estimate, and the SRAMs' power is the 5 mW estimate of the
@@ -139,15 +131,15 @@ an empty build it takes about 6 minutes on 4 threads.
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan replacement, taps, placement and the placement report |
 | `make scan-stitch` | stitches the chains in placement order |
-| `make cts route final views` | clock trees, routing with antenna repair, final database, GDS and SPEF for each corner, hand-off views in `build/views/` |
+| `make cts route post-route final views` | clock trees, routing with antenna repair, the post-route stage on the kit's extraction (SRAM clock pins balanced, overloaded SRAM pin nets routed again, slew and hold repaired), final database, GDS and SPEF for each corner, hand-off views in `build/views/` |
 | `make handoff` | the frozen block's hand-off folder `build/handoff/mcor/` with a MANIFEST; `make check-handoff` checks it |
-| `make signoff` | everything to GDS, the views, the picture and the hand-off folder, then `signoff run signoff/mcor.toml --record` and every own check; it runs them all and fails at the end if any failed |
+| `make signoff` | both blocks: the frozen block to GDS, then side by side its views, picture, hand-off folder, `signoff run signoff/mcor.toml --record` and every own check, and the kit update ECO with the updated block's views, picture, hand-off folder, `signoff run signoff/mcor_eco.toml --record` and its own checks; it runs them all and fails at the end if any failed |
 | `make check-clock-tree` | insertion, skew and clock-pin slew at every flop and SRAM clock pin, each mode and corner, on the kit's extraction of the final database; `check-clock-tree-margin` holds them to 2.9 ns, 0.45 ns and 140 ps, and `check-clock-tree-scaled` measures them on the kit update's rules |
 | `make check-sram-pins` | slew of every SRAM input and load of every dout pin at ss on the kit's extraction, and each input's driver beside it |
 | `make check-scan-shift` | shifts a pattern through every chain of the final netlist |
 | `make eco` | repair round on the extracted routed database, rerouting only the nets that it changed (eco-02; not in the main path) |
 | `make kit-update` | the late kit update over the installed kit, written to `build/kit_update/`; `make check-kit-update` fails unless exactly the met1 to met3 capacitances moved by exactly 12% |
-| `make eco-kit` | the kit update ECO on the final database, written to `build/eco_kit/`; `make eco-kit-checks` runs its own checks, and `signoff run signoff/mcor_eco.toml` judges it |
+| `make eco-kit` | the kit update ECO on the final database, written to `build/eco_kit/`: the swap round, then repair rounds on the extraction of the last until no miss is left (four rounds at most); `make eco-kit-checks` runs its own checks, and `signoff run signoff/mcor_eco.toml` judges it |
 | `make handoff-eco` | the updated block's hand-off folder `build/handoff/mcor_eco/` |
 | `make picture` | small picture of the routed GDS |
 | `make cases` | regenerates the bench cases in `tests/cases/` from the model |
@@ -157,7 +149,8 @@ an empty build it takes about 6 minutes on 4 threads.
 Stages rerun when the content of their inputs changes. Make `build/` a link
 to a folder outside the checkout. From an empty build, `make signoff` took
 84 minutes with the default threads (signoff-06) and 88 minutes
-(signoff-07), with other runs on the machine.
+(signoff-07), with other runs on the machine; with both blocks
+(signoff-08), the frozen block's part took 2 hours 53 minutes.
 
 ## Layout of the repository
 
