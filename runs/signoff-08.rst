@@ -119,6 +119,28 @@ Weaknesses seen in this run:
 - The SRAM views are typical only, so the slacks at SRAM pins are
   estimates.
 
+Release run of the frozen block
+-------------------------------
+
+Once the frozen block's part of ``make signoff`` had passed, the release
+run of its configuration ran in the same checkout, on the same build, with
+``runs/signoff.csv`` as this run had recorded it, side by side with the
+kit update ECO:
+
+.. code-block:: text
+
+   signoff run signoff/mcor.toml --release --out build/signoff/mcor_release -j 6
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  drc          3 of 3 items passed, 1718 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mcor: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every check that had passed in the run passed again, and the figures lay
+within 2% of the recorded ones. The lock check is not applicable in a
+checkout outside the working tree; ``signoff lock`` passed in the working
+checkout (LOCK PASS, 0 of 1 locked files missing or changed).
+
 Updated block
 -------------
 

@@ -25,8 +25,11 @@ constraints and both sign-off configurations. Run signoff-08 is one
 `make signoff` of both blocks from a clean checkout of that commit.
 
 - **The frozen block is signed off**: `signoff run signoff/mcor.toml`
-  ended SIGNOFF PASS with 28 checks passed, and every own check of the
-  frozen block passed, the margins of the late kit update included.
+  ended SIGNOFF PASS with 28 checks passed, every own check of the frozen
+  block passed, the margins of the late kit update included, and the
+  release run (`signoff run signoff/mcor.toml --release`) on the same build
+  ended SIGNOFF PASS with 29 checks passed (lock not applicable outside
+  the working checkout, where `signoff lock` passes).
 - **The updated block (after the late kit update) is not signed off.**
   Its ECO ran inside the same `make signoff`; see below for how far it
   came.
@@ -83,7 +86,7 @@ Open:
 
 - the updated block: the kit update ECO inside `make signoff`, its
   sign-off (`signoff/mcor_eco.toml`) and its own checks;
-- the release run (`signoff run --release`) of each configuration.
+- the release run of the updated block's configuration.
 
 The SRAM views are typical only, so every slack that starts or ends at a
 macro pin is an estimate, and the SRAMs' power is the 5 mW estimate of the
