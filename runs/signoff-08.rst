@@ -144,5 +144,124 @@ checkout (LOCK PASS, 0 of 1 locked files missing or changed).
 Updated block
 -------------
 
-The kit update ECO ran from the frozen final database of this run, side by
-side with the frozen block's sign-off. Its figures follow.
+The kit update ECO (``make eco-kit``: the swap round, then repair rounds on
+the extraction of the last routed result) ran from the frozen final
+database of this run at 8 threads, side by side with the frozen block's
+sign-off. On the scaled rules the frozen database itself reads setup
+-0.081 ns before any cell is swapped: the kit update's 12% more wire
+capacitance takes 0.265 ns of the frozen block's +0.184 ns, as design
+review C5 estimated (0.32 ns on route-02).
+
+None of its detailed routes met DRT-1231 this time: the post-route stage
+had already routed the leaf clock net of that pin again.
+
+.. list-table:: ECO rounds, each judged on its own extraction with the scaled rules
+   :header-rows: 1
+
+   * - Round
+     - Changes
+     - Nets routed
+     - Detailed route
+     - Slew, capacitance misses
+     - Setup WNS, TNS (ns)
+     - Hold WNS (ns)
+   * - frozen database
+     -
+     -
+     -
+     - 0, 0
+     - -0.081, -0.226
+     - +0.042
+   * - 1, swap
+     - 504 banned cells replaced (166 xor3_1, 305 xnor3_1, 21 xor3_2,
+       12 xnor3_2), 75 + 24 resized, 27 buffers, 4 hold buffers
+     - 2,423
+     - 44.9 min, then one antenna round
+     - 47, 3
+     - -0.978, -2.822
+     - +0.039
+   * - 2
+     - 27 + 21 resized, 15 buffers, 2 hold buffers
+     - 225
+     - 39.5 min, then one antenna round
+     - 0, 0
+     - -0.357, -0.509
+     - +0.051
+   * - 3
+     - 6 + 6 resized, 8 buffers
+     - 61
+     - 12.0 min
+     - 0, 0
+     - -0.131, -0.131
+     - +0.051
+
+Round 4 started from round 3's -0.131 ns and stopped in its setup repair:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_fine.product_sum\[0\]\[11\]$_DFF_P__D_..._a21oi_1_A1/Y' and net '..._a21oi_1_A1_Y' at grid (1348950, 645150): found route to 1 pins, expected 3
+   Error: eco.tcl, 84 RSZ-0074
+   make[1]: *** [mk/eco_kit.mk:30: build/eco_kit/final.gds] Error 1
+   make: *** [Makefile:182: signoff] Error 2
+
+So ``make signoff`` ended in an error at 13:48, after the frozen block's
+half had passed, and the updated block's final database, views, hand-off
+folder, sign-off and own checks were not made by it. The repair's
+rebuffering found a global route that reaches one of the net's three pins,
+on a net that round 3 had routed again; why the incremental global route
+left it so was not traced.
+
+Each repair read closure on its estimate (setup +0.255 to +0.313 ns), and
+each extraction read less: the rerouted nets of the dense u_fine
+accumulators come back longer than estimated, as in eco-04, and each round
+routes fewer of them. The worst path after round 2 runs from
+``u_fine.product[1][18]`` through a ``maj3_4`` on a 134 fF net (0.97 ns),
+the two ``xor2`` cells that replaced an ``xor3``, and four wire buffers
+(about 1 ns) to ``u_fine.product_sum[0][17]``.
+
+Round 2 was also finished by hand into ``build/eco_r2`` (``flow/final.tcl``
+with the scaled rules, 6 threads) and judged by the sign-off command with
+``-D layout=build/eco_r2`` and by the own checks' commands, while round 3
+ran:
+
+.. code-block:: text
+
+   FAIL  slack        44 of 45 items passed
+         fail setup/func/ss_100C_1v60: -0.3568 ns (at least 0), u_fine.product[1][18]$_DFF_P_/Q to u_fine.product_sum[0][17]$_DFF_P_/D; 2 of 18394 endpoints miss, by 0.5093 ns in all
+   PASS  antenna, equiv, parasitics, electrical, frozen, corners, placement,
+         constrained, clocks, sdc, exceptions, routing, macros, power
+
+   eco_cell_check: 14 banned masters, 0 instances each: pass
+   eco_cell_check: frozen database 377736 instances with fill and taps, 51967 without
+   eco_cell_check: 51393 kept, 31 resized in place, 39 moved, 504 removed, 1076 added
+   eco_cell_check: 98.90% of the frozen instances kept (at least 85.0%)
+   clock_tree_check (3.2 ns, 0.6 ns, 150 ps): pass
+
+.. list-table:: What the ECO changed, frozen block against round 2
+   :header-rows: 1
+
+   * - Figure
+     - Frozen (signoff-08)
+     - Updated, round 2
+   * - banned instances
+     - 504
+     - 0
+   * - instances kept in place, of 51,967 without fill and taps
+     -
+     - 51,393 (98.90%); 31 resized in place, 39 moved, 504 removed,
+       1,076 added
+   * - nets routed again
+     -
+     - 2,423 and 225
+   * - setup, hold at sign-off (ns)
+     - +0.184, +0.037 (kit's rules)
+     - -0.357, see above (scaled rules)
+   * - clk_core insertion at ss (ns)
+     - 2.210 to 2.617 (kit's rules), 2.264 to 2.762 (scaled)
+     - 2.269 to 2.771 (scaled)
+   * - clk_core skew at ss (ns)
+     - 0.407 (kit's rules), 0.498 (scaled)
+     - 0.502 (scaled)
+   * - clock-pin slew at tt (ps)
+     - 104 (kit's rules), 110 (scaled)
+     - 110 (scaled)

@@ -22,7 +22,8 @@ pins).
 
 Release 1.0 is commit 1c9912f: the RTL of 89da760 (frozen), the flow, the
 constraints and both sign-off configurations. Run signoff-08 is one
-`make signoff` of both blocks from a clean checkout of that commit.
+`make signoff` of both blocks from a clean checkout of that commit; its
+record is `runs/signoff-08.rst`.
 
 - **The frozen block is signed off**: `signoff run signoff/mcor.toml`
   ended SIGNOFF PASS with 28 checks passed, every own check of the frozen
@@ -30,42 +31,53 @@ constraints and both sign-off configurations. Run signoff-08 is one
   release run (`signoff run signoff/mcor.toml --release`) on the same build
   ended SIGNOFF PASS with 29 checks passed (lock not applicable outside
   the working checkout, where `signoff lock` passes).
-- **The updated block (after the late kit update) is not signed off.**
-  Its ECO ran inside the same `make signoff`; see below for how far it
-  came.
+- **The updated block (after the late kit update) is not signed off.** In
+  the same `make signoff` the kit update ECO left no banned cell and kept
+  98.90% of the frozen instances in place, but setup stayed negative after
+  three repair rounds (-0.357 ns at sign-off after round 2, -0.131 ns on
+  the stage's own extraction after round 3), and the fourth round stopped
+  on a resizer error (RSZ-0074), so `make signoff` ended in an error before
+  the updated block's own sign-off. Rounds 2 and 3 were finished and judged
+  by hand from that run's build (see the record). Both misses stand in
+  `signoff/pending`.
 
 ## Targets and results
 
-| Target | Limit | Frozen block | Run |
-|---|---|---|---|
-| Setup, both modes, all corners, 5% OCV | >= 0 | +0.184 ns (func, ss_100C_1v60) | signoff-08 |
-| Hold, both modes, all corners | >= 0 | +0.037 ns (ff_n40C_1v95) | signoff-08 |
-| clk_core insertion to every flop and SRAM clock pin, ss_100C_1v60 | 3.2 ns (2.9 ns margin) | 2.210 to 2.617 ns | signoff-08, `make check-clock-tree` |
-| clk_core skew, ss_100C_1v60 | 0.6 ns (0.45 ns margin) | 0.407 ns | signoff-08, `make check-clock-tree` |
-| Clock-pin slew at typical | 150 ps (140 ps margin) | 104 ps | signoff-08 |
-| The same tree on the kit update's scaled rules | 3.2 ns, 0.6 ns, 150 ps | 2.762 ns, 0.498 ns, 110 ps | signoff-08, `make check-clock-tree-scaled` |
-| Port register skew | 0.5 ns clk_core, 0.6 ns clk_fab (func) | 0.164 ns, 0.542 ns | signoff-08 |
-| Slew (SDC 1.0 ns), capacitance | none over | 0 and 0 (worst SRAM dout 22.0 fF of 27.56) | signoff-08 |
-| SRAM input slew, dout load at ss | 0.8 ns, 22 fF | worst input 0.344 ns, worst dout 22.00 fF | signoff-08, `make check-sram-pins` |
-| Antennas | none | 0 nets | signoff-08 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 opens, DRC and LVS clean (SRAMs as black boxes) | signoff-08 |
-| Global route overflow, met1 to met4 | 0 | 0 | signoff-08 |
-| Static IR drop per rail | 3% | 0.49% (8.76 mV) at 138.6 mW of workload power | signoff-08 |
-| Crossings, equivalence with the netlist and the RTL | pass | pass | signoff-08 |
-| Die area (outline fixed at RTL freeze) | 6,320,000 to 6,322,000 um2 | 6,321,392.7 um2 | signoff-08 |
-| Starting utilization at 1.3:1 | 45% | 45.0% at global placement, 47.2% routed | place-09, signoff-08 |
-| Standard cells (estimate) | about 38,000 | 40,799 after synthesis, 8,510 flops | signoff-08 |
-| Full-adder, xor3 and xnor3 cells | under about 10% | 504 of 40,823 (1.2%) | place-09 |
-| Tile's last beat to MATCH, idle start | 7,000 cycles | 6,685 cycles | signoff-08 |
-| clk_core cycles per tile, sustained | (none) | 5,856 on average, 5,956 for the slowest tile | signoff-08 |
-| Bench against the model, gate-level simulation | pass | pass | signoff-08 |
-| Line and branch coverage | 90% | 99.8% of lines, 99.5% of branches | signoff-08 |
-| Mutants | 26 of 30, 14 of 20 control | 100% and 100% | signoff-08 |
-| Scan | 8 chains, chain 0 on clk_fab | 618 and 7 x 1,127 to 1,128 flops; the shift simulation on the final netlist passes with ideal clocks | signoff-08 |
-| Input FIFO crossing proof | pass | unbounded (PDR) through any number of flushes and core resets | signoff-08, `make formal` |
+The frozen column is run signoff-08. The updated column is round 2 of
+signoff-08's kit update ECO, finished by hand and judged by
+`signoff run signoff/mcor_eco.toml` on the scaled rules, unless the cell
+names another source; rows that depend on the RTL and the bench alone
+ran in that judgement too.
 
-The updated block's figures come in the next section once its run has
-ended.
+| Target | Limit | Frozen block | Updated block | Run |
+|---|---|---|---|---|
+| Setup, both modes, all corners, 5% OCV | >= 0 | +0.184 ns (func, ss_100C_1v60) | **-0.357 ns** (func, ss; 2 endpoints); -0.131 ns after round 3 on the stage's extraction | signoff-08 |
+| Hold, both modes, all corners | >= 0 | +0.037 ns (ff_n40C_1v95) | met | signoff-08 |
+| clk_core insertion to every flop and SRAM clock pin, ss_100C_1v60 | 3.2 ns (frozen margin 2.9 ns) | 2.210 to 2.617 ns | 2.269 to 2.771 ns (scaled rules) | signoff-08, `make check-clock-tree` |
+| clk_core skew, ss_100C_1v60 | 0.6 ns (frozen margin 0.45 ns) | 0.407 ns | 0.502 ns | signoff-08 |
+| Clock-pin slew at typical | 150 ps (frozen margin 140 ps) | 104 ps | 110 ps | signoff-08 |
+| The frozen tree on the kit update's scaled rules | 3.2 ns, 0.6 ns, 150 ps | 2.762 ns, 0.498 ns, 110 ps | | signoff-08, `make check-clock-tree-scaled` |
+| Banned cells, instances kept in place | 0; at least 85% | 504 (allowed in the frozen kit) | 0; 98.90% of 51,967 | signoff-08 |
+| Equivalence with the frozen synthesized netlist | pass | pass | pass | signoff-08 |
+| Port register skew | 0.5 ns clk_core, 0.6 ns clk_fab (func) | 0.164 ns, 0.542 ns | passes | signoff-08 |
+| Slew (SDC 1.0 ns), capacitance | none over | 0 and 0 (worst SRAM dout 22.0 fF of 27.56) | 0 and 0 | signoff-08 |
+| SRAM input slew, dout load at ss | 0.8 ns, 22 fF | worst input 0.344 ns, worst dout 22.00 fF | not checked | signoff-08, `make check-sram-pins` |
+| Antennas | none | 0 nets | 0 nets | signoff-08 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 opens, DRC and LVS clean (SRAMs as black boxes) | routing and LVS clean | signoff-08 |
+| Global route overflow, met1 to met4 | 0 | 0 | | signoff-08 |
+| Static IR drop per rail | 3% | 0.49% (8.76 mV) at 138.6 mW of workload power | passes | signoff-08 |
+| Crossings, equivalence with the netlist and the RTL | pass | pass | pass | signoff-08 |
+| Die area (outline fixed at RTL freeze) | 6,320,000 to 6,322,000 um2 | 6,321,392.7 um2 | kept | signoff-08 |
+| Starting utilization at 1.3:1 | 45% | 45.0% at global placement, 47.2% routed | | place-09, signoff-08 |
+| Standard cells (estimate) | about 38,000 | 40,799 after synthesis, 8,510 flops | | signoff-08 |
+| Full-adder, xor3 and xnor3 cells | under about 10% | 504 of 40,823 (1.2%) | 0 | place-09, signoff-08 |
+| Tile's last beat to MATCH, idle start | 7,000 cycles | 6,685 cycles | 6,685 cycles | signoff-08 |
+| clk_core cycles per tile, sustained | (none) | 5,856 on average, 5,956 for the slowest tile | same RTL | signoff-08 |
+| Bench against the model, gate-level simulation | pass | pass | pass | signoff-08 |
+| Line and branch coverage | 90% | 99.8% of lines, 99.5% of branches | same | signoff-08 |
+| Mutants | 26 of 30, 14 of 20 control | 100% and 100% | pass | signoff-08 |
+| Scan | 8 chains, chain 0 on clk_fab | 618 and 7 x 1,127 to 1,128 flops; the shift simulation on the final netlist passes with ideal clocks | not simulated | signoff-08 |
+| Input FIFO crossing proof | pass | unbounded (PDR) through any number of flushes and core resets | same RTL | signoff-08, `make formal` |
 
 ## Closed and open
 
@@ -84,9 +96,18 @@ of the input FIFO crossing; CI.
 
 Open:
 
-- the updated block: the kit update ECO inside `make signoff`, its
-  sign-off (`signoff/mcor_eco.toml`) and its own checks;
-- the release run of the updated block's configuration.
+- the updated block's setup (-0.357 ns at sign-off after ECO round 2,
+  -0.131 ns after round 3): the u_fine accumulator nets that the swap
+  reroutes come back longer than the repair estimates, in every round;
+- the ECO's fourth round, which stopped on RSZ-0074 in its setup repair,
+  so that `make signoff` ends in an error before the updated block's own
+  sign-off, views and hand-off folder;
+- the post-route repair's run time: the frozen block's post-route stage
+  took about 65 minutes at 8 threads (40 minutes of detailed routing, a
+  restart after DRT-1231, one antenna round), against the 30 minutes that
+  the closure issue asks for; the ECO rounds took 13 to 51 minutes;
+- the updated block's SRAM pin check and scan shift simulation, which were
+  not run on it.
 
 The SRAM views are typical only, so every slack that starts or ends at a
 macro pin is an estimate, and the SRAMs' power is the 5 mW estimate of the
