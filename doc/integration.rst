@@ -341,15 +341,15 @@ is left or four rounds have run. The MANIFEST of the updated block lists
 the ECO scripts with their sha256.
 
 In run signoff-08 the ECO replaced the 504 ``xor3`` and ``xnor3`` cells,
-kept 98.90% of the frozen block's 51,967 standard-cell and macro instances
-in place (fill and taps aside), and left the pins, the outline and the
-clock tree as they were. On the scaled rules the updated block's
-``clk_core`` arrives at 2.269 to 2.771 ns at the slow corner with 0.502 ns
-of skew (round 2), against 2.264 to 2.762 ns for the frozen block on the
-same rules. The updated block is **not signed off**: its setup slack at the
-slow corner is negative (-0.357 ns after round 2, -0.131 ns on the stage's
-own extraction after round 3), on the u_fine accumulator paths whose
-rerouted nets came back longer than estimated. The run record gives the
+kept 98.89% of the frozen block's 51,967 standard-cell and macro instances
+in place after three rounds (fill and taps aside), and left the pins, the
+outline and the clock tree as they were. On the scaled rules the updated
+block's ``clk_core`` arrives at 2.269 to 2.766 ns at the slow corner with
+0.497 ns of skew (round 3), against 2.264 to 2.762 ns for the frozen block
+on the same rules. The updated block is **not signed off**: its setup
+slack at the slow corner is -0.131 ns on one endpoint after round 3, on a
+u_fine accumulator path whose rerouted nets came back longer than
+estimated, and its fourth round stopped on a resizer error. The run record gives the
 rounds. Until it passes, use the frozen block's views, or take the updated
 block's figures from its own timing models and expect that setup miss
 inside it.

@@ -228,14 +228,30 @@ ran:
 
    FAIL  slack        44 of 45 items passed
          fail setup/func/ss_100C_1v60: -0.3568 ns (at least 0), u_fine.product[1][18]$_DFF_P_/Q to u_fine.product_sum[0][17]$_DFF_P_/D; 2 of 18394 endpoints miss, by 0.5093 ns in all
-   PASS  antenna, equiv, parasitics, electrical, frozen, corners, placement,
-         constrained, clocks, sdc, exceptions, routing, macros, power
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for mcor_eco: run once with --record, and commit it
+   PASS  design, size, structure, crossings, bench, grid, coverage, antenna,
+         equiv, parasitics, electrical, frozen, corners, placement,
+         constrained, clocks, sdc, exceptions, routing, macros, power, ir,
+         lvs, gatesim, mutants, rtl, drc, goals
+   SIGNOFF FAIL mcor_eco (not signed off): 28 passed; failed: slack, record; not applicable: lock, rebuilt, levels, faults
 
    eco_cell_check: 14 banned masters, 0 instances each: pass
    eco_cell_check: frozen database 377736 instances with fill and taps, 51967 without
    eco_cell_check: 51393 kept, 31 resized in place, 39 moved, 504 removed, 1076 added
    eco_cell_check: 98.90% of the frozen instances kept (at least 85.0%)
    clock_tree_check (3.2 ns, 0.6 ns, 150 ps): pass
+
+The record check fails because the updated block's figures were never
+recorded: ``make signoff`` stopped before its recorded sign-off run of
+``signoff/mcor_eco.toml``, and a run by hand is not recorded.
+
+Round 3 was then finished by hand the same way into ``build/eco_r3``
+(8 threads), and its own checks ran by their commands: no banned instance,
+51,389 of 51,967 frozen instances kept (98.89%; 33 resized in place, 41
+moved, 504 removed, 1,084 added), and the clock on the scaled rules at
+2.269 to 2.766 ns with 0.497 ns of skew at ss and 110 ps of clock-pin
+slew at typical (pass against 3.2 ns, 0.6 ns, 150 ps).
 
 .. list-table:: What the ECO changed, frozen block against round 2
    :header-rows: 1

@@ -34,30 +34,31 @@ record is `runs/signoff-08.rst`.
 - **The updated block (after the late kit update) is not signed off.** In
   the same `make signoff` the kit update ECO left no banned cell and kept
   98.90% of the frozen instances in place, but setup stayed negative after
-  three repair rounds (-0.357 ns at sign-off after round 2, -0.131 ns on
-  the stage's own extraction after round 3), and the fourth round stopped
+  three repair rounds (-0.131 ns on one endpoint after round 3), and the
+  fourth round stopped
   on a resizer error (RSZ-0074), so `make signoff` ended in an error before
   the updated block's own sign-off. Rounds 2 and 3 were finished and judged
-  by hand from that run's build (see the record). Both misses stand in
+  by hand from that run's build, round 3 with `signoff run
+  signoff/mcor_eco.toml --release` (see the record). Both misses stand in
   `signoff/pending`.
 
 ## Targets and results
 
-The frozen column is run signoff-08. The updated column is round 2 of
+The frozen column is run signoff-08. The updated column is round 3 of
 signoff-08's kit update ECO, finished by hand and judged by
-`signoff run signoff/mcor_eco.toml` on the scaled rules, unless the cell
-names another source; rows that depend on the RTL and the bench alone
-ran in that judgement too.
+`signoff run signoff/mcor_eco.toml --release` on the scaled rules, with
+its own checks run by their commands; rows that depend on the RTL and the
+bench alone ran in that judgement too.
 
 | Target | Limit | Frozen block | Updated block | Run |
 |---|---|---|---|---|
-| Setup, both modes, all corners, 5% OCV | >= 0 | +0.184 ns (func, ss_100C_1v60) | **-0.357 ns** (func, ss; 2 endpoints); -0.131 ns after round 3 on the stage's extraction | signoff-08 |
+| Setup, both modes, all corners, 5% OCV | >= 0 | +0.184 ns (func, ss_100C_1v60) | **-0.131 ns** (func, ss; 1 endpoint) | signoff-08 |
 | Hold, both modes, all corners | >= 0 | +0.037 ns (ff_n40C_1v95) | met | signoff-08 |
-| clk_core insertion to every flop and SRAM clock pin, ss_100C_1v60 | 3.2 ns (frozen margin 2.9 ns) | 2.210 to 2.617 ns | 2.269 to 2.771 ns (scaled rules) | signoff-08, `make check-clock-tree` |
-| clk_core skew, ss_100C_1v60 | 0.6 ns (frozen margin 0.45 ns) | 0.407 ns | 0.502 ns | signoff-08 |
+| clk_core insertion to every flop and SRAM clock pin, ss_100C_1v60 | 3.2 ns (frozen margin 2.9 ns) | 2.210 to 2.617 ns | 2.269 to 2.766 ns (scaled rules) | signoff-08, `make check-clock-tree` |
+| clk_core skew, ss_100C_1v60 | 0.6 ns (frozen margin 0.45 ns) | 0.407 ns | 0.497 ns | signoff-08 |
 | Clock-pin slew at typical | 150 ps (frozen margin 140 ps) | 104 ps | 110 ps | signoff-08 |
 | The frozen tree on the kit update's scaled rules | 3.2 ns, 0.6 ns, 150 ps | 2.762 ns, 0.498 ns, 110 ps | | signoff-08, `make check-clock-tree-scaled` |
-| Banned cells, instances kept in place | 0; at least 85% | 504 (allowed in the frozen kit) | 0; 98.90% of 51,967 | signoff-08 |
+| Banned cells, instances kept in place | 0; at least 85% | 504 (allowed in the frozen kit) | 0; 98.89% of 51,967 | signoff-08 |
 | Equivalence with the frozen synthesized netlist | pass | pass | pass | signoff-08 |
 | Port register skew | 0.5 ns clk_core, 0.6 ns clk_fab (func) | 0.164 ns, 0.542 ns | passes | signoff-08 |
 | Slew (SDC 1.0 ns), capacitance | none over | 0 and 0 (worst SRAM dout 22.0 fF of 27.56) | 0 and 0 | signoff-08 |
@@ -96,8 +97,8 @@ of the input FIFO crossing; CI.
 
 Open:
 
-- the updated block's setup (-0.357 ns at sign-off after ECO round 2,
-  -0.131 ns after round 3): the u_fine accumulator nets that the swap
+- the updated block's setup (-0.131 ns on one endpoint after ECO round 3,
+  -0.357 ns after round 2): the u_fine accumulator nets that the swap
   reroutes come back longer than the repair estimates, in every round;
 - the ECO's fourth round, which stopped on RSZ-0074 in its setup repair,
   so that `make signoff` ends in an error before the updated block's own
