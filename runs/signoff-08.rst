@@ -253,6 +253,21 @@ moved, 504 removed, 1,084 added), and the clock on the scaled rules at
 2.269 to 2.766 ns with 0.497 ns of skew at ss and 110 ps of clock-pin
 slew at typical (pass against 3.2 ns, 0.6 ns, 150 ps).
 
+The release run of the updated block's configuration ran on round 3:
+
+.. code-block:: text
+
+   signoff run signoff/mcor_eco.toml --release -D layout=build/eco_r3 --out build/signoff/mcor_eco_r3_release -j 8
+
+   FAIL  slack        44 of 45 items passed
+         fail setup/func/ss_100C_1v60: -0.13088 ns (at least 0), u_fine.product[1][18]$_DFF_P_/Q to u_fine.product_sum[0][17]$_DFF_P_/D; 1 of 18394 endpoints miss, by 0.1309 ns in all
+   ERROR record       0 of 1 items passed
+   SIGNOFF FAIL mcor_eco (not signed off): 28 passed; failed: slack, record; not applicable: lock, rebuilt, levels, faults
+
+Every other check passed on round 3, DRC, LVS, equivalence with the frozen
+synthesized netlist, frozen (ports, pins, pin order, outline, clock tree),
+electrical and antennas among them.
+
 .. list-table:: What the ECO changed, frozen block against round 2
    :header-rows: 1
 
