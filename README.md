@@ -33,14 +33,15 @@ record is `runs/signoff-08.rst`.
   the working checkout, where `signoff lock` passes).
 - **The updated block (after the late kit update) is not signed off.** In
   the same `make signoff` the kit update ECO left no banned cell and kept
-  98.90% of the frozen instances in place, but setup stayed negative after
+  98.89% of the frozen instances in place, but setup stayed negative after
   three repair rounds (-0.131 ns on one endpoint after round 3), and the
-  fourth round stopped
-  on a resizer error (RSZ-0074), so `make signoff` ended in an error before
+  fourth round stopped on a resizer error (RSZ-0074), so `make signoff`
+  ended in an error before
   the updated block's own sign-off. Rounds 2 and 3 were finished and judged
   by hand from that run's build, round 3 with `signoff run
-  signoff/mcor_eco.toml --release` (see the record). Both misses stand in
-  `signoff/pending`.
+  signoff/mcor_eco.toml --release`, which ended SIGNOFF FAIL with 28 checks
+  passed, failing on setup and on the record check (no updated figures
+  were recorded). The misses stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -64,7 +65,7 @@ bench alone ran in that judgement too.
 | Slew (SDC 1.0 ns), capacitance | none over | 0 and 0 (worst SRAM dout 22.0 fF of 27.56) | 0 and 0 | signoff-08 |
 | SRAM input slew, dout load at ss | 0.8 ns, 22 fF | worst input 0.344 ns, worst dout 22.00 fF | not checked | signoff-08, `make check-sram-pins` |
 | Antennas | none | 0 nets | 0 nets | signoff-08 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 opens, DRC and LVS clean (SRAMs as black boxes) | routing and LVS clean | signoff-08 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 opens, DRC and LVS clean (SRAMs as black boxes) | routing, DRC and LVS clean | signoff-08 |
 | Global route overflow, met1 to met4 | 0 | 0 | | signoff-08 |
 | Static IR drop per rail | 3% | 0.49% (8.76 mV) at 138.6 mW of workload power | passes | signoff-08 |
 | Crossings, equivalence with the netlist and the RTL | pass | pass | pass | signoff-08 |
