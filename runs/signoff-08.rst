@@ -8,10 +8,13 @@ threads (8 for the back end), started at 09:49 with no other run on the
 machine but the post-01 trial until 10:52. It builds the frozen block to
 its final database, then runs the frozen block's views, hand-off, sign-off
 and own checks side by side with the kit update ECO and the updated
-block's sign-off. Two earlier starts of the same target were stopped within
-minutes and left nothing: one at 5eecc61 on the stamp rule, whose two
-recipe lines named different files, and one at 7f7ed8a whose post-route
-stage had the same-session retry that post-01 records as stalling.
+block's sign-off. Three earlier starts of the same target were stopped and left nothing
+that this run used: at 5d666d2 the stamp rule stopped at once (its two
+recipe lines named different files); at 5eecc61 the tree stage ran at 4
+threads, because the sub-make read the exported THREADS, and was stopped
+after 8 minutes; at 7f7ed8a the post-route stage still had the
+same-session retry that post-01 records as stalling, and the run was
+stopped in the route stage after 11 minutes.
 
 The flow up to the route stage is that of signoff-07, and ``route.odb``
 came out with the same sha256 as signoff-07's. The new post-route stage
