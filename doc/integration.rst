@@ -337,7 +337,7 @@ commit:
 
 ``make eco-kit`` runs the swap round and then repair rounds, each on the
 extraction of the last routed result with the scaled rules, until no miss
-is left or four rounds have run. The MANIFEST of the updated block lists
+is left or six rounds have run. The MANIFEST of the updated block lists
 the ECO scripts with their sha256.
 
 In run signoff-08 the ECO replaced the 504 ``xor3`` and ``xnor3`` cells,

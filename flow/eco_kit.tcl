@@ -111,7 +111,7 @@ set eco_slew_margin 20
 set eco_cap_margin 20
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
   -max_utilization $cts_max_utilization
-repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $cts_max_utilization
+repair_setup_checked -setup_margin $cts_setup_margin -max_utilization $cts_max_utilization
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin \
   -max_utilization $cts_max_utilization
 report_state "after repair, new wires estimated"

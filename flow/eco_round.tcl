@@ -78,6 +78,36 @@ proc report_state {label} {
     $label $slew $capacitance $setup_wns $setup_tns $hold_wns $hold_tns]
 }
 
+# Repair setup. The resizer can stop on RSZ-0074, where the global route of
+# a net that an earlier round routed again misses some of its pins (signoff-08,
+# round 4). That net is then left as it is, and the repair runs again.
+proc repair_setup_checked {args} {
+  set block [ord::get_db_block]
+  set kept {}
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {repair_timing -setup {*}$args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    if {![regexp {RSZ-0074\] .* and net '([^']+)'} $output -> name]} {
+      error "eco: setup repair failed: $message"
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: setup repair stopped on RSZ-0074 at $name, which is no net"
+    }
+    $net setDoNotTouch 1
+    lappend kept $net
+    puts "eco: setup repair attempt $attempt stopped on RSZ-0074 at $name, net kept as it is"
+  }
+  foreach net $kept {
+    $net setDoNotTouch 0
+  }
+  if {$failed} {
+    error "eco: setup repair stopped on RSZ-0074 in each of 5 attempts"
+  }
+}
+
 # Name each pin of a net with its cell, master and place
 proc net_pins {net} {
   set pins {}

@@ -10,7 +10,7 @@
 #   their wires and are routed again. In signoff-07 the detailed router took
 #   u_template0.u_macro/dout1[14] on a 180 um loop to its buffer 14 um away
 #   (49.3 fF).
-# - Slew and capacitance misses and hold are repaired as in a repair round.
+# - Slew and capacitance misses and hold are repaired on the extraction.
 # Changed cells are legalized with every other cell locked, and only the
 # nets whose pins changed, or whose wires were dropped, are routed again.
 
@@ -185,10 +185,16 @@ read_untouched_spef $post_dir/post_before $touched
 report_state "after the edits, edited nets estimated"
 
 # Repair slew, capacitance and hold on the extraction. Setup is left to the
-# earlier stages, which keep the kit update's margin.
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
+# earlier stages, which keep the kit update's margin. The extraction here is
+# the one that sign-off reads, so the margins only cover the nets routed
+# again. With the placement margins (25% and 0.05 ns) the repair resized 103
+# cells and added 33 hold buffers on a database without a miss, and routing
+# their 473 nets took 37.5 minutes (post-01).
+set post_route_margin 10
+set post_route_hold_margin 0.0
+repair_design -slew_margin $post_route_margin -cap_margin $post_route_margin \
   -max_utilization $cts_max_utilization
-repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin \
+repair_timing -hold -hold_margin $post_route_hold_margin -setup_margin $cts_setup_margin \
   -max_utilization $cts_max_utilization
 report_state "after repair, new wires estimated"
 report_time "repaired"

@@ -20,8 +20,11 @@ $(eval $(call stamp,clock_eco,build/eco_kit/final.odb $(ECO_KIT_RULES) scripts/c
 # result, until that extraction shows no slew, capacitance, setup or hold
 # miss or ECO_KIT_ROUNDS rounds have run in all. Then fill, extraction with
 # the updated rules, GDS and the SDC by mode. Repair rounds are needed
-# because the swapped nets route longer than their estimate (eco-04).
-ECO_KIT_ROUNDS ?= 4
+# because some of the nets routed again in the dense u_fine block come back
+# far longer than their estimate. In signoff-08 the incremental global route
+# took one 107 um net of the swap round 165 um away from its pins (40 fF
+# estimated, 112 fF extracted), and each round left fewer such nets.
+ECO_KIT_ROUNDS ?= 6
 ECO_KIT_CLEAN := ^eco: after routing: 0 slew and 0 capacitance misses, setup WNS [0-9.]+ ns TNS [-0-9.]+ ns, hold WNS [0-9.]+ ns
 eco-kit: build/eco_kit/final.gds
 $(ECO_KIT_OUTPUTS) &: build/stamps/eco_kit.sha

@@ -165,7 +165,7 @@ an empty build it takes about 6 minutes on 4 threads.
 | `make check-scan-shift` | shifts a pattern through every chain of the final netlist |
 | `make eco` | repair round on the extracted routed database, rerouting only the nets that it changed (eco-02; not in the main path) |
 | `make kit-update` | the late kit update over the installed kit, written to `build/kit_update/`; `make check-kit-update` fails unless exactly the met1 to met3 capacitances moved by exactly 12% |
-| `make eco-kit` | the kit update ECO on the final database, written to `build/eco_kit/`: the swap round, then repair rounds on the extraction of the last until no miss is left (four rounds at most); `make eco-kit-checks` runs its own checks, and `signoff run signoff/mcor_eco.toml` judges it |
+| `make eco-kit` | the kit update ECO on the final database, written to `build/eco_kit/`: the swap round, then repair rounds on the extraction of the last until no miss is left (six rounds at most); `make eco-kit-checks` runs its own checks, and `signoff run signoff/mcor_eco.toml` judges it |
 | `make handoff-eco` | the updated block's hand-off folder `build/handoff/mcor_eco/` |
 | `make picture` | small picture of the routed GDS |
 | `make cases` | regenerates the bench cases in `tests/cases/` from the model |
