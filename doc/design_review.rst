@@ -321,3 +321,26 @@ Closure findings
        ``set_driving_cell`` commands
      - the views of signoff-08 (the fast view's clock tree path of the
        frozen block reads 0.688 ns)
+   * - C12
+     - The kit update ECO's repair read closure on its estimate in every
+       round and missed it on the extraction (-0.978, -0.357, -0.131 ns,
+       signoff-08). The incremental global route detours some rerouted
+       nets of the dense u_fine accumulators (a 107 um net routed about
+       165 um off its pins, 40 fF estimated and 112 fF extracted), and a
+       full global route of the swapped block overflows there. Round 4
+       then stopped on RSZ-0074
+     - serious
+     - Repair rounds on the extraction of the last routed result until no
+       miss is left (six at most). Where the resizer stops on RSZ-0074, the
+       net is kept as it is and the repair runs again
+     - eco-05 (round 4 again: +0.098 ns after routing)
+   * - C13
+     - The post-route repair kept the placement margins (25%, 0.05 ns) on
+       the extraction that sign-off reads. On a database without a miss it
+       resized 103 cells and added 33 hold buffers, and routing their 473
+       nets took most of the stage's 65 minutes (signoff-08)
+     - minor
+     - The post-route repair keeps 10% of slew and capacitance margin and
+       no hold margin
+     - signoff-09 (post-route stage: 25 nets routed, 10.7 minutes at 8
+       threads)

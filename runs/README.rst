@@ -295,6 +295,16 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      - 0 (DRC and LVS clean), 0 antenna nets
      - 590,772 um2 of cells, 47.2%
+   * - eco-05
+     - 2026-12-25
+     - 8b1484b (on signoff-08's databases, scaled rules)
+     - why rerouted ECO nets come back long; round 4 again past RSZ-0074
+     - 0.098
+     - 0.00
+     - 0.051
+     - n/a
+     - 0 (router), no GDS
+     - 24 nets routed in round 4
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build
