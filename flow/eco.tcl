@@ -3,6 +3,7 @@
 source flow/load.tcl
 source flow/settings_backend.tcl
 source flow/eco_round.tcl
+source flow/eco_repair.tcl
 set_thread_count $threads
 
 set eco_input build/route/route.odb
@@ -79,14 +80,9 @@ global_route -start_incremental
 # extraction, and the fitted model reads single nets with a spread of 18%.
 set eco_slew_margin 20
 set eco_cap_margin 20
-
-# Buffer on Steiner trees. On a routed database the resizer builds its
-# buffer trees from the global routes, which can miss pins of nets that an
-# earlier round routed again, and it then leaves their slew misses
-# (RSZ-0075, signoff-09).
-est::set_parasitics_src placement
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
   -max_utilization $cts_max_utilization
+buffer_slow_drivers $eco_dir/electrical_repaired.rpt
 repair_setup_checked -setup_margin $cts_setup_margin -max_utilization $cts_max_utilization
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin \
   -max_utilization $cts_max_utilization

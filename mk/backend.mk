@@ -21,7 +21,7 @@ CLOCK_SCALED_DUMPS := $(foreach mode,func shift,$(foreach corner,slow typical fa
 
 $(eval $(call stamp,cts,$(CTS_INPUT) flow/cts.tcl flow/clock_rc.tcl constraints/func.sdc $(BACKEND_COMMON)))
 $(eval $(call stamp,route,build/cts/cts.odb flow/route.tcl constraints/func.sdc $(BACKEND_COMMON)))
-$(eval $(call stamp,eco,build/route/route.odb flow/eco.tcl flow/eco_round.tcl flow/clock_rc.tcl constraints/func.sdc $(BACKEND_COMMON)))
+$(eval $(call stamp,eco,build/route/route.odb flow/eco.tcl flow/eco_round.tcl flow/eco_repair.tcl flow/clock_rc.tcl constraints/func.sdc $(BACKEND_COMMON)))
 $(eval $(call stamp,post,build/route/route.odb flow/post_route.tcl flow/eco_round.tcl flow/clock_rc.tcl constraints/func.sdc $(BACKEND_COMMON)))
 $(eval $(call stamp,final,build/route/post.odb flow/final.tcl $(BACKEND_COMMON)))
 $(eval $(call stamp,views,build/route/final.odb build/route/final_slow.spef build/route/final_typical.spef build/route/final_fast.spef flow/views.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND_COMMON)))

@@ -10,7 +10,7 @@ ECO_CELL_CHECK := $(PYTHON) scripts/eco_cell_check.py
 .PHONY: eco-kit eco-picture check-eco-banned check-eco-kept check-eco-clock-tree check-eco-cells-selftest eco-kit-checks
 
 $(eval $(call stamp,eco_kit,$(ECO_KIT_INPUT) $(ECO_KIT_RULES) $(KIT_UPDATE_DIR)/setRC.tcl $(KIT_UPDATE_DIR)/banned_cells.txt \
-  flow/eco_kit.tcl flow/eco.tcl flow/eco_round.tcl flow/kit_swap.tcl flow/final.tcl $(KIT_UPDATE_DIR)/clock_rc.tcl $(KIT_UPDATE_DIR)/signal_rc.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND_COMMON)))
+  flow/eco_kit.tcl flow/eco.tcl flow/eco_round.tcl flow/eco_repair.tcl flow/kit_swap.tcl flow/final.tcl $(KIT_UPDATE_DIR)/clock_rc.tcl $(KIT_UPDATE_DIR)/signal_rc.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND_COMMON)))
 $(eval $(call stamp,eco_frozen_cells,$(ECO_KIT_INPUT) scripts/eco_cell_dump.tcl))
 $(eval $(call stamp,eco_cells,build/eco_kit/final.odb scripts/eco_cell_dump.tcl))
 $(eval $(call stamp,clock_eco,build/eco_kit/final.odb $(ECO_KIT_RULES) scripts/clock_tree_dump.tcl constraints/func.sdc constraints/shift.sdc flow/settings.tcl))

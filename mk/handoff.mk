@@ -11,7 +11,7 @@ HANDOFF_FROZEN_SCRIPTS := flow/settings.tcl flow/settings_backend.tcl flow/load.
   flow/synth.tcl flow/outline.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/taps.tcl flow/place_global.tcl \
   flow/place_repair.tcl flow/place_detail.tcl flow/scan_stitch.tcl flow/cts.tcl flow/route.tcl flow/final.tcl \
   flow/views.tcl constraints/func.sdc constraints/shift.sdc
-HANDOFF_ECO_SCRIPTS := scripts/kit_update.py flow/eco_kit.tcl flow/eco_round.tcl flow/kit_swap.tcl flow/eco.tcl \
+HANDOFF_ECO_SCRIPTS := scripts/kit_update.py flow/eco_kit.tcl flow/eco_round.tcl flow/eco_repair.tcl flow/kit_swap.tcl flow/eco.tcl \
   flow/final.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: handoff handoff-eco
