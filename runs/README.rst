@@ -305,6 +305,16 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - n/a
      - 0 (router), no GDS
      - 24 nets routed in round 4
+   * - eco-06
+     - 2026-12-25
+     - 8b1484b, 19cb367 (on the signoff-09 trial's databases, scaled rules)
+     - ECO rounds 1 to 4 with three slew misses left; round 5 with the driver buffer
+     - 0.300
+     - 0.00
+     - 0.050
+     - n/a
+     - 0 (router), no GDS
+     - 0 slew and capacitance misses after round 5
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build
