@@ -333,7 +333,9 @@ Closure findings
      - Repair rounds on the extraction of the last routed result until no
        miss is left (six at most). Where the resizer stops on RSZ-0074, the
        net is kept as it is and the repair runs again
-     - eco-05 (round 4 again: +0.098 ns after routing)
+     - eco-05 (round 4 again: +0.098 ns after routing), eco-06 (a net
+       that ``repair_design`` leaves over its slew limit gets a ``buf_8``
+       after its driver), signoff-09 (two rounds, +0.016 ns)
    * - C13
      - The post-route repair kept the placement margins (25%, 0.05 ns) on
        the extraction that sign-off reads. On a database without a miss it

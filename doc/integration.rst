@@ -337,8 +337,13 @@ commit:
 
 ``make eco-kit`` runs the swap round and then repair rounds, each on the
 extraction of the last routed result with the scaled rules, until no miss
-is left or six rounds have run. The MANIFEST of the updated block lists
-the ECO scripts with their sha256.
+is left or six rounds have run. Rounds are needed because the incremental
+global route detours some of the rerouted nets in the dense u_fine block,
+so a round's extraction reads worse than its estimate. In each round a
+net that is still over its slew or capacitance limit after
+``repair_design`` gets a ``buf_8`` after its driver, and a net on which the
+resizer stops with RSZ-0074 is kept as it is. The MANIFEST of the updated
+block lists the ECO scripts with their sha256.
 
 In run signoff-08 the ECO replaced the 504 ``xor3`` and ``xnor3`` cells,
 kept 98.89% of the frozen block's 51,967 standard-cell and macro instances
@@ -353,3 +358,11 @@ estimated, and its fourth round stopped on a resizer error. The run record gives
 rounds. Until it passes, use the frozen block's views, or take the updated
 block's figures from its own timing models and expect that setup miss
 inside it.
+
+In the trial run signoff-09 (commit 19cb367, from a build that reused
+signoff-08's stages up to routing) the ECO closed in two rounds with
++0.016 ns of setup and +0.041 ns of hold on the scaled rules, kept 98.72%
+of the frozen instances, and put ``clk_core`` at 2.272 to 2.756 ns with
+0.484 ns of skew, and the updated block's sign-off passed on that build.
+That trial is not a release; the views in a release folder
+come from the clean run named in the README.

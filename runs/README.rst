@@ -315,6 +315,16 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - n/a
      - 0 (router), no GDS
      - 0 slew and capacitance misses after round 5
+   * - signoff-09
+     - 2026-12-25
+     - 8b1484b (frozen), 19cb367 (updated)
+     - trial ``make signoff`` of both blocks on signoff-08's stages up to routing; frozen SIGNOFF PASS, updated block see record
+     - 0.175 (frozen), 0.016 (updated, scaled rules)
+     - 0.00
+     - 0.029, 0.041
+     - 0
+     - 0 (DRC and LVS clean), 0 antenna nets, both blocks
+     - 590,270 um2 (frozen), 589,520 um2 (updated)
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build

@@ -41,11 +41,40 @@ record is `runs/signoff-08.rst`.
   by hand from that run's build, round 3 with `signoff run
   signoff/mcor_eco.toml --release`, which ended SIGNOFF FAIL with 28 checks
   passed, failing on setup and on the record check (no updated figures
-  were recorded). The misses stand in `signoff/pending`.
+  were recorded). Those misses stood in `signoff/pending` at that commit.
+
+## Since release 1.0
+
+The flow at commit 19cb367 closes what release 1.0 left open, in the trial
+run signoff-09 (`runs/signoff-09.rst`). That trial started from a build
+folder that held signoff-08's results up to the route stage, whose inputs
+had not changed, so it is not the clean run that a release needs:
+
+- the frozen block again ended SIGNOFF PASS (28 checks) with every own
+  check passing (setup +0.175 ns, hold +0.029 ns, clk_core 2.210 to
+  2.628 ns with 0.418 ns of skew and 104 ps of clock-pin slew, 2.775 ns,
+  0.510 ns and 110 ps on the scaled rules), and its post-route stage took
+  14 minutes at 8 threads, down from about 65, because its repair keeps
+  only the margins that the extraction needs;
+- the kit update ECO closed in two rounds (setup +0.016 ns, hold
+  +0.041 ns, no slew or capacitance miss on the scaled rules, 98.72% of
+  the frozen instances kept, clk_core 2.272 to 2.756 ns with 0.484 ns of
+  skew and 111 ps), after its repair rounds learned to go past RSZ-0074
+  (eco-05) and to buffer the driver of a detoured net that `repair_design`
+  leaves over its slew limit (eco-06);
+- the updated block then ended SIGNOFF PASS (29 checks,
+  `signoff run signoff/mcor_eco.toml --record` on the same build) once
+  the pending rows under which nothing failed any more were removed, and
+  every own check of the updated block passed.
+
+A clean `make signoff` of both blocks from an empty build and the release
+runs of both configurations are still to be made; until then release 1.0
+stands as described above.
 
 ## Targets and results
 
-The frozen column is run signoff-08. The updated column is round 3 of
+This table is release 1.0's (commit 1c9912f); the trial figures of the
+current flow are in the section above. The frozen column is run signoff-08. The updated column is round 3 of
 signoff-08's kit update ECO, finished by hand and judged by
 `signoff run signoff/mcor_eco.toml --release` on the scaled rules, with
 its own checks run by their commands; rows that depend on the RTL and the
@@ -98,18 +127,16 @@ of the input FIFO crossing; CI.
 
 Open:
 
-- the updated block's setup (-0.131 ns on one endpoint after ECO round 3,
-  -0.357 ns after round 2): the u_fine accumulator nets that the swap
-  reroutes come back longer than the repair estimates, in every round;
-- the ECO's fourth round, which stopped on RSZ-0074 in its setup repair,
-  so that `make signoff` ends in an error before the updated block's own
-  sign-off, views and hand-off folder;
-- the post-route repair's run time: the frozen block's post-route stage
-  took about 65 minutes at 8 threads (40 minutes of detailed routing, a
-  restart after DRT-1231, one antenna round), against the 30 minutes that
-  the closure issue asks for; the ECO rounds took 13 to 51 minutes;
-- the updated block's SRAM pin check and scan shift simulation, which were
-  not run on it.
+- a clean `make signoff` of both blocks from an empty build at the current
+  commit, and `signoff run --release` on both configurations, which would
+  make the next release; the flow's fixes since release 1.0 were proven
+  only in the trial signoff-09 and the eco-05 and eco-06 trials;
+- the updated block's setup margin, +0.016 ns in signoff-09: each ECO
+  round reads its estimate 0.2 to 0.4 ns better than its extraction,
+  because the incremental global route detours some rerouted u_fine nets
+  (eco-05), and this is met by further rounds, not fixed;
+- the updated block's SRAM pin check and scan shift simulation, which are
+  not among its own checks.
 
 The SRAM views are typical only, so every slack that starts or ends at a
 macro pin is an estimate, and the SRAMs' power is the 5 mW estimate of the
@@ -176,7 +203,9 @@ Stages rerun when the content of their inputs changes. Make `build/` a link
 to a folder outside the checkout. From an empty build, `make signoff` took
 84 minutes with the default threads (signoff-06) and 88 minutes
 (signoff-07), with other runs on the machine; with both blocks
-(signoff-08), the frozen block's part took 2 hours 53 minutes.
+(signoff-08), the frozen block's part took 2 hours 53 minutes. In the
+signoff-09 trial the post-route stage took 14 minutes and the kit update
+ECO 50 minutes (two rounds and the final database), at 8 threads.
 
 ## Layout of the repository
 
