@@ -223,6 +223,28 @@ frozen rows from its ``make signoff``, the updated rows from this run).
      - 138.6 mW, 590,270 um2
      - 140.1 mW, 589,520 um2
 
+Release runs on the trial build
+-------------------------------
+
+With the commit that lands this record checked out in the trial's
+checkout (same flow as 19cb367, no pending list, the trial's figures in
+``runs/signoff.csv``), both configurations ran with ``--release`` side by
+side on the same build, 6 jobs each:
+
+.. code-block:: text
+
+   signoff run signoff/mcor.toml --release --out build/signoff/mcor_release -j 6
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mcor: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+   signoff run signoff/mcor_eco.toml --release --out build/signoff/mcor_eco_release -j 6
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mcor_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+``lock`` is not applicable outside the working checkout, where
+``signoff lock`` passes (LOCK PASS). These runs judge the trial build, so
+they do not make a release.
+
 Weaknesses and what was not checked
 -----------------------------------
 
@@ -230,7 +252,6 @@ Weaknesses and what was not checked
   build (same inputs, same content stamps), and the updated block's half
   was started three times. The release needs one ``make signoff`` from an
   empty build.
-- No release run (``signoff run --release``) was made on this build.
 - The updated block's setup margin is 16 ps. Its rounds still read their
   estimate 0.2 to 0.4 ns better than their extraction (eco-05).
 - The SRAM pin check and the scan shift simulation are not among the

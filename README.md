@@ -59,16 +59,19 @@ had not changed, so it is not the clean run that a release needs:
 - the kit update ECO closed in two rounds (setup +0.016 ns, hold
   +0.041 ns, no slew or capacitance miss on the scaled rules, 98.72% of
   the frozen instances kept, clk_core 2.272 to 2.756 ns with 0.484 ns of
-  skew and 111 ps), after its repair rounds learned to go past RSZ-0074
+  skew and 111 ps), after its repair rounds were changed to go past RSZ-0074
   (eco-05) and to buffer the driver of a detoured net that `repair_design`
   leaves over its slew limit (eco-06);
 - the updated block then ended SIGNOFF PASS (29 checks,
   `signoff run signoff/mcor_eco.toml --record` on the same build) once
   the pending rows under which nothing failed any more were removed, and
-  every own check of the updated block passed.
+  every own check of the updated block passed;
+- `signoff run --release` on the same build ended SIGNOFF PASS for both
+  configurations (29 and 30 checks, lock not applicable outside the
+  working checkout).
 
-A clean `make signoff` of both blocks from an empty build and the release
-runs of both configurations are still to be made; until then release 1.0
+A clean `make signoff` of both blocks from an empty build, with the
+release runs on its build, is still to be made; until then release 1.0
 stands as described above.
 
 ## Targets and results
