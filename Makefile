@@ -167,7 +167,7 @@ own-checks: $(OWN_CHECKS)
 
 # Own checks of the updated block after the kit update ECO
 ECO_OWN_CHECKS := check-kit-swap check-eco-cells-selftest check-eco-banned check-eco-kept check-eco-clock-tree \
-  check-handoff-eco
+  check-eco-sram-pins check-eco-sram-pins-selftest check-eco-scan-shift check-handoff-eco
 SIGNOFF_ECO_CONFIG := signoff/mcor_eco.toml
 
 # Full rebuild of both blocks to GDS, the whole sign-off of each and every

@@ -7,7 +7,7 @@ ECO_KIT_OUTPUTS := $(foreach file,final.odb final.gds final.v final_slow.spef fi
 ECO_CLOCK_DUMPS := $(foreach mode,func shift,$(foreach corner,slow typical fast,build/clock_eco/$(mode)_$(corner).txt))
 ECO_CELL_CHECK := $(PYTHON) scripts/eco_cell_check.py
 
-.PHONY: eco-kit eco-picture check-eco-banned check-eco-kept check-eco-clock-tree check-eco-cells-selftest eco-kit-checks
+.PHONY: eco-kit eco-picture check-eco-sram-pins check-eco-sram-pins-selftest check-eco-scan-shift check-eco-banned check-eco-kept check-eco-clock-tree check-eco-cells-selftest eco-kit-checks
 
 $(eval $(call stamp,eco_kit,$(ECO_KIT_INPUT) $(ECO_KIT_RULES) $(KIT_UPDATE_DIR)/setRC.tcl $(KIT_UPDATE_DIR)/banned_cells.txt \
   flow/eco_kit.tcl flow/eco.tcl flow/eco_round.tcl flow/eco_repair.tcl flow/kit_swap.tcl flow/final.tcl $(KIT_UPDATE_DIR)/clock_rc.tcl $(KIT_UPDATE_DIR)/signal_rc.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND_COMMON)))
@@ -82,6 +82,39 @@ build/clock_eco/%.txt: build/stamps/clock_eco.sha
 	  $(OPENROAD) scripts/clock_tree_dump.tcl 2>&1 | tee build/clock_eco/$*.log | grep -E "^clock_tree_dump|Error|ERROR"
 	@mv $@.new $@
 
+# SRAM pin drivers and loads of the updated block at the slow corner on the
+# scaled rules, held to the limits that the frozen block's 0.8 ns and 22 fF
+# margins were set for: 1.0 ns of input slew and 27.56 fF of dout load
+check-eco-sram-pins: build/eco_kit/sram_pins.txt scripts/sram_pin_summary.py
+	$(PYTHON) scripts/sram_pin_summary.py build/eco_kit/sram_pins.txt --max-slew 1.0 --max-load 27.56
+build/eco_kit/sram_pins.txt: build/eco_kit/final.odb build/eco_kit/final_slow.spef scripts/sram_pin_table.tcl
+	SRAM_PIN_ODB=build/eco_kit/final.odb SRAM_PIN_SPEF=build/eco_kit/final_slow.spef SRAM_PIN_TABLE=$@.new \
+	  $(OPENROAD) scripts/sram_pin_table.tcl 2>&1 | tee build/eco_kit/sram_pins.log | grep -E "^sram_pin_table|Error|ERROR"
+	@mv $@.new $@
+
+# The good case passes the updated limits, each case over them fails, and
+# the cases made for the frozen margins (0.85 ns, 23.1 fF) pass them
+check-eco-sram-pins-selftest:
+	@mkdir -p build
+	@limits="--max-slew 1.0 --max-load 27.56"; \
+	$(PYTHON) scripts/sram_pin_summary.py tests/cases/sram_pins/good.txt $$limits > build/selftest_eco_sram_pins.log 2>&1 \
+	  || { cat build/selftest_eco_sram_pins.log; echo "selftest: good.txt failed the updated limits"; exit 1; }; \
+	for case in slow_input_eco heavy_dout_eco; do \
+	  if $(PYTHON) scripts/sram_pin_summary.py tests/cases/sram_pins/$$case.txt $$limits > build/selftest_eco_sram_pins.log 2>&1; then \
+	    echo "selftest: $$case.txt passed, expected a failure"; exit 1; fi; \
+	  echo "selftest: $$case.txt fails the updated limits as it should"; \
+	done; \
+	for case in slow_input heavy_dout; do \
+	  $(PYTHON) scripts/sram_pin_summary.py tests/cases/sram_pins/$$case.txt $$limits > build/selftest_eco_sram_pins.log 2>&1 \
+	    || { cat build/selftest_eco_sram_pins.log; echo "selftest: $$case.txt failed the updated limits"; exit 1; }; \
+	  echo "selftest: $$case.txt meets the updated limits"; \
+	done
+
+# Shift a pattern through every chain of the updated netlist; the script's
+# selftest (check-scan-shift-selftest) cuts links in the frozen netlist
+check-eco-scan-shift: build/eco_kit/final.v build/scan_stitch/chains.txt
+	$(PYTHON) scripts/scan_shift_check.py --netlist build/eco_kit/final.v --out build/eco_kit/shift
+
 # Each bad case must fail with its expected message, and the good one pass
 check-eco-cells-selftest:
 	@mkdir -p build
@@ -106,7 +139,7 @@ check-eco-cells-selftest:
 ECO_KIT_KEEP := $(foreach file,$(ECO_KIT_INPUT) $(ECO_KIT_OUTPUTS),-o $(file))
 eco-kit-checks:
 	@failed=""; \
-	for check in check-eco-cells-selftest check-eco-banned check-eco-kept check-eco-clock-tree; do \
+	for check in check-eco-cells-selftest check-eco-banned check-eco-kept check-eco-clock-tree check-eco-sram-pins check-eco-sram-pins-selftest check-eco-scan-shift; do \
 	  echo "own check: $$check"; \
 	  $(MAKE) --no-print-directory $(ECO_KIT_KEEP) $$check || failed="$$failed $$check"; \
 	done; \
