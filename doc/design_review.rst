@@ -335,7 +335,7 @@ Closure findings
        net is kept as it is and the repair runs again
      - eco-05 (round 4 again: +0.098 ns after routing), eco-06 (a net
        that ``repair_design`` leaves over its slew limit gets a ``buf_8``
-       after its driver), signoff-09 (two rounds, +0.016 ns)
+       after its driver), signoff-09 and signoff-10 (two rounds, +0.016 ns)
    * - C13
      - The post-route repair kept the placement margins (25%, 0.05 ns) on
        the extraction that sign-off reads. On a database without a miss it
@@ -345,4 +345,4 @@ Closure findings
      - The post-route repair keeps 10% of slew and capacitance margin and
        no hold margin
      - signoff-09 (post-route stage: 25 nets routed, 10.7 minutes at 8
-       threads)
+       threads), signoff-10 (12 minutes with the DRT-1231 restart)

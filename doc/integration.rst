@@ -5,8 +5,8 @@ MCOR is one flat sky130hd block (``mcor``) with ten SRAM macros, two clocks
 and a single supply. You place it as a hard macro, feed its supply at the
 met5 pins on its west and east edges, and connect its signal pins on the
 west and south edges. Nothing of the parent may be routed over it. The
-figures below are read from the frozen block's database of run signoff-08
-unless another run is named.
+figures below are read from the frozen block's database of run signoff-10
+(release 1.0) unless another run is named.
 
 Hand-off files
 --------------
@@ -53,8 +53,9 @@ The die is 2,862.12 x 2,208.64 um (6,321,393 um2) with its origin at the
 lower-left corner. The core is inset 10.12 um on the west and east and
 10.88 um on the south and north. No pin is placed on the north or east edge
 apart from the supplies. The spans below are along the edge, measured from
-the die origin, and were read from the signoff-08 database with
-``scripts/pin_table.tcl`` (the same as in signoff-05).
+the die origin, and were read from the signoff-10 database with
+``scripts/pin_table.tcl`` (the same as in signoff-05 and signoff-08, and
+the same in the updated block's database).
 
 .. list-table::
    :header-rows: 1
@@ -122,12 +123,12 @@ Clocks
 
 The two clocks are asynchronous to each other. The table gives the clock
 arrival at the block's sinks as the block's own sign-off sees it, from the
-clock tree dumps of signoff-08 (extracted parasitics, late arrival with the
+clock tree dumps of signoff-10 (extracted parasitics, late arrival with the
 1.05 late derate of the constraints, and the constraints'
 ``sky130_fd_sc_hd__buf_4`` driving the clock pin). The figures are the same
 in both modes.
 
-.. list-table:: Clock arrival in signoff-08, block sign-off view (ns)
+.. list-table:: Clock arrival in signoff-10, block sign-off view (ns)
    :header-rows: 1
 
    * - Corner
@@ -137,29 +138,29 @@ in both modes.
      - ``clk_fab`` latest
    * - slow
      - 2.210
-     - 2.617
-     - 1.223
-     - 1.971
+     - 2.628
+     - 1.222
+     - 1.970
    * - typical
-     - 1.238
-     - 1.488
-     - 0.689
+     - 1.237
+     - 1.493
+     - 0.688
      - 1.089
    * - fast
-     - 0.805
-     - 0.987
-     - 0.460
-     - 0.720
+     - 0.804
+     - 0.986
+     - 0.459
+     - 0.719
 
 Balance your tree to the timing models instead. They carry the insertion
 from the clock pin to the sinks without the derate and without a driving
 cell as ``min_clock_tree_path`` and ``max_clock_tree_path``: ``clk_core``
-rises at 1.893 to 2.281 ns at the slow corner, 1.062 to 1.300 ns at
-typical and 0.688 to 0.861 ns at fast in the ``func`` views of signoff-08.
+rises at 1.893 to 2.292 ns at the slow corner, 1.061 to 1.305 ns at
+typical and 0.686 to 0.860 ns at fast in the ``func`` views of signoff-10.
 The difference to the table is mostly the ``buf_4`` driving the clock pin's
 net, about 0.2 ns at the slow corner, which your own clock driver replaces.
 ``scripts/clock_insertion.py`` prints the table from the dumps in
-``build/clock/``. The ``clk_core`` skew is 0.407 ns at the slow corner,
+``build/clock/``. The ``clk_core`` skew is 0.418 ns at the slow corner,
 within the block's 0.6 ns limit and its own 0.45 ns margin.
 
 Resets
@@ -221,9 +222,10 @@ their place.
 
 Because the budgets follow the mean clock arrival, a late tree in the parent
 takes time from the budget. Run your timing with the block's Liberty model
-and your own tree rather than from these figures alone. In signoff-08 the
-worst setup slack in the block was 0.184 ns and the worst hold slack
-0.037 ns with these budgets.
+and your own tree rather than from these figures alone. In signoff-10 the
+worst setup slack in the block was 0.175 ns and the worst hold slack
+0.029 ns with these budgets (the updated block: 0.016 ns and 0.041 ns on
+the scaled rules).
 
 Power
 -----
@@ -258,9 +260,10 @@ and 10 um deep, on its met5 straps. ``VGND`` pins run from y = 36.48 um and
 alternate every 27.2 um. Abut your met5 ring or straps to the pins on both
 edges, because every other layer under the pins is obstructed.
 
-signoff-08 reports 138.6 mW for the workload, and a static IR drop of
-0.49% (8.76 mV) on ``VPWR`` and 0.45% (8.09 mV) on ``VGND`` fed at these
-pins, against the 3% limit.
+signoff-10 reports 138.5 mW for the workload, and a static IR drop of
+0.49% (8.75 mV) on ``VPWR`` and 0.45% (8.08 mV) on ``VGND`` fed at these
+pins, against the 3% limit (the updated block: 140.1 mW, 0.50% and
+0.46%).
 
 Routing over the block
 ----------------------
@@ -270,8 +273,8 @@ carries the supply straps only. The abstract obstructs every layer from li1
 to met5 over the whole outline up to y = 2,198 um, so you can route nothing
 over the block, and your met5 grid must stop at its west and east edges. The
 strip above that, 10.64 um along the north edge, holds no shape that starts
-above y = 2,198 um in the signoff-08 GDS (read with KLayout) and is left
-open in the abstract.
+above y = 2,198 um in the signoff-10 GDS of either block (read with
+KLayout) and is left open in the abstract.
 
 Scan
 ----
@@ -345,24 +348,23 @@ net that is still over its slew or capacitance limit after
 resizer stops with RSZ-0074 is kept as it is. The MANIFEST of the updated
 block lists the ECO scripts with their sha256.
 
-In run signoff-08 the ECO replaced the 504 ``xor3`` and ``xnor3`` cells,
-kept 98.89% of the frozen block's 51,967 standard-cell and macro instances
-in place after three rounds (fill and taps aside), and left the pins, the
-outline and the clock tree as they were. On the scaled rules the updated
-block's ``clk_core`` arrives at 2.269 to 2.766 ns at the slow corner with
-0.497 ns of skew (round 3), against 2.264 to 2.762 ns for the frozen block
-on the same rules. The updated block is **not signed off**: its setup
-slack at the slow corner is -0.131 ns on one endpoint after round 3, on a
-u_fine accumulator path whose rerouted nets came back longer than
-estimated, and its fourth round stopped on a resizer error. The run record gives the
-rounds. Until it passes, use the frozen block's views, or take the updated
-block's figures from its own timing models and expect that setup miss
-inside it.
-
-In the trial run signoff-09 (commit 19cb367, from a build that reused
-signoff-08's stages up to routing) the ECO closed in two rounds with
-+0.016 ns of setup and +0.041 ns of hold on the scaled rules, kept 98.72%
-of the frozen instances, and put ``clk_core`` at 2.272 to 2.756 ns with
-0.484 ns of skew, and the updated block's sign-off passed on that build.
-That trial is not a release; the views in a release folder
-come from the clean run named in the README.
+In run signoff-10 (release 1.0) the ECO replaced the 504 ``xor3`` and
+``xnor3`` cells and closed in the swap round and one repair round. It kept
+51,257 (98.72%) of the frozen block's 51,924 standard-cell and macro
+instances in place (377,714 with fill and taps), resized 74 in place,
+moved 89, removed the 504 and added 1,120, routed 2,786 and then 261 nets
+again, and left the pins, the outline and the clock tree as they were. On
+the scaled rules the updated block's ``clk_core`` arrives at 2.272 to
+2.756 ns at the slow corner with 0.484 ns of skew and 111 ps of clock-pin
+slew at typical, against 2.265 to 2.775 ns, 0.510 ns and 110 ps for the
+frozen block on the same rules. Its timing models put ``clk_core``'s
+clock tree path (rise, no derate, no driving cell) at 1.948 to 2.409 ns at
+the slow corner, 1.102 to 1.375 ns at typical and 0.715 to 0.888 ns at
+fast, so a parent tree balanced for the frozen block needs about 0.03 to
+0.12 ns more for the updated one. Its LEF is the same file as the frozen
+block's. Its worst setup slack is 0.016 ns and its
+worst hold slack 0.041 ns. The updated block is signed off (SIGNOFF PASS,
+29 checks, and 30 in the release run). Its setup margin is small: a
+parent that loads its outputs more than the 10 fF of the constraints, or
+balances its tree later than the models say, should run its own timing
+with the updated block's models.

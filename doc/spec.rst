@@ -764,8 +764,8 @@ corner (1.8 V), with 50 mW spread over the core:
 The met1 rails between met4 straps add about 1 mV, and each macro's 5 mW
 enters through its own straps, so the static drop should stay well inside 3%
 of the supply (54 mV). The 50 mW total is an estimate ahead of the power
-analysis. The sign-off analysis of run signoff-06, fed at the west and
-east pins with the workload's 136.8 mW, gives 0.48% (8.6 mV).
+analysis. The sign-off analysis of run signoff-10, fed at the west and
+east pins with the workload's 138.5 mW, gives 0.49% (8.75 mV).
 The met4 pitch is set by
 routing, not by drop, because met4 also carries signals.
 
@@ -837,12 +837,13 @@ the SRAM pins is off from the extraction by -0.41 to +0.47 ns, so the
 post-route stage balances them on the kit's extraction instead: every SRAM
 clock pin that arrives before the first register gets a further
 ``clkbuf_16`` at the pin, about 0.2 ns later. On the kit's extraction of
-run signoff-08 the insertion delay is 2.210 to 2.617 ns and the skew
-0.407 ns at the slow corner, and the clock-pin slew at the typical corner
-is at most 104 ps. The two SRAM pins that arrived first (2.152 and
-2.179 ns) got the extra buffer and now arrive at 2.378 and 2.389 ns; the
-earliest sink is ``u_sign1.u_macro/clk1`` (2.210 ns) and the latest
-``u_gray2.u_macro/clk1`` (2.617 ns), whose far-pin buffer is fed through a
+run signoff-10 (release 1.0) the insertion delay is 2.210 to 2.628 ns and
+the skew 0.418 ns at the slow corner, and the clock-pin slew at the typical
+corner is at most 104 ps. The two SRAM pins that arrived first
+(``u_template0.u_macro/clk0`` and ``u_template1.u_macro/clk1``) got the
+extra buffer and now arrive at 2.377 and 2.388 ns; the earliest sink is
+``u_sign1.u_macro/clk1`` (2.210 ns) and the latest
+``u_gray2.u_macro/clk1`` (2.628 ns), whose far-pin buffer is fed through a
 long wire.
 
 

@@ -325,6 +325,16 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      - 0 (DRC and LVS clean), 0 antenna nets, both blocks
      - 590,270 um2 (frozen), 589,520 um2 (updated)
+   * - signoff-10
+     - 2026-12-25
+     - 6fe109f (release 1.0)
+     - clean ``make signoff`` of both blocks from an empty build, then ``--release`` on both; frozen and updated SIGNOFF PASS
+     - 0.175 (frozen), 0.016 (updated, scaled rules)
+     - 0.00
+     - 0.029, 0.041
+     - 0
+     - 0 (DRC and LVS clean), 0 antenna nets, both blocks
+     - 590,266 um2 (frozen), 589,515 um2 (updated)
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build

@@ -11,135 +11,129 @@ gray planes at the 3x3 offsets around each peak and picks the winner by
 cross-multiplication. The block is one flat sky130hd level, `mcor`, with
 ten SRAM macros.
 
-![Routed layout, run signoff-08](runs/signoff-08.png)
+![Routed layout, run signoff-10](runs/signoff-10.png)
 
-The picture is the routed GDS of the frozen block in run signoff-08 (sign
+The picture is the routed GDS of the frozen block in run signoff-10 (sign
 macros along the north edge, the fine block's six macros in the south-east,
 the result macro in the south-west, logic between them and along the west
-pins).
+pins). The updated block's picture is beside it in `runs/signoff-10.rst`.
 
 ## Release 1.0
 
-Release 1.0 is commit 1c9912f: the RTL of 89da760 (frozen), the flow, the
-constraints and both sign-off configurations. Run signoff-08 is one
-`make signoff` of both blocks from a clean checkout of that commit; its
-record is `runs/signoff-08.rst`.
+Release 1.0 is commit 6fe109f: the RTL of 89da760 (frozen), the flow, the
+constraints and both sign-off configurations. Run signoff-10 is one
+`make signoff` of both blocks from a clean checkout of that commit with an
+empty build, followed by `signoff run --release` on each configuration on
+the same build; its record is `runs/signoff-10.rst`. The commits after
+6fe109f change only records, documents and, where the section below says
+so, the list of own checks.
 
 - **The frozen block is signed off**: `signoff run signoff/mcor.toml`
   ended SIGNOFF PASS with 28 checks passed, every own check of the frozen
   block passed, the margins of the late kit update included, and the
-  release run (`signoff run signoff/mcor.toml --release`) on the same build
-  ended SIGNOFF PASS with 29 checks passed (lock not applicable outside
-  the working checkout, where `signoff lock` passes).
-- **The updated block (after the late kit update) is not signed off.** In
-  the same `make signoff` the kit update ECO left no banned cell and kept
-  98.89% of the frozen instances in place, but setup stayed negative after
-  three repair rounds (-0.131 ns on one endpoint after round 3), and the
-  fourth round stopped on a resizer error (RSZ-0074), so `make signoff`
-  ended in an error before
-  the updated block's own sign-off. Rounds 2 and 3 were finished and judged
-  by hand from that run's build, round 3 with `signoff run
-  signoff/mcor_eco.toml --release`, which ended SIGNOFF FAIL with 28 checks
-  passed, failing on setup and on the record check (no updated figures
-  were recorded). Those misses stood in `signoff/pending` at that commit.
+  release run on the same build ended SIGNOFF PASS with 29 checks passed.
+  One margin was passed by a rounding fault of the own SRAM pin check:
+  `u_template0.u_macro/dout1[29]` reads 22.004 fF against the 22 fF
+  margin (the pin's limit is 27.56 fF); see below.
+- **The updated block (after the late kit update) is signed off**: the
+  kit update ECO in the same `make signoff` replaced all 504 banned cells
+  and closed in the swap round and one repair round,
+  `signoff run signoff/mcor_eco.toml` ended SIGNOFF PASS with 29 checks
+  passed, every own check of the updated block passed, and the release run
+  ended SIGNOFF PASS with 30 checks passed.
+- In both release runs `lock` is not applicable outside the working
+  checkout, where `signoff lock` passes.
 
-## Since release 1.0
+Commit 1c9912f was named release 1.0 in an earlier version of this page
+while its updated block was not signed off (setup -0.131 ns after three
+ECO rounds, signoff-08). This release replaces it.
 
-The flow at commit 19cb367 closes what release 1.0 left open, in the trial
-run signoff-09 (`runs/signoff-09.rst`). That trial started from a build
-folder that held signoff-08's results up to the route stage, whose inputs
-had not changed, so it is not the clean run that a release needs:
+## After release 1.0
 
-- the frozen block again ended SIGNOFF PASS (28 checks) with every own
-  check passing (setup +0.175 ns, hold +0.029 ns, clk_core 2.210 to
-  2.628 ns with 0.418 ns of skew and 104 ps of clock-pin slew, 2.775 ns,
-  0.510 ns and 110 ps on the scaled rules), and its post-route stage took
-  14 minutes at 8 threads, down from about 65, because its repair keeps
-  only the margins that the extraction needs;
-- the kit update ECO closed in two rounds (setup +0.016 ns, hold
-  +0.041 ns, no slew or capacitance miss on the scaled rules, 98.72% of
-  the frozen instances kept, clk_core 2.272 to 2.756 ns with 0.484 ns of
-  skew and 111 ps), after its repair rounds were changed to go past RSZ-0074
-  (eco-05) and to buffer the driver of a detoured net that `repair_design`
-  leaves over its slew limit (eco-06);
-- the updated block then ended SIGNOFF PASS (29 checks,
-  `signoff run signoff/mcor_eco.toml --record` on the same build) once
-  the pending rows under which nothing failed any more were removed, and
-  every own check of the updated block passed;
-- `signoff run --release` on the same build ended SIGNOFF PASS for both
-  configurations (29 and 30 checks, lock not applicable outside the
-  working checkout).
-
-A clean `make signoff` of both blocks from an empty build, with the
-release runs on its build, is still to be made; until then release 1.0
-stands as described above.
+Commit 425e027 adds the SRAM pin check (held to 1.0 ns of input slew and
+27.56 fF of dout load on the scaled rules, with a selftest of those limits)
+and the scan shift simulation of the updated netlist to the updated block's
+own checks (`check-eco-sram-pins`, `check-eco-sram-pins-selftest`,
+`check-eco-scan-shift`). At release 1.0 they were not among its own checks.
+After the release runs they were run by their make targets at 425e027 on
+signoff-10's build, and passed: worst input slew 0.383 ns, worst dout load
+24.03 fF, all eight chains shift. No full `make signoff` has been run at
+that commit; the flow and every stage's inputs are those of the release.
 
 ## Targets and results
 
-This table is release 1.0's (commit 1c9912f); the trial figures of the
-current flow are in the section above. The frozen column is run signoff-08. The updated column is round 3 of
-signoff-08's kit update ECO, finished by hand and judged by
-`signoff run signoff/mcor_eco.toml --release` on the scaled rules, with
-its own checks run by their commands; rows that depend on the RTL and the
-bench alone ran in that judgement too.
+The frozen column is run signoff-10 on the kit's rules. The updated column
+is the same run's kit update ECO, judged on the scaled rules; rows that
+depend on the RTL and the bench alone ran in both sign-off runs.
 
 | Target | Limit | Frozen block | Updated block | Run |
 |---|---|---|---|---|
-| Setup, both modes, all corners, 5% OCV | >= 0 | +0.184 ns (func, ss_100C_1v60) | **-0.131 ns** (func, ss; 1 endpoint) | signoff-08 |
-| Hold, both modes, all corners | >= 0 | +0.037 ns (ff_n40C_1v95) | met | signoff-08 |
-| clk_core insertion to every flop and SRAM clock pin, ss_100C_1v60 | 3.2 ns (frozen margin 2.9 ns) | 2.210 to 2.617 ns | 2.269 to 2.766 ns (scaled rules) | signoff-08, `make check-clock-tree` |
-| clk_core skew, ss_100C_1v60 | 0.6 ns (frozen margin 0.45 ns) | 0.407 ns | 0.497 ns | signoff-08 |
-| Clock-pin slew at typical | 150 ps (frozen margin 140 ps) | 104 ps | 110 ps | signoff-08 |
-| The frozen tree on the kit update's scaled rules | 3.2 ns, 0.6 ns, 150 ps | 2.762 ns, 0.498 ns, 110 ps | | signoff-08, `make check-clock-tree-scaled` |
-| Banned cells, instances kept in place | 0; at least 85% | 504 (allowed in the frozen kit) | 0; 98.89% of 51,967 | signoff-08 |
-| Equivalence with the frozen synthesized netlist | pass | pass | pass | signoff-08 |
-| Port register skew | 0.5 ns clk_core, 0.6 ns clk_fab (func) | 0.164 ns, 0.542 ns | passes | signoff-08 |
-| Slew (SDC 1.0 ns), capacitance | none over | 0 and 0 (worst SRAM dout 22.0 fF of 27.56) | 0 and 0 | signoff-08 |
-| SRAM input slew, dout load at ss | 0.8 ns, 22 fF | worst input 0.344 ns, worst dout 22.00 fF | not checked | signoff-08, `make check-sram-pins` |
-| Antennas | none | 0 nets | 0 nets | signoff-08 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 opens, DRC and LVS clean (SRAMs as black boxes) | routing, DRC and LVS clean | signoff-08 |
-| Global route overflow, met1 to met4 | 0 | 0 | | signoff-08 |
-| Static IR drop per rail | 3% | 0.49% (8.76 mV) at 138.6 mW of workload power | passes | signoff-08 |
-| Crossings, equivalence with the netlist and the RTL | pass | pass | pass | signoff-08 |
-| Die area (outline fixed at RTL freeze) | 6,320,000 to 6,322,000 um2 | 6,321,392.7 um2 | kept | signoff-08 |
-| Starting utilization at 1.3:1 | 45% | 45.0% at global placement, 47.2% routed | | place-09, signoff-08 |
-| Standard cells (estimate) | about 38,000 | 40,799 after synthesis, 8,510 flops | | signoff-08 |
-| Full-adder, xor3 and xnor3 cells | under about 10% | 504 of 40,823 (1.2%) | 0 | place-09, signoff-08 |
-| Tile's last beat to MATCH, idle start | 7,000 cycles | 6,685 cycles | 6,685 cycles | signoff-08 |
-| clk_core cycles per tile, sustained | (none) | 5,856 on average, 5,956 for the slowest tile | same RTL | signoff-08 |
-| Bench against the model, gate-level simulation | pass | pass | pass | signoff-08 |
-| Line and branch coverage | 90% | 99.8% of lines, 99.5% of branches | same | signoff-08 |
-| Mutants | 26 of 30, 14 of 20 control | 100% and 100% | pass | signoff-08 |
-| Scan | 8 chains, chain 0 on clk_fab | 618 and 7 x 1,127 to 1,128 flops; the shift simulation on the final netlist passes with ideal clocks | not simulated | signoff-08 |
-| Input FIFO crossing proof | pass | unbounded (PDR) through any number of flushes and core resets | same RTL | signoff-08, `make formal` |
+| Setup, both modes, all corners, 5% OCV | >= 0 | +0.175 ns (func, ss_100C_1v60) | +0.016 ns (func, ss_100C_1v60) | signoff-10 |
+| Hold, both modes, all corners | >= 0 | +0.029 ns (ff_n40C_1v95) | +0.041 ns (ff_n40C_1v95) | signoff-10 |
+| clk_core insertion to every flop and SRAM clock pin, ss_100C_1v60 | 3.2 ns (frozen margin 2.9 ns) | 2.210 to 2.628 ns | 2.272 to 2.756 ns | signoff-10, `make check-clock-tree`, `check-eco-clock-tree` |
+| clk_core skew, ss_100C_1v60 | 0.6 ns (frozen margin 0.45 ns) | 0.418 ns | 0.484 ns | signoff-10 |
+| Clock-pin slew at typical | 150 ps (frozen margin 140 ps) | 104 ps | 111 ps | signoff-10 |
+| The frozen tree on the kit update's scaled rules | 3.2 ns, 0.6 ns, 150 ps | 2.775 ns, 0.510 ns, 110 ps | | signoff-10, `make check-clock-tree-scaled` |
+| Banned cells, instances kept in place | 0; at least 85% | 504 (allowed in the frozen kit) | 0; 98.72% of 51,924 (377,714 with fill and taps) | signoff-10 |
+| Equivalence with the frozen synthesized netlist | pass | pass | pass | signoff-10 |
+| Port register skew | 0.5 ns clk_core, 0.6 ns clk_fab (func) | 0.160 ns, 0.543 ns | 0.170 ns, 0.551 ns | signoff-10 |
+| Slew (SDC 1.0 ns), capacitance | none over | 0 and 0 | 0 and 0 | signoff-10 |
+| SRAM input slew, dout load at ss | frozen margin 0.8 ns, 22 fF; limit 1.0 ns, 27.56 fF | worst input 0.344 ns, worst dout **22.004 fF, 4 aF over the margin** (the check rounded it to 22.00 and passed) | worst input 0.383 ns, worst dout 24.03 fF (by hand, see below) | signoff-10, `make check-sram-pins`, `check-eco-sram-pins` |
+| Antennas | none | 0 nets | 0 nets | signoff-10 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 opens, DRC and LVS clean (SRAMs as black boxes) | the same | signoff-10 |
+| Global route overflow, met1 to met4 | 0 | 0 | | signoff-10 |
+| Static IR drop per rail | 3% | 0.49% (8.75 mV) at 138.5 mW of workload power | 0.50% (9.02 mV) at 140.1 mW | signoff-10 |
+| Crossings, equivalence with the netlist and the RTL | pass | pass | pass | signoff-10 |
+| Die area (outline fixed at RTL freeze) | 6,320,000 to 6,322,000 um2 | 6,321,392.7 um2 | 6,321,392.7 um2 | signoff-10 |
+| Starting utilization at 1.3:1 | 45% | 45.0% at global placement, 47.2% routed | 47.2% routed | place-09, signoff-10 |
+| Standard cells (estimate) | about 38,000 | 40,799 after synthesis, 8,510 flops | | signoff-10 |
+| Full-adder, xor3 and xnor3 cells | under about 10% | 504 of 40,823 (1.2%) | 0 | signoff-10 |
+| Tile's last beat to MATCH, idle start | 7,000 cycles | 6,685 cycles | 6,685 cycles | signoff-10 |
+| clk_core cycles per tile, sustained | (none) | 5,856 on average, 5,956 for the slowest tile | the same | signoff-10 |
+| Bench against the model, gate-level simulation | pass | pass | pass | signoff-10 |
+| Line and branch coverage | 90% | 99.8% of lines, 99.5% of branches | the same | signoff-10 |
+| Mutants | 26 of 30, 14 of 20 control | 100% and 100% | the same | signoff-10 |
+| Scan | 8 chains, chain 0 on clk_fab | 618 and 7 x 1,127 to 1,128 flops; the shift simulation on the final netlist passes with ideal clocks | passes on the updated netlist (by hand, see below) | signoff-10 |
+| Input FIFO crossing proof | pass | unbounded (PDR) through any number of flushes and core resets | same RTL | signoff-10, `make formal` |
 
 ## Closed and open
 
-Closed: the specification, the interface description, the design review
-and the integration notes (`doc/`); the reference model and the
-self-checking testbench with mutants and coverage; the RTL at full size,
-frozen; constraints for `func` and `shift`, with every crossing listed; the
-flow from synthesis to a routed GDS with a signal wire model fitted to the
-kit's extraction, SRAM pin drivers beside every macro, antenna repair to
-zero nets, and a post-route stage that balances the SRAM clock pins and
-routes overloaded SRAM pin nets again on the kit's extraction; the frozen
-block's sign-off (signoff-08); its hand-off folder (`make handoff`); the
-late kit update by script with its check (`make kit-update`,
-`check-kit-update`); scan stitching into eight chains; an unbounded proof
-of the input FIFO crossing; CI.
+Closed at release 1.0 (signoff-10): the specification, the interface
+description, the design review and the integration notes (`doc/`); the
+reference model and the self-checking testbench with mutants and
+coverage; the RTL at full size, frozen; constraints for `func` and
+`shift`, with every crossing listed; the flow from synthesis to a routed
+GDS with a signal wire model fitted to the kit's extraction, SRAM pin
+drivers beside every macro, antenna repair to zero nets, and a post-route
+stage that balances the SRAM clock pins and routes overloaded SRAM pin
+nets again on the kit's extraction; the frozen block's sign-off with the
+margins of the late kit update; the late kit update by script with its
+check; the kit update ECO and the updated block's sign-off; both hand-off
+folders (`make handoff`, `make handoff-eco`); scan stitching into eight
+chains; an unbounded proof of the input FIFO crossing; CI.
 
-Open:
+Open, and weaknesses that stay listed:
 
-- a clean `make signoff` of both blocks from an empty build at the current
-  commit, and `signoff run --release` on both configurations, which would
-  make the next release; the flow's fixes since release 1.0 were proven
-  only in the trial signoff-09 and the eco-05 and eco-06 trials;
-- the updated block's setup margin, +0.016 ns in signoff-09: each ECO
-  round reads its estimate 0.2 to 0.4 ns better than its extraction,
-  because the incremental global route detours some rerouted u_fine nets
-  (eco-05), and this is met by further rounds, not fixed;
-- the updated block's SRAM pin check and scan shift simulation, which are
-  not among its own checks.
+- the frozen block's dout load margin: `u_template0.u_macro/dout1[29]`
+  is at 22.004 fF in signoff-10, over the 22 fF margin by 4 aF, which the
+  own SRAM pin check passed because its table rounded loads to 0.01 fF
+  (the pin's limit is 27.56 fF); neither the check nor the pin is fixed at
+  this commit;
+- a full `make signoff` at 425e027 or later, whose only change to the
+  flow is the updated block's added own checks (run by hand on
+  signoff-10's build, above);
+- the updated block's setup margin is 16 ps: each ECO round reads its
+  estimate 0.2 to 0.4 ns better than its extraction, because the
+  incremental global route detours some rerouted u_fine nets (eco-05), and
+  further rounds, not a better estimate, close it;
+- `u_template0.u_macro/dout1[29]` sits on the frozen block's 22 fF margin
+  (22.00 fF, the table rounds to 0.01 fF; 24.03 fF on the scaled rules),
+  and four SRAM input nets stay long after the post-route stage routes
+  them again (slew within 0.8 ns; signoff-09 traced them);
+- DRT-1231 at one clock gate pin costs the post-route stage a restart in
+  every run;
+- the scan shift simulation bypasses the clock trees and leaves shift
+  timing to static timing; only `LANES = 24` is simulated at the top.
 
 The SRAM views are typical only, so every slack that starts or ends at a
 macro pin is an estimate, and the SRAMs' power is the 5 mW estimate of the
@@ -195,7 +189,7 @@ an empty build it takes about 6 minutes on 4 threads.
 | `make check-scan-shift` | shifts a pattern through every chain of the final netlist |
 | `make eco` | repair round on the extracted routed database, rerouting only the nets that it changed (eco-02; not in the main path) |
 | `make kit-update` | the late kit update over the installed kit, written to `build/kit_update/`; `make check-kit-update` fails unless exactly the met1 to met3 capacitances moved by exactly 12% |
-| `make eco-kit` | the kit update ECO on the final database, written to `build/eco_kit/`: the swap round, then repair rounds on the extraction of the last until no miss is left (six rounds at most); `make eco-kit-checks` runs its own checks, and `signoff run signoff/mcor_eco.toml` judges it |
+| `make eco-kit` | the kit update ECO on the final database, written to `build/eco_kit/`: the swap round, then repair rounds on the extraction of the last until no miss is left (six rounds at most); `make eco-kit-checks` runs its own checks (banned cells, cells kept, clock tree, SRAM pins on the scaled rules, scan shift), and `signoff run signoff/mcor_eco.toml` judges it |
 | `make handoff-eco` | the updated block's hand-off folder `build/handoff/mcor_eco/` |
 | `make picture` | small picture of the routed GDS |
 | `make cases` | regenerates the bench cases in `tests/cases/` from the model |
@@ -203,12 +197,13 @@ an empty build it takes about 6 minutes on 4 threads.
 | `make reset-x-check` | four-state Icarus simulation: no control output is unknown after reset |
 
 Stages rerun when the content of their inputs changes. Make `build/` a link
-to a folder outside the checkout. From an empty build, `make signoff` took
-84 minutes with the default threads (signoff-06) and 88 minutes
-(signoff-07), with other runs on the machine; with both blocks
-(signoff-08), the frozen block's part took 2 hours 53 minutes. In the
-signoff-09 trial the post-route stage took 14 minutes and the kit update
-ECO 50 minutes (two rounds and the final database), at 8 threads.
+to a folder outside the checkout. From an empty build, `make signoff` of
+both blocks took 2 hours 12 minutes with the default threads (8 for the
+back end) in signoff-10, alone on the machine: the frozen block to its GDS
+in 54 minutes (routing 34, the post-route stage 12), then its sign-off and
+own checks side by side with the kit update ECO (46 minutes) and the
+updated block's sign-off and own checks. A `signoff run --release` of each
+configuration, side by side with 6 jobs each, adds about 30 minutes.
 
 ## Layout of the repository
 
