@@ -173,6 +173,24 @@ foreach inst [$block getInsts] {
     puts [format "post_route: %s/%s on %s, %.1f fF, routed again" [$inst getName] $pin_name \
       [$net getName] $load]
     incr dropped
+
+    # A dout pin's load is its wire and its buffer's input. Repair sized
+    # some of these buffers up after placement (buf_6, 4.63 fF against the
+    # pin buffer's 2.41 fF), and u_template0.u_macro/dout1[29] came back
+    # from routing again at 22.004 fF, over its 22 fF target (signoff-10).
+    # Such a buffer goes back to the pin buffer's size.
+    if {![$iterm isOutputSignal]} continue
+    foreach other [$net getITerms] {
+      if {![$other isInputSignal]} continue
+      set load_inst [$other getInst]
+      set load_master [[$load_inst getMaster] getName]
+      if {![regexp {^sky130_fd_sc_hd__buf_(6|8|12|16)$} $load_master]} continue
+      if {![$load_inst swapMaster [[ord::get_db] findMaster $sram_pin_buffer]]} {
+        error "post_route: [$load_inst getName] could not take $sram_pin_buffer"
+      }
+      puts [format "post_route: %s from %s to %s at %s/%s" [$load_inst getName] $load_master \
+        $sram_pin_buffer [$inst getName] $pin_name]
+    }
   }
 }
 puts "post_route: $dropped SRAM pin nets over $sram_pin_route_load fF routed again"

@@ -130,7 +130,7 @@ build/route/sram_pins.txt: build/route/final.odb build/route/final_slow.spef scr
 check-sram-pins-selftest:
 	@$(PYTHON) scripts/sram_pin_summary.py tests/cases/sram_pins/good.txt > /dev/null \
 	  || { echo "selftest: good.txt failed, expected a pass"; exit 1; }
-	@for case in slow_input heavy_dout shared_driver far_driver; do \
+	@for case in slow_input heavy_dout dout_just_over shared_driver far_driver; do \
 	  if $(PYTHON) scripts/sram_pin_summary.py tests/cases/sram_pins/$$case.txt > build/selftest_sram_pins.log 2>&1; then \
 	    echo "selftest: $$case.txt passed, expected a failure"; exit 1; fi; \
 	  echo "selftest: $$case.txt fails as it should"; \

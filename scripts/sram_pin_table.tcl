@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
     set load [expr {[[get_nets -of_objects $pin] capacitance $scene max] * 1e15}]
     set direction [expr {[$iterm isOutputSignal] ? "output" : "input"}]
     puts $file [join [list [$inst getName]/$pin_name $direction [format %.3f $slew] \
-      [format %.2f $load] $driver $driver_master [format %.0f $distance] $loads] "\t"]
+      [format %.3f $load] $driver $driver_master [format %.0f $distance] $loads] "\t"]
   }
 }
 close $file
