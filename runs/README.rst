@@ -335,6 +335,16 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      - 0 (DRC and LVS clean), 0 antenna nets, both blocks
      - 590,266 um2 (frozen), 589,515 um2 (updated)
+   * - post-02
+     - 2026-12-25
+     - 756ce2a (on signoff-10's route.odb)
+     - post-route stage and final; dout buffers over the load target back to ``buf_4``
+     - 0.175
+     - 0.00
+     - 0.029
+     - n/a
+     - 0 (router), 0 antenna nets
+     - worst dout load 16.897 fF
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build

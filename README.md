@@ -57,8 +57,17 @@ own checks (`check-eco-sram-pins`, `check-eco-sram-pins-selftest`,
 `check-eco-scan-shift`). At release 1.0 they were not among its own checks.
 After the release runs they were run by their make targets at 425e027 on
 signoff-10's build, and passed: worst input slew 0.383 ns, worst dout load
-24.03 fF, all eight chains shift. No full `make signoff` has been run at
-that commit; the flow and every stage's inputs are those of the release.
+24.03 fF, all eight chains shift.
+
+Commit 756ce2a changes the post-route stage: the load buffer of every dout
+net that it routes again (over 20 fF) goes back to the pin buffer's size
+(`buf_4`, 2.41 fF of input, where repair had left `buf_6`, 4.63 fF), and
+the SRAM pin table writes loads to 0.001 fF, so that the own check no
+longer rounds 22.004 fF down to its 22 fF margin. In the post-02 trial on
+signoff-10's routed database `u_template0.u_macro/dout1[29]` read 5.921 fF
+after routing (the router no longer took the detour), the worst dout
+16.897 fF, with setup +0.175 ns and hold +0.029 ns unchanged. No full
+`make signoff` has been run at 425e027 or 756ce2a yet.
 
 ## Targets and results
 
@@ -114,14 +123,14 @@ chains; an unbounded proof of the input FIFO crossing; CI.
 
 Open, and weaknesses that stay listed:
 
-- the frozen block's dout load margin: `u_template0.u_macro/dout1[29]`
-  is at 22.004 fF in signoff-10, over the 22 fF margin by 4 aF, which the
-  own SRAM pin check passed because its table rounded loads to 0.01 fF
-  (the pin's limit is 27.56 fF); neither the check nor the pin is fixed at
-  this commit;
-- a full `make signoff` at 425e027 or later, whose only change to the
-  flow is the updated block's added own checks (run by hand on
-  signoff-10's build, above);
+- the frozen block's dout load margin at release 1.0:
+  `u_template0.u_macro/dout1[29]` is at 22.004 fF in signoff-10, over the
+  22 fF margin by 4 aF, which the own SRAM pin check passed because its
+  table rounded loads to 0.01 fF (the pin's limit is 27.56 fF). Commit
+  756ce2a fixes the table and the pin (below), shown so far only in the
+  post-02 trial;
+- a full `make signoff` from an empty build at 756ce2a or later, which
+  would prove both changes after release 1.0;
 - the updated block's setup margin is 16 ps: each ECO round reads its
   estimate 0.2 to 0.4 ns better than its extraction, because the
   incremental global route detours some rerouted u_fine nets (eco-05), and
