@@ -66,8 +66,19 @@ the SRAM pin table writes loads to 0.001 fF, so that the own check no
 longer rounds 22.004 fF down to its 22 fF margin. In the post-02 trial on
 signoff-10's routed database `u_template0.u_macro/dout1[29]` read 5.921 fF
 after routing (the router no longer took the detour), the worst dout
-16.897 fF, with setup +0.175 ns and hold +0.029 ns unchanged. No full
-`make signoff` has been run at 425e027 or 756ce2a yet.
+16.897 fF, with setup +0.175 ns and hold +0.029 ns unchanged.
+
+Run signoff-11 is one `make signoff` from a clean checkout of 756ce2a with
+an empty build (`runs/signoff-11.rst`; no `--release` runs on it). The
+frozen block ended SIGNOFF PASS (28 checks) with every own check passing
+and every margin met: worst dout load 16.897 fF (22 fF), worst SRAM input
+slew 0.344 ns (0.8 ns), setup +0.175 ns, hold +0.029 ns, clk_core 2.210 to
+2.628 ns with 0.418 ns of skew and 104 ps of clock-pin slew (2.9 ns,
+0.45 ns, 140 ps), and 2.775 ns, 0.506 ns and 110 ps on the scaled rules.
+The updated block's ECO closed in two rounds (setup +0.095 ns, hold
++0.041 ns, no slew or capacitance miss on the scaled rules); its sign-off
+and own checks had not ended when the record was written, so it is not
+judged in signoff-11.
 
 ## Targets and results
 
@@ -123,14 +134,13 @@ chains; an unbounded proof of the input FIFO crossing; CI.
 
 Open, and weaknesses that stay listed:
 
-- the frozen block's dout load margin at release 1.0:
-  `u_template0.u_macro/dout1[29]` is at 22.004 fF in signoff-10, over the
-  22 fF margin by 4 aF, which the own SRAM pin check passed because its
-  table rounded loads to 0.01 fF (the pin's limit is 27.56 fF). Commit
-  756ce2a fixes the table and the pin (below), shown so far only in the
-  post-02 trial;
-- a full `make signoff` from an empty build at 756ce2a or later, which
-  would prove both changes after release 1.0;
+- one `make signoff` from an empty build at 756ce2a or later that runs to
+  its end: signoff-11's frozen half passed in full, but its updated half's
+  judgement had not ended when it was recorded;
+- the frozen block's dout load margin at release 1.0 (signoff-10):
+  `u_template0.u_macro/dout1[29]` at 22.004 fF, 4 aF over 22 fF, passed
+  by the own check's rounding; fixed in 756ce2a (16.897 fF worst in
+  signoff-11), not yet in a release;
 - the updated block's setup margin is 16 ps: each ECO round reads its
   estimate 0.2 to 0.4 ns better than its extraction, because the
   incremental global route detours some rerouted u_fine nets (eco-05), and
