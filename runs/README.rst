@@ -348,12 +348,12 @@ RTL came from; the flow files of the placement runs were not yet committed.
    * - signoff-11
      - 2026-12-25
      - 756ce2a
-     - clean ``make signoff``; frozen half SIGNOFF PASS with every own check; updated half's ECO closed, its judgement not ended when recorded
+     - clean ``make signoff`` of both blocks: every check passed; frozen and updated SIGNOFF PASS; no release runs
      - 0.175 (frozen), 0.095 (updated ECO round 2, scaled rules)
      - 0.00
      - 0.029, 0.041
      - 0
-     - 0 (DRC and LVS clean), 0 antenna nets (frozen)
+     - 0 (DRC and LVS clean), 0 antenna nets, both blocks
      - 590,261 um2 (frozen); worst dout load 16.897 fF
 
 Area gives the synthesized cell count and area, or the core utilization after

@@ -12,8 +12,9 @@ of every dout net that it routes again back to ``buf_4`` (post-02), and
 the SRAM pin table writes loads to 0.001 fF; and the updated block's own
 checks include the SRAM pin check and the scan shift simulation (425e027).
 
-The frozen half ran to its end. The updated half's sign-off run and own
-checks had not ended when this record was written (below).
+It ended at 01:28 UTC (2 hours 57 minutes) with
+``make signoff: every check of both blocks passed``. No run was going on
+the machine after it.
 
 Frozen block
 ------------
@@ -148,39 +149,25 @@ and needed stubborn-tile iterations before it ended clean):
 The updated final database was written at 00:51 (81 minutes for the ECO,
 against 46 in signoff-10).
 
-The updated block's views, hand-off folder, sign-off run and own checks
-started after that and had not ended when this record was written
-(01:10 UTC). By then the sign-off run had passed every check that had
-finished, and LVS, the gate-level simulation, mutants, the RTL check, DRC
-and the goals were still running; the own checks had not started:
+The updated block's sign-off and every own check passed, the SRAM pin
+check and the scan shift simulation that 425e027 added among them:
 
 .. code-block:: text
 
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
-   PASS  design       14 of 14 items passed, 2 s
-   PASS  size         2 of 2 items passed, 10 s
-   PASS  structure    6 of 6 items passed, 25 s
-   PASS  bench        15 of 15 items passed, 68 s
-   PASS  crossings    7 of 7 items passed, 94 s
-   PASS  equiv        6 of 6 items passed, 100 s
-   PASS  grid         7 of 7 items passed, 135 s
-   PASS  parasitics   3 of 3 items passed, 163 s
-   PASS  electrical   19 of 19 items passed, 166 s
-   PASS  slack        45 of 45 items passed, 173 s
-   PASS  corners      15 of 15 items passed, 194 s
-   PASS  antenna      1 of 1 items passed, 198 s
-   PASS  clocks       16 of 16 items passed, 236 s
-   PASS  constrained  19 of 19 items passed, 236 s
-   PASS  sdc          21 of 21 items passed, 238 s
-   PASS  exceptions   3 of 3 items passed, 238 s
-   PASS  coverage     3 of 3 items passed, 254 s
-   PASS  frozen       5 of 5 items passed, 256 s
-   PASS  placement    4 of 4 items passed, 313 s
-   PASS  routing      6 of 6 items passed, 442 s
-   PASS  power        4 of 4 items passed, 476 s
-   PASS  macros       11 of 11 items passed, 609 s
-   PASS  ir           2 of 2 items passed, 612 s
+   PASS  drc          3 of 3 items passed, 1687 s
+   SIGNOFF PASS mcor_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   eco_cell_check: 51255 kept, 76 resized in place, 90 moved, 504 removed, 1135 added
+   eco_cell_check: 98.71% of the frozen instances kept (at least 85.0%)
+   clock_tree_check (3.2 ns, 0.6 ns, 150 ps): pass; insertion 2.755 ns, skew 0.477 ns at ss
+     input slew over 1.0 ns: 0, worst 0.393 ns at u_gray2.u_macro/din0[1]
+     dout load over 27.56 fF: 0, worst 18.268 fF at u_gray2.u_macro/dout0[21]
+   sram_pin_summary: pass
+   scan_shift: pass
+   signoff-eco: failed: none
+   make signoff: every check of both blocks passed
+
+``runs/signoff.csv`` keeps release 1.0's figures (signoff-10); this run's
+recorded figures were written only to its own checkout.
 
 Weaknesses and what was not checked
 -----------------------------------

@@ -75,10 +75,12 @@ and every margin met: worst dout load 16.897 fF (22 fF), worst SRAM input
 slew 0.344 ns (0.8 ns), setup +0.175 ns, hold +0.029 ns, clk_core 2.210 to
 2.628 ns with 0.418 ns of skew and 104 ps of clock-pin slew (2.9 ns,
 0.45 ns, 140 ps), and 2.775 ns, 0.506 ns and 110 ps on the scaled rules.
-The updated block's ECO closed in two rounds (setup +0.095 ns, hold
-+0.041 ns, no slew or capacitance miss on the scaled rules); its sign-off
-and own checks had not ended when the record was written, so it is not
-judged in signoff-11.
+The updated block ended SIGNOFF PASS (29 checks) with every own check
+passing, the added SRAM pin check (0.393 ns, 18.268 fF) and scan shift
+among them: ECO in two rounds, setup +0.095 ns, hold +0.041 ns, 98.71%
+kept, clk_core skew 0.477 ns. `make signoff` ended with every check of
+both blocks passing. No `--release` run was made on this build, so
+release 1.0 stays signoff-10.
 
 ## Targets and results
 
@@ -134,9 +136,8 @@ chains; an unbounded proof of the input FIFO crossing; CI.
 
 Open, and weaknesses that stay listed:
 
-- one `make signoff` from an empty build at 756ce2a or later that runs to
-  its end: signoff-11's frozen half passed in full, but its updated half's
-  judgement had not ended when it was recorded;
+- `signoff run --release` on a clean build of 756ce2a or later, to make
+  signoff-11's state a release;
 - the frozen block's dout load margin at release 1.0 (signoff-10):
   `u_template0.u_macro/dout1[29]` at 22.004 fF, 4 aF over 22 fF, passed
   by the own check's rounding; fixed in 756ce2a (16.897 fF worst in
