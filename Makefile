@@ -8,18 +8,39 @@ THREADS ?= 4
 export THREADS
 PYTHON ?= python3
 OPENROAD := openroad -no_init -exit
-SIGNOFF_CONFIG := signoff/mcor.toml
 # Checks that the sign-off command runs side by side. Six leave room for
 # the eight threads of the kit update ECO, which runs at the same time.
 SIGNOFF_JOBS ?= 6
 
+# Level and its build folder. The compact derivative builds into
+# build/compact on the kit update's cells and rules, through the targets
+# named compact-*.
+LEVEL ?= mcor
+ifeq ($(LEVEL),mcor_compact)
+B ?= build/compact
+LEVEL_INPUTS := flow/settings_compact.tcl $(foreach file,banned_cells.txt setRC.tcl signal_rc.tcl clock_rc.tcl \
+  $(foreach rules,max nom min,rules.openrcx.sky130A.$(rules).calibre),build/kit_update/$(file))
+OUTLINE_FIXED := flow/outline_compact.tcl
+SRAM_PIN_LIMITS := --max-slew 1.0 --max-load 27.56
+SIGNOFF_CONFIG := signoff/mcor_compact.toml
+else ifeq ($(LEVEL),mcor)
+B ?= build
+LEVEL_INPUTS :=
+OUTLINE_FIXED := $(wildcard flow/outline_fixed.tcl)
+SRAM_PIN_LIMITS :=
+SIGNOFF_CONFIG := signoff/mcor.toml
+else
+$(error unknown LEVEL $(LEVEL))
+endif
+export MCOR_LEVEL := $(LEVEL)
+export BUILD_DIR := $(B)
+
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 export RTL_FILES
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/signal_rc.tcl
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/signal_rc.tcl $(LEVEL_INPUTS)
 SRAM_MASTERS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 KIT_VIEWS := $(foreach master,$(SRAM_MASTERS),build/kit/$(master).lib build/kit/$(master).fast.lib build/kit/$(master).lef)
 SYNTH_VIEWS := $(foreach master,$(SRAM_MASTERS),build/kit/$(master).lib)
-OUTLINE_FIXED := $(wildcard flow/outline_fixed.tcl)
 
 .PHONY: reset-x-check formal formal-selftest own-checks signoff signoff-frozen signoff-eco all synth floorplan pdn scan taps place report ci ci-flow check-flow \
   check-floorplan check-floorplan-selftest signoff-early clean FORCE
@@ -31,7 +52,7 @@ all: place
 # takes the shell's process number, so that two makes side by side never
 # write the same file.
 define stamp
-build/stamps/$(1).sha: $(2) FORCE
+$(or $(3),$(B))/stamps/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
 	@new=$$@.new.$$$$$$$$; sha256sum $(2) > $$$$new; \
 	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "stamp: $(1) inputs changed"; fi
@@ -44,73 +65,80 @@ include mk/kit_update.mk
 include mk/eco_kit.mk
 include mk/handoff.mk
 
-$(eval $(call stamp,kit,flow/kit_views.py))
-$(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl flow/settings.tcl flow/cell_report.py $(SYNTH_VIEWS)))
-$(eval $(call stamp,outline,build/synth/mcor.v flow/outline.tcl $(FLOW_COMMON)))
-$(eval $(call stamp,floorplan,build/synth/mcor.v build/floorplan/outline.tcl $(OUTLINE_FIXED) flow/floorplan.tcl $(FLOW_COMMON)))
-$(eval $(call stamp,pdn,build/floorplan/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)))
-$(eval $(call stamp,scan,build/pdn/pdn.odb flow/scan.tcl $(FLOW_COMMON)))
-$(eval $(call stamp,taps,build/scan/scan.odb flow/taps.tcl $(FLOW_COMMON)))
-$(eval $(call stamp,global,build/taps/taps.odb flow/place_global.tcl constraints/func.sdc $(FLOW_COMMON)))
-$(eval $(call stamp,repair,build/place/global.odb flow/place_repair.tcl constraints/func.sdc $(FLOW_COMMON)))
-$(eval $(call stamp,detail,build/place/repaired.odb flow/place_detail.tcl constraints/func.sdc $(FLOW_COMMON)))
-$(eval $(call stamp,report,build/place/final.odb flow/report.tcl flow/layout_image.py constraints/func.sdc $(FLOW_COMMON)))
+# Compact derivative: a target of the flow for it as compact-TARGET, after
+# the kit's SRAM views and the kit update's files. Its back end takes six
+# threads, so that it can run beside the released block's eight.
+COMPACT_BACKEND_THREADS ?= 6
+compact-%: $(KIT_VIEWS) $(KIT_UPDATE_FILES)
+	$(MAKE) --no-print-directory LEVEL=mcor_compact BACKEND_THREADS=$(COMPACT_BACKEND_THREADS) $*
+
+$(eval $(call stamp,kit,flow/kit_views.py,build))
+$(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl flow/settings.tcl flow/cell_report.py $(SYNTH_VIEWS) $(LEVEL_INPUTS)))
+$(eval $(call stamp,outline,$(B)/synth/mcor.v flow/outline.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,floorplan,$(B)/synth/mcor.v $(B)/floorplan/outline.tcl $(OUTLINE_FIXED) flow/floorplan.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,pdn,$(B)/floorplan/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,scan,$(B)/pdn/pdn.odb flow/scan.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,taps,$(B)/scan/scan.odb flow/taps.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,global,$(B)/taps/taps.odb flow/place_global.tcl constraints/func.sdc $(FLOW_COMMON)))
+$(eval $(call stamp,repair,$(B)/place/global.odb flow/place_repair.tcl constraints/func.sdc $(FLOW_COMMON)))
+$(eval $(call stamp,detail,$(B)/place/repaired.odb flow/place_detail.tcl constraints/func.sdc $(FLOW_COMMON)))
+$(eval $(call stamp,report,$(B)/place/final.odb flow/report.tcl flow/layout_image.py constraints/func.sdc $(FLOW_COMMON)))
 
 # SRAM views for the tools
 $(KIT_VIEWS) &: build/stamps/kit.sha
 	$(PYTHON) flow/kit_views.py build/kit
 
 # Synthesis and the cell report by unit
-synth: build/synth/mcor.v
-build/synth/mcor.v: build/stamps/synth.sha
-	@mkdir -p build/synth
-	yosys -c flow/synth.tcl -l build/synth/synth.log > /dev/null
-	$(PYTHON) flow/cell_report.py build/synth/stat.json mcor build/synth/cells.txt
+synth: $(B)/synth/mcor.v
+$(B)/synth/mcor.v: $(B)/stamps/synth.sha
+	@mkdir -p $(B)/synth
+	yosys -c flow/synth.tcl -l $(B)/synth/synth.log > /dev/null
+	$(PYTHON) flow/cell_report.py $(B)/synth/stat.json mcor $(B)/synth/cells.txt
 
 # Outline from the synthesized area
-build/floorplan/outline.tcl: build/stamps/outline.sha
-	@mkdir -p build/floorplan
-	$(OPENROAD) flow/outline.tcl 2>&1 | tee build/floorplan/outline.log | grep -E "^outline|Error"
+$(B)/floorplan/outline.tcl: $(B)/stamps/outline.sha
+	@mkdir -p $(B)/floorplan
+	$(OPENROAD) flow/outline.tcl 2>&1 | tee $(B)/floorplan/outline.log | grep -E "^outline|Error"
 
 # Physical stages, one checkpoint each
-floorplan: build/floorplan/floorplan.odb
-build/floorplan/floorplan.odb: build/stamps/floorplan.sha
-	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee build/floorplan/floorplan.log | grep -E "^macro|^checkpoint|Error|ERROR"
+floorplan: $(B)/floorplan/floorplan.odb
+$(B)/floorplan/floorplan.odb: $(B)/stamps/floorplan.sha
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(B)/floorplan/floorplan.log | grep -E "^macro|^checkpoint|Error|ERROR"
 
-pdn: build/pdn/pdn.odb
-build/pdn/pdn.odb: build/stamps/pdn.sha
-	@mkdir -p build/pdn
-	$(OPENROAD) flow/pdn.tcl 2>&1 | tee build/pdn/pdn.log | grep -E "^pdn|^checkpoint|Error|ERROR"
+pdn: $(B)/pdn/pdn.odb
+$(B)/pdn/pdn.odb: $(B)/stamps/pdn.sha
+	@mkdir -p $(B)/pdn
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(B)/pdn/pdn.log | grep -E "^pdn|^checkpoint|Error|ERROR"
 
-scan: build/scan/scan.odb
-build/scan/scan.odb: build/stamps/scan.sha
-	@mkdir -p build/scan
-	$(OPENROAD) flow/scan.tcl 2>&1 | tee build/scan/scan.log | grep -E "^scan|^checkpoint|Error|ERROR"
+scan: $(B)/scan/scan.odb
+$(B)/scan/scan.odb: $(B)/stamps/scan.sha
+	@mkdir -p $(B)/scan
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(B)/scan/scan.log | grep -E "^scan|^checkpoint|Error|ERROR"
 
-taps: build/taps/taps.odb
-build/taps/taps.odb: build/stamps/taps.sha
-	@mkdir -p build/taps
-	$(OPENROAD) flow/taps.tcl 2>&1 | tee build/taps/taps.log | grep -E "TAP-|^checkpoint|Error|ERROR"
+taps: $(B)/taps/taps.odb
+$(B)/taps/taps.odb: $(B)/stamps/taps.sha
+	@mkdir -p $(B)/taps
+	$(OPENROAD) flow/taps.tcl 2>&1 | tee $(B)/taps/taps.log | grep -E "TAP-|^checkpoint|Error|ERROR"
 
-build/place/global.odb: build/stamps/global.sha
-	@mkdir -p build/place
-	$(OPENROAD) flow/place_global.tcl 2>&1 | tee build/place/global.log | grep -E "GPL-10|^checkpoint|Error|ERROR"
+$(B)/place/global.odb: $(B)/stamps/global.sha
+	@mkdir -p $(B)/place
+	$(OPENROAD) flow/place_global.tcl 2>&1 | tee $(B)/place/global.log | grep -E "GPL-10|^checkpoint|Error|ERROR"
 
-build/place/repaired.odb: build/stamps/repair.sha
-	$(OPENROAD) flow/place_repair.tcl 2>&1 | tee build/place/repair.log | grep -E "RSZ-|^worst|^tns|^checkpoint|Error|ERROR"
+$(B)/place/repaired.odb: $(B)/stamps/repair.sha
+	$(OPENROAD) flow/place_repair.tcl 2>&1 | tee $(B)/place/repair.log | grep -E "RSZ-|^worst|^tns|^checkpoint|Error|ERROR"
 
-build/place/final.odb: build/stamps/detail.sha
-	$(OPENROAD) flow/place_detail.tcl 2>&1 | tee build/place/detail.log | grep -E "DPL-|^checkpoint|Error|ERROR"
+$(B)/place/final.odb: $(B)/stamps/detail.sha
+	$(OPENROAD) flow/place_detail.tcl 2>&1 | tee $(B)/place/detail.log | grep -E "DPL-|^checkpoint|Error|ERROR"
 
 place: report
-report: build/place/report.txt
-build/place/report.txt: build/stamps/report.sha
-	$(OPENROAD) flow/report.tcl 2>&1 | tee build/place/report.log | grep -E "^report|Error|ERROR"
-	sed -n '/Final congestion report/,/^Total/p' build/place/report.log | tee -a $@
+report: $(B)/place/report.txt
+$(B)/place/report.txt: $(B)/stamps/report.sha
+	$(OPENROAD) flow/report.tcl 2>&1 | tee $(B)/place/report.log | grep -E "^report|Error|ERROR"
+	sed -n '/Final congestion report/,/^Total/p' $(B)/place/report.log | tee -a $@
 
 # Flow checks on the globally placed design, one run for each mode
-check-flow: build/place/check_func.log build/place/check_shift.log
-build/place/check_%.log: build/place/global.odb flow/check_flow.tcl constraints/%.sdc $(FLOW_COMMON)
+check-flow: $(B)/place/check_func.log $(B)/place/check_shift.log
+$(B)/place/check_%.log: $(B)/place/global.odb flow/check_flow.tcl constraints/%.sdc $(FLOW_COMMON)
 	CHECK_MODE=$* $(OPENROAD) flow/check_flow.tcl 2>&1 | tee $@.new | grep -E "^check_flow|Error|ERROR"
 	@if grep -E "^Warning|\[(WARNING|ERROR) (STA|ODB|DPL|PSM|PDN|ORD)-[0-9]+\]" $@.new; then \
 	  echo "check-flow: the tools warned in $*, see $@.new"; exit 1; fi
@@ -118,23 +146,24 @@ build/place/check_%.log: build/place/global.odb flow/check_flow.tcl constraints/
 	@mv $@.new $@
 
 # Floorplan and scan targets
-check-floorplan: build/place/floorplan.json
-	$(PYTHON) scripts/check_floorplan.py build/place/floorplan.json
-build/place/floorplan.json: build/place/global.odb flow/floorplan_report.tcl $(FLOW_COMMON)
-	$(OPENROAD) flow/floorplan_report.tcl 2>&1 | tee build/place/floorplan_report.log | grep -E "^floorplan_report|Error|ERROR"
+check-floorplan: $(B)/place/floorplan.json
+	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) $(B)/place/floorplan.json
+$(B)/place/floorplan.json: $(B)/place/global.odb flow/floorplan_report.tcl $(FLOW_COMMON)
+	$(OPENROAD) flow/floorplan_report.tcl 2>&1 | tee $(B)/place/floorplan_report.log | grep -E "^floorplan_report|Error|ERROR"
 
 check-floorplan-selftest:
 	@for case in tests/cases/floorplan/*.json; do \
 	  expected=$$(sed -n 's/.*"expect": *"\([^"]*\)".*/\1/p' $$case); \
-	  if $(PYTHON) scripts/check_floorplan.py $$case > build/selftest.log 2>&1; then \
+	  level=$$(sed -n 's/.*"level": *"\([^"]*\)".*/\1/p' $$case); \
+	  if $(PYTHON) scripts/check_floorplan.py --level $$level $$case > build/selftest.log 2>&1; then \
 	    echo "selftest: $$case passed, expected the failure '$$expected'"; exit 1; fi; \
 	  grep -q "FAIL.*$$expected" build/selftest.log || { cat build/selftest.log; \
 	    echo "selftest: $$case failed without '$$expected'"; exit 1; }; \
 	  echo "selftest: $$case fails on '$$expected' as it should"; \
 	done
 
-signoff-early: build/place/global.odb
-	signoff run $(SIGNOFF_CONFIG) --early build/place/global.odb --out build/signoff-early
+signoff-early: $(B)/place/global.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/place/global.odb --out $(B)/signoff-early
 
 # Continuous integration through global placement
 ci-flow: check-floorplan-selftest check-flow check-floorplan signoff-early
@@ -142,6 +171,7 @@ ci-flow: check-floorplan-selftest check-flow check-floorplan signoff-early
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) ci-flow
+	$(MAKE) compact-check-flow compact-check-floorplan compact-signoff-early
 
 # Checks of our own that the sign-off command does not make
 reset-x-check:
@@ -177,12 +207,12 @@ SIGNOFF_ECO_CONFIG := signoff/mcor_eco.toml
 # if any did. Each half writes the checks that failed into build/signoff/.
 signoff:
 	@mkdir -p build/signoff
-	@rm -f build/signoff/frozen.result build/signoff/eco.result
-	$(MAKE) --no-print-directory final
+	@rm -f build/signoff/frozen.result build/signoff/eco.result build/signoff/compact.result
+	$(MAKE) --no-print-directory -j2 final signoff-compact
 	$(MAKE) --no-print-directory -j2 signoff-frozen signoff-eco
-	@failed="$$(cat build/signoff/frozen.result build/signoff/eco.result)"; \
+	@failed="$$(cat build/signoff/frozen.result build/signoff/eco.result build/signoff/compact.result)"; \
 	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed:" $$failed; exit 1; fi; \
-	echo "make signoff: every check of both blocks passed"
+	echo "make signoff: every check of the three levels passed"
 
 # Frozen block: views, picture, hand-off, sign-off with --record, own checks
 signoff-frozen: views picture handoff
@@ -208,7 +238,30 @@ signoff-eco: eco-kit eco-picture handoff-eco
 	echo "$$failed" > build/signoff/eco.result; \
 	echo "signoff-eco: failed:$${failed:- none}"
 
+# Compact derivative: its flow to GDS, views, picture and hand-off, then its
+# sign-off with --record and its own checks
+COMPACT_OWN_CHECKS := check-floorplan check-floorplan-selftest check-banned check-clock-tree check-clock-tree-selftest \
+  check-sram-pins check-sram-pins-selftest check-scan-shift check-scan-shift-selftest reset-x-check
+SIGNOFF_COMPACT_CONFIG := signoff/mcor_compact.toml
+signoff-compact: handoff-compact compact-picture
+	@failed=""; \
+	signoff run $(SIGNOFF_COMPACT_CONFIG) --out build/signoff/mcor_compact --record -j $(SIGNOFF_JOBS) || failed="$$failed signoff-compact"; \
+	for check in $(COMPACT_OWN_CHECKS); do \
+	  echo "own check: compact $$check"; \
+	  $(MAKE) --no-print-directory compact-$$check || failed="$$failed compact-$$check"; \
+	done; \
+	$(MAKE) --no-print-directory check-handoff HANDOFF_FOLDER=build/handoff/mcor_compact || failed="$$failed check-handoff-compact"; \
+	echo "$$failed" > build/signoff/compact.result; \
+	echo "signoff-compact: failed:$${failed:- none}"
+
+# No instance of a banned master in a level built on the updated kit
+check-banned: $(B)/route/final_cells.txt build/kit_update/banned_cells.txt
+	$(PYTHON) scripts/eco_cell_check.py $(B)/route/final_cells.txt --banned build/kit_update/banned_cells.txt --banned-count 14
+$(B)/route/final_cells.txt: $(B)/route/final.odb scripts/eco_cell_dump.tcl
+	ECO_DUMP_ODB=$(B)/route/final.odb ECO_DUMP=$@.new $(OPENROAD) scripts/eco_cell_dump.tcl 2>&1 | grep -E "^eco_cell_dump|Error|ERROR"
+	@mv $@.new $@
+
 clean:
-	rm -rf build/synth build/floorplan build/pdn build/scan build/taps build/place build/scan_stitch build/cts build/route build/clock build/views build/stamps
+	rm -rf $(B)/synth $(B)/floorplan $(B)/pdn $(B)/scan $(B)/taps $(B)/place $(B)/scan_stitch $(B)/cts $(B)/route $(B)/clock $(B)/views $(B)/stamps
 
 FORCE:

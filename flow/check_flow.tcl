@@ -1,7 +1,7 @@
 # MCOR flow checks at global placement
 
 source flow/load.tcl
-set odb build/place/global.odb
+set odb $build_dir/place/global.odb
 set failures {}
 
 # Read the placed design under one mode's constraints. The tools' own
@@ -12,7 +12,7 @@ if {[info exists ::env(CHECK_MODE)]} {
 }
 load_liberty
 read_db $odb
-source $platform_dir/setRC.tcl
+source $layer_rc_file
 read_sdc constraints/$mode.sdc
 check_setup -verbose
 report_worst_slack -max

@@ -4,21 +4,21 @@ source flow/load.tcl
 source flow/settings_backend.tcl
 set_thread_count $threads
 
-set input build/place/final.odb
+set input $build_dir/place/final.odb
 if {[info exists ::env(CTS_INPUT)]} {
   set input $::env(CTS_INPUT)
 }
-set tree_output build/cts/tree.odb
+set tree_output $build_dir/cts/tree.odb
 if {[info exists ::env(CTS_TREE)]} {
   set tree_output $::env(CTS_TREE)
 }
-set output build/cts/cts.odb
+set output $build_dir/cts/cts.odb
 if {[info exists ::env(CTS_OUTPUT)]} {
   set output $::env(CTS_OUTPUT)
 }
 load_stage $input
 set_routing_layers -signal $signal_layers -clock $clock_layers
-source flow/clock_rc.tcl
+source $clock_rc_file
 set_dont_use $dont_use
 unset_case_analysis [get_ports $scan_enable_port]
 puts "cts: input $input"

@@ -6,11 +6,11 @@ source flow/eco_round.tcl
 source flow/eco_repair.tcl
 set_thread_count $threads
 
-set eco_input build/route/route.odb
+set eco_input $build_dir/route/route.odb
 if {[info exists ::env(ECO_INPUT)]} {
   set eco_input $::env(ECO_INPUT)
 }
-set eco_output build/route/eco.odb
+set eco_output $build_dir/route/eco.odb
 if {[info exists ::env(ECO_OUTPUT)]} {
   set eco_output $::env(ECO_OUTPUT)
 }
@@ -18,12 +18,11 @@ set eco_dir [file dirname $eco_output]
 file mkdir $eco_dir
 puts "eco: input $eco_input, output $eco_output, $threads threads"
 
-# Extraction rules of the kit, with its via resistances in ohms per cut
-set rcx_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+# Via resistances of the kit in ohms per cut
 set via_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
-set layer_rc $platform_dir/setRC.tcl
-set signal_rc flow/signal_rc.tcl
-set clock_rc flow/clock_rc.tcl
+set layer_rc $layer_rc_file
+set signal_rc $signal_rc_file
+set clock_rc $clock_rc_file
 
 # Take the rules, wire models and banned cells of a kit update instead
 if {[info exists ::env(KIT_UPDATE_DIR)]} {

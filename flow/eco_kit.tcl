@@ -6,11 +6,11 @@ source flow/eco_round.tcl
 source flow/eco_repair.tcl
 set_thread_count $threads
 
-set eco_input build/route/final.odb
+set eco_input $build_dir/route/final.odb
 if {[info exists ::env(ECO_INPUT)]} {
   set eco_input $::env(ECO_INPUT)
 }
-set eco_dir build/eco_kit
+set eco_dir $build_dir/eco_kit
 if {[info exists ::env(ECO_DIR)]} {
   set eco_dir $::env(ECO_DIR)
 }

@@ -4,11 +4,11 @@ source flow/load.tcl
 source flow/settings_backend.tcl
 set_thread_count $threads
 
-set final_input build/route/route.odb
+set final_input $build_dir/route/route.odb
 if {[info exists ::env(FINAL_INPUT)]} {
   set final_input $::env(FINAL_INPUT)
 }
-set final_dir build/route
+set final_dir $build_dir/route
 if {[info exists ::env(FINAL_DIR)]} {
   set final_dir $::env(FINAL_DIR)
 }
@@ -39,7 +39,6 @@ foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
 
 # Extract parasitics for the hand-off, one rule set for each corner. A kit
 # update gives its own folder of rules.
-set rcx_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 if {[info exists ::env(RCX_RULES_DIR)]} {
   set rcx_rules_dir $::env(RCX_RULES_DIR)
 }

@@ -1,19 +1,19 @@
 # MCOR floorplan
 
 source flow/load.tcl
-set netlist build/synth/$design.v
-set out build/floorplan/floorplan.odb
+set netlist $build_dir/synth/$design.v
+set out $build_dir/floorplan/floorplan.odb
 
 load_lef
 load_liberty
 read_verilog $netlist
 link_design $design
 
-# Take the outline fixed at RTL freeze, else the one derived from synthesis
-if {[file exists flow/outline_fixed.tcl]} {
-  source flow/outline_fixed.tcl
+# Take the level's fixed outline, else the one derived from synthesis
+if {[file exists $outline_file]} {
+  source $outline_file
 } else {
-  source build/floorplan/outline.tcl
+  source $build_dir/floorplan/outline.tcl
 }
 
 # Die and core, with the core on the site and track grids
@@ -86,19 +86,24 @@ foreach {role below} {T0 T1 G0 G2 G1 G3} {
   set orient($role) R0
 }
 
-# Result macro in the south-west corner, in front of the result pins
-set x(R) [snap_x [expr {$core_x0 + $edge}] up]
-set y(R) [snap_y [expr {$core_y0 + $edge}] $height(R) up]
-set orient(R) R0
-
-# Sign macros along the north edge, mirrored so that dout1 faces the lanes
-set x(S0) [snap_x [expr {$core_x0 + $edge}] up]
-set x(S1) [snap_x [expr {$x(S0) + $width(S0) + $gap}] up]
-set x(S2) [snap_x [expr {$x(S1) + $width(S1) + $gap}] up]
-foreach role {S0 S1 S2} {
+# Sign macros along the north edge, mirrored so that dout1 faces the lanes.
+# The result macro stands in the south-west corner in front of the result
+# pins, or at the west end of the sign row above the west column.
+set sign_row {S0 S1 S2}
+if {$result_macro_row eq "sign"} {
+  set sign_row {R S0 S1 S2}
+} else {
+  set x(R) [snap_x [expr {$core_x0 + $edge}] up]
+  set y(R) [snap_y [expr {$core_y0 + $edge}] $height(R) up]
+}
+set left [expr {$core_x0 + $edge}]
+foreach role $sign_row {
+  set x($role) [snap_x $left up]
   set y($role) [snap_y [expr {$core_y1 - $edge - $height($role)}] $height($role) down]
   set orient($role) MX
+  set left [expr {$x($role) + $width($role) + $gap}]
 }
+set orient(R) R0
 
 foreach {role master pattern} $macro_roles {
   place_macro -macro_name [$macro($role) getName] -location [list $x($role) $y($role)] \
@@ -112,10 +117,23 @@ cut_rows -halo_width_x $macro_placement_halo -halo_width_y $macro_placement_halo
 
 # Keep logic out of the narrow channels between macros of one row. Repair
 # buffers may still go there.
-foreach {left right} {S0 S1 S1 S2 T1 G2 G2 G3 T0 G0 G0 G1} {
+set channels {S0 S1 S1 S2 T1 G2 G2 G3 T0 G0 G0 G1}
+if {$result_macro_row eq "sign"} {
+  lappend channels R S0
+}
+foreach {left right} $channels {
   set bottom [expr {max($y($left), $y($right))}]
   set top [expr {min($y($left) + $height($left), $y($right) + $height($right))}]
   create_blockage -region [list [expr {$x($left) + $width($left)}] $bottom $x($right) $top] -soft
+}
+
+# Keep logic out of the pocket east of the sign row, the farthest corner
+# from the clock pin
+if {$east_pocket_keepout} {
+  set last [lindex $sign_row end]
+  set pocket [list [expr {$x($last) + $width($last)}] $y($last) $core_x1 $core_y1]
+  create_blockage -region $pocket -soft
+  puts [format "keepout pocket east of %s (%.2f, %.2f) to (%.2f, %.2f)" $last {*}$pocket]
 }
 
 # Port names for a list of patterns
@@ -129,14 +147,23 @@ proc port_names {patterns} {
   return [lsort -unique $names]
 }
 
-# West pins face the ingest logic between the result macro and the sign row
-set west_bottom [expr {$y(R) + $height(R) + $edge}]
+# West pins face the ingest logic below the sign row, and above the result
+# macro where it stands in the south-west corner
+set west_bottom [expr {$core_y0 + $edge}]
+if {$result_macro_row eq "south"} {
+  set west_bottom [expr {$y(R) + $height(R) + $edge}]
+}
 set west_top [expr {$y(S0) - $edge}]
 set_io_pin_constraint -pin_names [port_names $pins_west] -region left:$west_bottom-$west_top
 
-# Result pins in front of the result macro, reset and test pins beside it
+# Result pins in front of the result macro or the result unit below it,
+# reset and test pins beside them
 set result_left $x(R)
 set result_right [expr {$x(R) + $width(R)}]
+if {$result_macro_row eq "sign"} {
+  set result_left [expr {$core_x0 + 10}]
+  set result_right [expr {$result_left + ($x(T1) - $result_left) * 2 / 3}]
+}
 set_io_pin_constraint -pin_names [port_names {m_res_*}] -region bottom:$result_left-$result_right
 set_io_pin_constraint -pin_names [port_names {rst_core_n scan_*}] \
   -region bottom:[expr {$result_right + 10}]-[expr {$x(T1) - 10}]

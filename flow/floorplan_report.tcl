@@ -1,8 +1,8 @@
 # MCOR floorplan facts for the floorplan check
 
 source flow/load.tcl
-set odb build/place/global.odb
-set out build/place/floorplan.json
+set odb $build_dir/place/global.odb
+set out $build_dir/place/floorplan.json
 
 load_stage $odb
 set block [ord::get_db_block]
@@ -64,6 +64,7 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set json {}
 lappend json "\"design\": \"$design\""
+lappend json "\"level\": \"$level\""
 lappend json "\"die\": [box $die]"
 lappend json "\"core\": [box $core]"
 
@@ -180,6 +181,24 @@ foreach bterm [$block getBTerms] {
   }
 }
 lappend json "\"scan\": {\"plain_flops\": $flops, \"scan_flops\": $scan_flops, \"chains\": \[[join $chains {, }]\]}"
+
+# Placement blockages with the flops placed inside each
+set blockages {}
+foreach blockage [$block getBlockages] {
+  set rect [$blockage getBBox]
+  set inside 0
+  foreach inst [$block getInsts] {
+    if {[scan_twin [[$inst getMaster] getName]] eq "" && ![regexp {__s(e?)df} [[$inst getMaster] getName]]} continue
+    set cell [$inst getBBox]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    if {$x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+      incr inside
+    }
+  }
+  lappend blockages "{\"bbox\": [box $rect], \"soft\": [expr {[$blockage isSoft] ? "true" : "false"}], \"flops\": $inside}"
+}
+lappend json "\"blockages\": \[\n  [join $blockages ",\n  "]\n\]"
 
 lappend json "\"rows\": [llength [$block getRows]]"
 

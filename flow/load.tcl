@@ -30,12 +30,12 @@ proc load_liberty {} {
 # signal model follows the platform's, and the clock model comes later in
 # the stages that need it.
 proc load_stage {odb} {
-  global platform_dir
+  global platform_dir layer_rc_file signal_rc_file
   load_liberty
   read_db $odb
   read_sdc constraints/func.sdc
-  source $platform_dir/setRC.tcl
-  source flow/signal_rc.tcl
+  source $layer_rc_file
+  source $signal_rc_file
 }
 
 # Write a checkpoint

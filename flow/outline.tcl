@@ -1,8 +1,8 @@
 # MCOR outline from the synthesized area
 
 source flow/load.tcl
-set out build/floorplan/outline.tcl
-set netlist build/synth/$design.v
+set out $build_dir/floorplan/outline.tcl
+set netlist $build_dir/synth/$design.v
 
 load_lef
 load_liberty

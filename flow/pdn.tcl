@@ -1,10 +1,10 @@
 # MCOR power grid
 
 source flow/load.tcl
-set out build/pdn/pdn.odb
+set out $build_dir/pdn/pdn.odb
 
 load_liberty
-read_db build/floorplan/floorplan.odb
+read_db $build_dir/floorplan/floorplan.odb
 
 # Supply nets for the cells, their wells and the SRAMs
 add_global_connection -net $power_net -pin_pattern {^(VPWR|VPB|vccd1)$} -power

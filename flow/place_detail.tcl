@@ -1,9 +1,9 @@
 # MCOR detailed placement
 
 source flow/load.tcl
-set out build/place/final.odb
+set out $build_dir/place/final.odb
 
-load_stage build/place/repaired.odb
+load_stage $build_dir/place/repaired.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 unset_case_analysis [get_ports $scan_enable_port]

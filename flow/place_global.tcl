@@ -1,9 +1,9 @@
 # MCOR global placement
 
 source flow/load.tcl
-set out build/place/global.odb
+set out $build_dir/place/global.odb
 
-load_stage build/taps/taps.odb
+load_stage $build_dir/taps/taps.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Pad the tie cells by a site, because some neighbours break npc.2 against them

@@ -1,9 +1,9 @@
 # MCOR placement repair
 
 source flow/load.tcl
-set out build/place/repaired.odb
+set out $build_dir/place/repaired.odb
 
-load_stage build/place/global.odb
+load_stage $build_dir/place/global.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 estimate_parasitics -placement

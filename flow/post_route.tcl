@@ -19,11 +19,11 @@ source flow/settings_backend.tcl
 source flow/eco_round.tcl
 set_thread_count $threads
 
-set post_input build/route/route.odb
+set post_input $build_dir/route/route.odb
 if {[info exists ::env(POST_INPUT)]} {
   set post_input $::env(POST_INPUT)
 }
-set post_output build/route/post.odb
+set post_output $build_dir/route/post.odb
 if {[info exists ::env(POST_OUTPUT)]} {
   set post_output $::env(POST_OUTPUT)
 }
@@ -31,18 +31,17 @@ set post_dir [file dirname $post_output]
 file mkdir $post_dir
 puts "post_route: input $post_input, output $post_output, $threads threads"
 
-# Extraction rules of the kit, with its via resistances in ohms per cut
-set rcx_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+# Via resistances of the kit in ohms per cut
 set via_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 
 # Load the routed database with the kit's parasitics, as a repair round does
 set ::clock_tree_built 1
 load_liberty
 read_db $post_input
-source $platform_dir/setRC.tcl
-source flow/signal_rc.tcl
+source $layer_rc_file
+source $signal_rc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
-source flow/clock_rc.tcl
+source $clock_rc_file
 estimate_parasitics -placement
 extract_corners $post_input $post_dir/post_before
 read_sdc constraints/func.sdc

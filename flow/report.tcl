@@ -1,11 +1,11 @@
 # MCOR placement report
 
 source flow/load.tcl
-set odb build/place/final.odb
+set odb $build_dir/place/final.odb
 if {[info exists ::env(REPORT_ODB)]} {
   set odb $::env(REPORT_ODB)
 }
-set out build/place
+set out $build_dir/place
 set report $out/report.txt
 
 load_stage $odb

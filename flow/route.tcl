@@ -5,9 +5,9 @@ source flow/settings_backend.tcl
 set_thread_count $threads
 
 set ::clock_tree_built 1
-load_stage build/cts/cts.odb
+load_stage $build_dir/cts/cts.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
-source flow/clock_rc.tcl
+source $clock_rc_file
 set_dont_use $dont_use
 unset_case_analysis [get_ports $scan_enable_port]
 
@@ -19,7 +19,7 @@ foreach {layer adjustment} $layer_adjustments {
 # Route globally. Any overflow left after the congestion passes stops the run.
 set_placement_padding -masters $tie_master -left $placement_padding -right $placement_padding
 global_route -congestion_iterations $congestion_iterations \
-  -congestion_report_file build/route/congestion.rpt -verbose
+  -congestion_report_file $build_dir/route/congestion.rpt -verbose
 
 # Release the SRAM pin nets that placement repair kept from later repair.
 # Antenna repair stops on a diode for a dont_touch net (ODB-0373), and the
@@ -40,7 +40,7 @@ puts "route: $released dont_touch nets released"
 # pins over the slew limit (place-10).
 repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 check_placement
-check_antennas -report_file build/route/antenna_groute.rpt
+check_antennas -report_file $build_dir/route/antenna_groute.rpt
 
 # Repair slew, capacitance and timing on the global routes' parasitics,
 # then reroute the nets that the repair touched. Nothing repairs slew after
@@ -57,8 +57,8 @@ repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $cts_max_u
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin \
   -max_utilization $cts_max_utilization
 detailed_placement
-global_route -end_incremental -congestion_report_file build/route/congestion_repair.rpt
-save_stage build/route/groute.odb
+global_route -end_incremental -congestion_report_file $build_dir/route/congestion_repair.rpt
+save_stage $build_dir/route/groute.odb
 
 # Judge timing on the global routes before committing to detailed routing
 estimate_parasitics -global_routing
@@ -74,7 +74,7 @@ if {$setup_wns < $route_wns_floor} {
 # Route in detail on met1 to met4, the layers set above
 detailed_route \
   -droute_end_iter $droute_end_iteration \
-  -output_drc build/route/drc.rpt \
+  -output_drc $build_dir/route/drc.rpt \
   -verbose 1
 
 # Read each gate pin over an antenna rule, with its net and by how much
@@ -128,14 +128,14 @@ set antenna_buffer sky130_fd_sc_hd__buf_6
 set antenna_buffer_count 0
 set antenna_rounds 5
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
-  set antenna_nets [check_antennas -report_file build/route/antenna.rpt]
+  set antenna_nets [check_antennas -report_file $build_dir/route/antenna.rpt]
   puts "route: antenna round $round, $antenna_nets nets over the rule"
   if {$antenna_nets == 0} break
   if {$round <= 2} {
     repair_antennas $diode_master -ratio_margin $antenna_ratio_margin
   } else {
     set buffers {}
-    dict for {pin violation} [antenna_pins build/route/antenna.rpt] {
+    dict for {pin violation} [antenna_pins $build_dir/route/antenna.rpt] {
       lassign $violation net excess
       puts [format "route: buffer in front of %s on %s, %.2f times the rule" $pin $net $excess]
       lappend buffers [buffer_gate $pin]
@@ -164,16 +164,16 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   check_placement
   detailed_route \
     -droute_end_iter $droute_end_iteration \
-    -output_drc build/route/drc.rpt \
+    -output_drc $build_dir/route/drc.rpt \
     -verbose 1
 }
-save_stage build/route/route.odb
+save_stage $build_dir/route/route.odb
 
 # Report what is left
-set antenna_nets [check_antennas -report_file build/route/antenna.rpt]
+set antenna_nets [check_antennas -report_file $build_dir/route/antenna.rpt]
 set violations 0
-if {[file exists build/route/drc.rpt]} {
-  set file [open build/route/drc.rpt]
+if {[file exists $build_dir/route/drc.rpt]} {
+  set file [open $build_dir/route/drc.rpt]
   set violations [regexp -all -line {^violation type} [read $file]]
   close $file
 }

@@ -1,10 +1,10 @@
 # MCOR scan flop replacement
 
 source flow/load.tcl
-set out build/scan/scan.odb
+set out $build_dir/scan/scan.odb
 
 load_liberty
-read_db build/pdn/pdn.odb
+read_db $build_dir/pdn/pdn.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -1,11 +1,11 @@
 # MCOR scan chain stitching
 
 source flow/load.tcl
-set out build/scan_stitch/stitched.odb
-set report build/scan_stitch/chains.txt
-set order_report build/scan_stitch/order.txt
+set out $build_dir/scan_stitch/stitched.odb
+set report $build_dir/scan_stitch/chains.txt
+set order_report $build_dir/scan_stitch/order.txt
 
-load_stage build/place/final.odb
+load_stage $build_dir/place/final.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 unset_case_analysis [get_ports $scan_enable_port]
@@ -300,5 +300,5 @@ foreach net [$block getNets] {
 puts "scan_stitch: $renamed nets renamed apart from instances"
 
 save_stage $out
-write_verilog -remove_cells [list $tap_master] build/scan_stitch/stitched.v
-puts "scan_stitch: netlist build/scan_stitch/stitched.v"
+write_verilog -remove_cells [list $tap_master] $build_dir/scan_stitch/stitched.v
+puts "scan_stitch: netlist $build_dir/scan_stitch/stitched.v"

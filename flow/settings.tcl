@@ -7,6 +7,17 @@ if {[info exists ::env(THREADS)]} {
   set threads $::env(THREADS)
 }
 
+# Level and its build folder: the released block mcor, or the compact
+# derivative mcor_compact, which make builds into a folder of its own
+set level mcor
+if {[info exists ::env(MCOR_LEVEL)]} {
+  set level $::env(MCOR_LEVEL)
+}
+set build_dir build
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
+
 # Kit
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
@@ -17,6 +28,12 @@ set kit_views build/kit
 set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_master sky130_fd_sc_hd__conb_1
+
+# Wire models and extraction rules of the kit
+set layer_rc_file $platform_dir/setRC.tcl
+set signal_rc_file flow/signal_rc.tcl
+set clock_rc_file flow/clock_rc.tcl
+set rcx_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 
 # Corners by role
 set corner_slow ss_100C_1v60
@@ -39,6 +56,7 @@ set dont_use {
 
 # Synthesis
 set clock_period_ps 12820
+set abc_delay_target_ps $clock_period_ps
 set adder_map han-carlson
 # Modules mapped for delay with the kit flow's area script, at about twice
 # the cells. None needs it since the select multiplier keeps its carry-save
@@ -56,6 +74,11 @@ set scan_buffer_branch sky130_fd_sc_hd__buf_8
 # Floorplan
 set utilization 0.45
 set aspect_ratio 1.3
+set outline_file flow/outline_fixed.tcl
+# Row of the result macro: the south edge in front of the result pins, or
+# the west end of the sign row above the west column
+set result_macro_row south
+set east_pocket_keepout 0
 set core_margin 10.0
 set macro_spacing 60.0
 set macro_edge_spacing 60.0
@@ -122,3 +145,10 @@ set repair_cap_margin 25
 # just clear of the halo.
 set sram_pin_buffer sky130_fd_sc_hd__buf_4
 set sram_pin_offset 12.0
+
+# Settings of the compact derivative
+if {$level eq "mcor_compact"} {
+  source flow/settings_compact.tcl
+} elseif {$level ne "mcor"} {
+  error "settings: unknown level $level"
+}

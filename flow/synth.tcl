@@ -3,7 +3,7 @@
 yosys -import
 source flow/settings.tcl
 
-set out build/synth
+set out $build_dir/synth
 set rtl_files $::env(RTL_FILES)
 set cell_lib $cell_lib_dir/sky130_fd_sc_hd__$corner_slow.lib
 file mkdir $out
@@ -50,10 +50,10 @@ close $constraints
 if {[llength $delay_modules]} {
   abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $cell_lib {*}$dont_use_args \
     -constr $out/abc.constr {*}$delay_modules
-  abc -liberty $cell_lib {*}$dont_use_args -constr $out/abc.constr -D $clock_period_ps \
+  abc -liberty $cell_lib {*}$dont_use_args -constr $out/abc.constr -D $abc_delay_target_ps \
     {*}$delay_modules %n
 } else {
-  abc -liberty $cell_lib {*}$dont_use_args -constr $out/abc.constr -D $clock_period_ps
+  abc -liberty $cell_lib {*}$dont_use_args -constr $out/abc.constr -D $abc_delay_target_ps
 }
 
 # Tie constants and clean up

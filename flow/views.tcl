@@ -9,11 +9,11 @@ set corner_role $::env(VIEW_CORNER)
 set corner [set corner_$corner_role]
 
 # Pick the input and output folders, the routed block by default
-set view_input build/route
+set view_input $build_dir/route
 if {[info exists ::env(VIEW_INPUT)]} {
   set view_input $::env(VIEW_INPUT)
 }
-set view_output build/views
+set view_output $build_dir/views
 if {[info exists ::env(VIEW_OUTPUT)]} {
   set view_output $::env(VIEW_OUTPUT)
 }

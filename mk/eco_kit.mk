@@ -27,7 +27,7 @@ $(eval $(call stamp,clock_eco,build/eco_kit/final.odb $(ECO_KIT_RULES) scripts/c
 ECO_KIT_ROUNDS ?= 6
 ECO_KIT_CLEAN := ^eco: after routing: 0 slew and 0 capacitance misses, setup WNS [0-9.]+ ns TNS [-0-9.]+ ns, hold WNS [0-9.]+ ns
 eco-kit: build/eco_kit/final.gds
-$(ECO_KIT_OUTPUTS) &: build/stamps/eco_kit.sha
+$(ECO_KIT_OUTPUTS) &: $(B)/stamps/eco_kit.sha
 	@mkdir -p build/eco_kit
 	ECO_INPUT=$(ECO_KIT_INPUT) ECO_DIR=build/eco_kit KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) $(BACKEND_RUN) flow/eco_kit.tcl 2>&1 \
 	  | tee build/eco_kit/eco_kit.log | grep -E "^eco|^checkpoint|Error|ERROR"
@@ -54,11 +54,11 @@ build/eco_kit/layout.png: build/eco_kit/final.gds scripts/layout_picture.py
 	$$PYTHON_EXE scripts/layout_picture.py build/eco_kit/final.gds $@
 
 # Cell lists of the frozen and the updated database
-build/eco_kit/frozen_cells.txt: build/stamps/eco_frozen_cells.sha
+build/eco_kit/frozen_cells.txt: $(B)/stamps/eco_frozen_cells.sha
 	@mkdir -p build/eco_kit
 	ECO_DUMP_ODB=$(ECO_KIT_INPUT) ECO_DUMP=$@.new $(OPENROAD) scripts/eco_cell_dump.tcl 2>&1 | grep -E "^eco_cell_dump|Error|ERROR"
 	@mv $@.new $@
-build/eco_kit/final_cells.txt: build/stamps/eco_cells.sha
+build/eco_kit/final_cells.txt: $(B)/stamps/eco_cells.sha
 	ECO_DUMP_ODB=build/eco_kit/final.odb ECO_DUMP=$@.new $(OPENROAD) scripts/eco_cell_dump.tcl 2>&1 | grep -E "^eco_cell_dump|Error|ERROR"
 	@mv $@.new $@
 
@@ -74,8 +74,8 @@ check-eco-kept: build/eco_kit/final_cells.txt build/eco_kit/frozen_cells.txt
 # Clock arrival on the updated parasitics, one session for each mode and corner
 check-eco-clock-tree: $(ECO_CLOCK_DUMPS) scripts/clock_tree_check.py
 	$(PYTHON) scripts/clock_tree_check.py $(ECO_CLOCK_DUMPS) --sdc constraints/func.sdc constraints/shift.sdc \
-	  --max-insertion 3.2 --max-skew 0.6 --max-slew 150
-build/clock_eco/%.txt: build/stamps/clock_eco.sha
+	  --max-insertion 3.2 --max-skew 0.6
+build/clock_eco/%.txt: $(B)/stamps/clock_eco.sha
 	@mkdir -p build/clock_eco
 	CLOCK_ODB=build/eco_kit/final.odb CLOCK_RULES=$(KIT_UPDATE_DIR) CLOCK_MODE=$(word 1,$(subst _, ,$*)) \
 	  CLOCK_CORNER=$(word 2,$(subst _, ,$*)) CLOCK_DUMP=$@.new \

@@ -9,12 +9,14 @@ HANDOFF_VIEWS := mcor.lef mcor.v \
 # Scripts named in each manifest
 HANDOFF_FROZEN_SCRIPTS := flow/settings.tcl flow/settings_backend.tcl flow/load.tcl flow/signal_rc.tcl flow/clock_rc.tcl \
   flow/synth.tcl flow/outline.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/taps.tcl flow/place_global.tcl \
-  flow/place_repair.tcl flow/place_detail.tcl flow/scan_stitch.tcl flow/cts.tcl flow/route.tcl flow/final.tcl \
-  flow/views.tcl constraints/func.sdc constraints/shift.sdc
+  flow/place_repair.tcl flow/place_detail.tcl flow/scan_stitch.tcl flow/cts.tcl flow/route.tcl flow/post_route.tcl \
+  flow/eco_round.tcl flow/final.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc
+HANDOFF_COMPACT_SCRIPTS := $(filter-out flow/outline.tcl,$(HANDOFF_FROZEN_SCRIPTS)) flow/settings_compact.tcl \
+  flow/outline_compact.tcl scripts/kit_update.py
 HANDOFF_ECO_SCRIPTS := scripts/kit_update.py flow/eco_kit.tcl flow/eco_round.tcl flow/eco_repair.tcl flow/kit_swap.tcl flow/eco.tcl \
   flow/final.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc
 
-.PHONY: handoff handoff-eco
+.PHONY: handoff handoff-eco handoff-compact
 
 # Copy one block's files into FOLDER.new, write its manifest, then move it
 # into place. Arguments: folder, views folder, routed folder, title, scripts.
@@ -43,7 +45,7 @@ endef
 
 # Frozen block, from the routed database and the views
 handoff: build/handoff/mcor/MANIFEST
-build/handoff/mcor/MANIFEST: build/stamps/views.done build/route/final.gds \
+build/handoff/mcor/MANIFEST: $(B)/stamps/views.done build/route/final.gds \
   $(foreach corner,$(HANDOFF_CORNERS),build/route/final_$(corner).spef) $(HANDOFF_FROZEN_SCRIPTS) mk/handoff.mk
 	$(call handoff_folder,build/handoff/mcor,build/views,build/route,frozen block,$(HANDOFF_FROZEN_SCRIPTS))
 
@@ -52,7 +54,7 @@ build/handoff/mcor/MANIFEST: build/stamps/views.done build/route/final.gds \
 HANDOFF_ECO_FILES := $(foreach file,final.odb final.gds $(foreach corner,$(HANDOFF_CORNERS),final_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(mode).sdc),$(HANDOFF_ECO_INPUT)/$(file))
 $(eval $(call stamp,views_eco,$(HANDOFF_ECO_FILES) flow/views.tcl $(BACKEND_COMMON)))
-build/views_eco/views.done: build/stamps/views_eco.sha
+build/views_eco/views.done: $(B)/stamps/views_eco.sha
 	@mkdir -p build/views_eco
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  echo "views: $$mode at $$corner, updated block"; \
@@ -65,6 +67,13 @@ build/views_eco/views.done: build/stamps/views_eco.sha
 handoff-eco: build/handoff/mcor_eco/MANIFEST
 build/handoff/mcor_eco/MANIFEST: $(HANDOFF_ECO_SCRIPTS) mk/handoff.mk build/views_eco/views.done
 	$(call handoff_folder,build/handoff/mcor_eco,build/views_eco,$(HANDOFF_ECO_INPUT),updated block after the kit update ECO,$(HANDOFF_ECO_SCRIPTS))
+
+# Compact derivative, from its own routed database and views
+handoff-compact: compact-views compact-final
+	$(MAKE) --no-print-directory build/handoff/mcor_compact/MANIFEST
+build/handoff/mcor_compact/MANIFEST: build/compact/stamps/views.done build/compact/route/final.gds \
+  $(foreach corner,$(HANDOFF_CORNERS),build/compact/route/final_$(corner).spef) $(HANDOFF_COMPACT_SCRIPTS) mk/handoff.mk
+	$(call handoff_folder,build/handoff/mcor_compact,build/compact/views,build/compact/route,compact derivative on the updated kit,$(HANDOFF_COMPACT_SCRIPTS))
 
 # Every expected file is present and matches its manifest line
 HANDOFF_FILES := MANIFEST mcor.gds $(HANDOFF_VIEWS) $(foreach corner,$(HANDOFF_CORNERS),mcor_$(corner).spef)

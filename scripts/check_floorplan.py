@@ -7,10 +7,16 @@ import itertools
 import json
 import sys
 
-UTILIZATION = 0.45
 UTILIZATION_TOLERANCE = 0.015
 ASPECT_RATIO = 1.3
 ASPECT_TOLERANCE = 0.01
+
+# Outline by level. The released block's starting utilization is fixed, and
+# the compact derivative's follows from its die area limit.
+LEVELS = {
+    "mcor": {"utilization": 0.45, "max_die_area": None, "die_aspect": None, "pocket": False},
+    "mcor_compact": {"utilization": 0.626, "max_die_area": 4500000.0, "die_aspect": (1.28, 1.32), "pocket": True},
+}
 MACRO_SPACING = 60.0
 EDGE_SPACING = 60.0
 MACROS = 10
@@ -74,10 +80,11 @@ def layers_of(text):
     return {f"met{n}" for n in range(int(low[3:]), int(high[3:]) + 1)}
 
 
-def check_outline(check, facts):
+def check_outline(check, facts, level):
     settings = facts["settings"]
-    check.expect("utilization setting", abs(settings["utilization"] - UTILIZATION) < 1e-9,
-                 f"{settings['utilization']:.3f} against {UTILIZATION}")
+    planned = level["utilization"]
+    check.expect("utilization setting", abs(settings["utilization"] - planned) < 1e-9,
+                 f"{settings['utilization']:.3f} against {planned}")
     check.expect("aspect setting", abs(settings["aspect_ratio"] - ASPECT_RATIO) < 1e-9,
                  f"{settings['aspect_ratio']} against {ASPECT_RATIO}")
 
@@ -89,9 +96,41 @@ def check_outline(check, facts):
 
     area = facts["area"]
     used = (area["cells"] + area["taps"] + area["macros"]) / area["core"]
-    check.expect("utilization", abs(used - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    check.expect("utilization", abs(used - planned) <= UTILIZATION_TOLERANCE,
                  f"{100 * used:.1f}% of {area['core'] / 1e6:.3f} mm2 "
                  f"(cells {area['cells']:.0f}, taps {area['taps']:.0f}, macros {area['macros']:.0f} um2)")
+
+    die = facts["die"]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    if level["max_die_area"] is not None:
+        check.expect("die area", die_width * die_height <= level["max_die_area"],
+                     f"{die_width:.2f} x {die_height:.2f} um, {die_width * die_height:.0f} um2 "
+                     f"against {level['max_die_area']:.0f}")
+    if level["die_aspect"] is not None:
+        low, high = level["die_aspect"]
+        check.expect("die aspect", low <= die_width / die_height <= high,
+                     f"{die_width / die_height:.4f}, {low} to {high}")
+
+
+def check_keepouts(check, facts, level):
+    """No flop in a placement blockage, and the pocket east of the sign row blocked."""
+    blockages = facts["blockages"]
+    for blockage in blockages:
+        check.expect(f"keep-out {blockage['bbox']}", blockage["flops"] == 0,
+                     f"{blockage['flops']} flops inside")
+    if not level["pocket"]:
+        return
+    core = facts["core"]
+    signs = [macro["bbox"] for macro in facts["macros"] if fnmatch.fnmatch(macro["name"], "*sign*")]
+    if not signs:
+        check.expect("pocket keep-out", False, "no sign macro")
+        return
+    east = max(box[2] for box in signs)
+    bottom = min(box[1] for box in signs)
+    pocket = [east, bottom, core[2], core[3]]
+    covered = any(b["bbox"][0] <= pocket[0] + 1e-3 and b["bbox"][1] <= pocket[1] + 1e-3
+                  and b["bbox"][2] >= pocket[2] - 1e-3 and b["bbox"][3] >= pocket[3] - 1e-3 for b in blockages)
+    check.expect("pocket keep-out", covered, f"blockage over {[round(v, 2) for v in pocket]}")
 
 
 def check_macros(check, facts):
@@ -180,15 +219,22 @@ def check_scan(check, facts):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("facts", help="JSON written by flow/floorplan_report.tcl")
+    parser.add_argument("--level", choices=sorted(LEVELS), default="mcor", help="level whose outline is planned")
     parser.add_argument("-v", "--verbose", action="store_true", help="print passed checks too")
     arguments = parser.parse_args()
     with open(arguments.facts) as handle:
         facts = json.load(handle)
 
     check = Check(arguments.verbose)
-    for part in (check_outline, check_macros, check_pins, check_layers, check_scan):
+    check.expect("level", facts.get("level") == arguments.level,
+                 f"report of {facts.get('level')}, checked as {arguments.level}")
+    level = LEVELS[arguments.level]
+    for part in (check_outline, check_keepouts, check_macros, check_pins, check_layers, check_scan):
         before = check.passes + check.failures
-        part(check, facts)
+        if part in (check_outline, check_keepouts):
+            part(check, facts, level)
+        else:
+            part(check, facts)
         print(f"check_floorplan: {part.__name__[6:]}, {check.passes + check.failures - before} checks")
     print(f"check_floorplan: {check.passes} passed, {check.failures} failed")
     sys.exit(1 if check.failures else 0)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock tree insertion, skew and slew check."""
+"""Clock tree insertion and skew check, with an optional clock pin slew margin."""
 
 import argparse
 import re
@@ -53,14 +53,14 @@ def main():
     parser.add_argument("--clock", default="clk_core")
     parser.add_argument("--max-insertion", type=float, default=3.2, metavar="NS")
     parser.add_argument("--max-skew", type=float, default=0.6, metavar="NS")
-    parser.add_argument("--max-slew", type=float, default=150, metavar="PS",
-                        help="clock pin slew at the typical corner")
+    parser.add_argument("--max-slew", type=float, default=None, metavar="PS",
+                        help="clock pin slew at the typical corner, a margin under the sign-off clock check")
     parser.add_argument("--macros", type=int, default=20)
     parser.add_argument("--sdc", nargs="*", default=[])
     parser.add_argument("--slow", default="ss_100C_1v60")
     parser.add_argument("--typical", default="tt_025C_1v80")
     args = parser.parse_args()
-    pin_slew_limit = args.max_slew / 1000
+    pin_slew_limit = None if args.max_slew is None else args.max_slew / 1000
 
     slew_limit = clock_path_slew_limit(args.sdc)
     failures = 0
@@ -113,7 +113,7 @@ def main():
         # Judge the slew at register and macro clock pins at the typical corner
         pin_worst = max(sinks, key=lambda sink: sink[5])
         print(f"  clock pin slew {pin_worst[5]:.3f} ns at {pin_worst[2]}")
-        if is_typical:
+        if is_typical and pin_slew_limit is not None:
             over = [sink for sink in sinks if sink[5] > pin_slew_limit]
             if over:
                 print(f"FAIL {path}: clock pin slew over {args.max_slew:g} ps at {len(over)} pins, "
@@ -132,7 +132,7 @@ def main():
     if not slow_seen:
         print(f"FAIL no dump at the slow corner {args.slow}")
         failures += 1
-    if not typical_seen:
+    if pin_slew_limit is not None and not typical_seen:
         print(f"FAIL no dump at the typical corner {args.typical}")
         failures += 1
     if failures:

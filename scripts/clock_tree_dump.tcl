@@ -25,8 +25,8 @@ read_db $odb
 
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
-source $platform_dir/setRC.tcl
-source flow/clock_rc.tcl
+source $layer_rc_file
+source $clock_rc_file
 
 # Take parasitics from the routed wires where there are any, unless the
 # estimate is asked for
@@ -45,7 +45,7 @@ if {$routed} {
   # Extract with the kit's rules for this corner and its via resistances,
   # as sign-off does. CLOCK_RULES names another folder of rules files, such
   # as the scaled ones of a kit update.
-  set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+  set rules_dir $rcx_rules_dir
   if {[info exists ::env(CLOCK_RULES)] && $::env(CLOCK_RULES) ne ""} {
     set rules_dir $::env(CLOCK_RULES)
   }

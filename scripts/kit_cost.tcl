@@ -12,9 +12,9 @@ proc setting {name default} {
   }
   return $default
 }
-set cost_odb [setting KIT_COST_ODB build/route/final.odb]
+set cost_odb [setting KIT_COST_ODB $build_dir/route/final.odb]
 set cost_rules [setting KIT_COST_RULES build/kit_update]
-set cost_dir [setting KIT_COST_DIR build/kit_cost/[file rootname [file tail $cost_odb]]]
+set cost_dir [setting KIT_COST_DIR $build_dir/kit_cost/[file rootname [file tail $cost_odb]]]
 set banned_list [setting KIT_COST_BANNED build/kit_update/banned_cells.txt]
 set swap_output [setting KIT_COST_SWAP_OUTPUT ""]
 set near_window 0.5
@@ -254,7 +254,7 @@ read_sdc constraints/func.sdc
 if {[file exists $cost_rules/setRC.tcl]} {
   source $cost_rules/setRC.tcl
 } else {
-  source $platform_dir/setRC.tcl
+  source $layer_rc_file
 }
 set banned [kit_swap_read_list $banned_list]
 report_state [file tail $cost_dir]

@@ -2,11 +2,11 @@
 
 source flow/load.tcl
 
-set input build/route/final.odb
+set input $build_dir/route/final.odb
 if {[info exists ::env(SRAM_PIN_ODB)]} {
   set input $::env(SRAM_PIN_ODB)
 }
-set output build/route/sram_pins.txt
+set output $build_dir/route/sram_pins.txt
 if {[info exists ::env(SRAM_PIN_TABLE)]} {
   set output $::env(SRAM_PIN_TABLE)
 }
@@ -18,7 +18,7 @@ if {[info exists ::env(SRAM_PIN_SPEF)]} {
   read_spef -corner slow $::env(SRAM_PIN_SPEF)
   puts "sram_pin_table: $input with $::env(SRAM_PIN_SPEF)"
 } else {
-  source flow/clock_rc.tcl
+  source $clock_rc_file
   estimate_parasitics -placement
   puts "sram_pin_table: $input, placement estimate"
 }

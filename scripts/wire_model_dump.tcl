@@ -4,11 +4,11 @@ source flow/load.tcl
 source flow/settings_backend.tcl
 set_thread_count $threads
 
-set input build/route/final.odb
+set input $build_dir/route/final.odb
 if {[info exists ::env(WIRE_MODEL_ODB)]} {
   set input $::env(WIRE_MODEL_ODB)
 }
-set out_dir build/wire_model
+set out_dir $build_dir/wire_model
 if {[info exists ::env(WIRE_MODEL_DIR)]} {
   set out_dir $::env(WIRE_MODEL_DIR)
 }
@@ -19,7 +19,7 @@ set ::clock_tree_built 1
 load_stage $input
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # Go back to the platform's model, or take the one named in WIRE_MODEL_SOURCE
-source $platform_dir/setRC.tcl
+source $layer_rc_file
 if {[info exists ::env(WIRE_MODEL_SOURCE)]} {
   source $::env(WIRE_MODEL_SOURCE)
 }
@@ -76,7 +76,7 @@ foreach layer $layers {
 # kit's via resistances alone, with the platform's capacitance. The Elmore
 # delay is linear in every resistance, so these split each load's delay by
 # layer.
-source $platform_dir/setRC.tcl
+source $layer_rc_file
 set file [open $platform_dir/setRC.tcl]
 set layer_capacitance [dict create]
 foreach {-> layer farads} [regexp -all -inline -line {^set_layer_rc -layer (\S+) -capacitance (\S+)} [read $file]] {

@@ -1,0 +1,21 @@
+# MCOR compact derivative settings
+
+# Updated kit from synthesis on: the banned cells stay out of every step
+# that picks cells, and every estimate and extraction takes the scaled rules
+set kit_update_dir build/kit_update
+set file [open $kit_update_dir/banned_cells.txt]
+set banned_cells [read $file]
+close $file
+lappend dont_use {*}$banned_cells
+set layer_rc_file $kit_update_dir/setRC.tcl
+set signal_rc_file $kit_update_dir/signal_rc.tcl
+set clock_rc_file $kit_update_dir/clock_rc.tcl
+set rcx_rules_dir $kit_update_dir
+
+# Outline and floorplan. The utilization is that of the placed design
+# before repair (cells after scan replacement, taps and macros over the
+# core), which the outline sets here rather than the reverse.
+set outline_file flow/outline_compact.tcl
+set utilization 0.626
+set result_macro_row sign
+set east_pocket_keepout 1
