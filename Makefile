@@ -21,11 +21,13 @@ B ?= build/compact
 LEVEL_INPUTS := flow/settings_compact.tcl $(foreach file,banned_cells.txt setRC.tcl signal_rc.tcl clock_rc.tcl \
   $(foreach rules,max nom min,rules.openrcx.sky130A.$(rules).calibre),build/kit_update/$(file))
 OUTLINE_FIXED := flow/outline_compact.tcl
+LEVEL_BACKEND_INPUTS := flow/settings_backend_compact.tcl
 SRAM_PIN_LIMITS := --max-slew 1.0 --max-load 27.56
 SIGNOFF_CONFIG := signoff/mcor_compact.toml
 else ifeq ($(LEVEL),mcor)
 B ?= build
 LEVEL_INPUTS :=
+LEVEL_BACKEND_INPUTS :=
 OUTLINE_FIXED := $(wildcard flow/outline_fixed.tcl)
 SRAM_PIN_LIMITS :=
 SIGNOFF_CONFIG := signoff/mcor.toml

@@ -531,6 +531,33 @@ split_branches
 estimate_parasitics -placement
 puts "cts: [expr {$branches - $split_before}] branch buffers added after the leaf splits"
 
+# Split branch nets whose driver sees too slow an edge, in halves across
+# their longer side, where a level sets clock_branch_slew
+set branch_splits 0
+for {set pass 0} {$clock_branch_slew > 0 && $pass < 3} {incr pass} {
+  set split_now 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^clkbuf_[0-9]+_.*clock_root_net$|^clock_branch_(split_)?[0-9]+$} $name]} continue
+    if {[get_property [get_pins $name/X] slew_max] <= $clock_branch_slew} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] < 2} continue
+    set half [expr {([llength $loads] + 1) / 2}]
+    split_driver $inst [lindex [split_by_place $loads $half] 1] clock_branch_split_$branch_splits
+    incr branch_splits
+    incr split_now
+  }
+  global_connect
+  estimate_parasitics -placement
+  if {$split_now == 0} break
+}
+puts "cts: $branch_splits branch nets split for slew"
+
 # Legalize the split leaves
 detailed_placement
 

@@ -56,12 +56,13 @@ set dont_use {
 
 # Synthesis
 set clock_period_ps 12820
-set abc_delay_target_ps $clock_period_ps
 set adder_map han-carlson
-# Modules mapped for delay with the kit flow's area script, at about twice
-# the cells. None needs it since the select multiplier keeps its carry-save
-# rows in registers.
+# Modules mapped for delay with one of the kit flow's scripts. The area
+# script maps for delay at about twice the cells. None of the released block
+# needs it since the select multiplier keeps its carry-save rows in
+# registers.
 set delay_modules {}
+set delay_script abc_area.script
 set abc_driver sky130_fd_sc_hd__buf_4
 set abc_load_ff 10
 

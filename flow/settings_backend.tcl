@@ -37,6 +37,9 @@ set clock_macro_reach 250
 set clock_leaf_slew 0.165
 set clock_macro_cluster_size 4
 set clock_macro_cluster_diameter 400
+# Branch nets are split until their driver is within this slew (ns) at the
+# slow corner on placement, where a level sets it
+set clock_branch_slew 0
 
 # Timing repair after the tree
 # The late kit update's 12% more wire capacitance on met1 to met3 costs
@@ -74,3 +77,8 @@ set droute_end_iteration 64
 # Fill
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set decap_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+
+# Back-end settings of the compact derivative
+if {$level eq "mcor_compact"} {
+  source flow/settings_backend_compact.tcl
+}

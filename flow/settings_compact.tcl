@@ -12,6 +12,13 @@ set signal_rc_file $kit_update_dir/signal_rc.tcl
 set clock_rc_file $kit_update_dir/clock_rc.tcl
 set rcx_rules_dir $kit_update_dir
 
+# Without the full adder and three-input XOR cells the default mapping took
+# the final adder of each eight-product sum in u_fine to a ripple of maj3
+# cells, 2.0 ns over the period at placement. The kit flow's speed script
+# restructures it for 5% more cells.
+set delay_modules {mcor_fine*}
+set delay_script abc_speed.script
+
 # Outline and floorplan. The utilization is that of the placed design
 # before repair (cells after scan replacement, taps and macros over the
 # core), which the outline sets here rather than the reverse.

@@ -45,15 +45,15 @@ puts $constraints "set_load [expr {$abc_load_ff / 1000.0}]"
 close $constraints
 
 # Map logic against the clock period. Modules named in delay_modules get the
-# kit flow's area script, which maps for delay, and the rest the default
-# mapping, at about half the cells.
+# kit flow's script named in delay_script, which maps for delay, and the
+# rest the default mapping.
 if {[llength $delay_modules]} {
-  abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $cell_lib {*}$dont_use_args \
+  abc -script $::env(FLOW_HOME)/scripts/$delay_script -liberty $cell_lib {*}$dont_use_args \
     -constr $out/abc.constr {*}$delay_modules
-  abc -liberty $cell_lib {*}$dont_use_args -constr $out/abc.constr -D $abc_delay_target_ps \
+  abc -liberty $cell_lib {*}$dont_use_args -constr $out/abc.constr -D $clock_period_ps \
     {*}$delay_modules %n
 } else {
-  abc -liberty $cell_lib {*}$dont_use_args -constr $out/abc.constr -D $abc_delay_target_ps
+  abc -liberty $cell_lib {*}$dont_use_args -constr $out/abc.constr -D $clock_period_ps
 }
 
 # Tie constants and clean up

@@ -8,7 +8,7 @@ BACKEND_THREADS := $(if $(filter command line environment,$(origin THREADS)),$(T
 endif
 export BACKEND_THREADS
 BACKEND_RUN := THREADS=$(BACKEND_THREADS) $(OPENROAD)
-BACKEND_COMMON := $(FLOW_COMMON) flow/settings_backend.tcl
+BACKEND_COMMON := $(FLOW_COMMON) flow/settings_backend.tcl $(LEVEL_BACKEND_INPUTS)
 CTS_INPUT ?= $(B)/scan_stitch/stitched.odb
 CLOCK_ODB ?= $(B)/route/final.odb
 CLOCK_DUMPS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(B)/clock/$(mode)_$(corner).txt))
