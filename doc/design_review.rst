@@ -298,7 +298,9 @@ Closure findings
        27.56 fF, signoff-07), and five more SRAM pin nets read 20 to 57 fF
      - serious
      - The post-route stage drops the wires of every SRAM pin net over
-       20 fF on the extraction and routes them again
+       20 fF on the extraction and routes them again, on guides of their
+       own, because the incremental global route kept the old detours.
+       Every SRAM pin held to 22 fF by ``make check-sram-pins``
      - post-01, signoff-08 (worst dout load 22.0 fF)
    * - C10
      - Every detailed route on a reloaded routed database (a one-net

@@ -343,7 +343,9 @@ proc detailed_route_checked {report} {
 
 # Route the nets whose pins changed or moved. Their wires are dropped, so
 # that the router connects them afresh, and every other net keeps its wires.
-proc route_changes {dir} {
+# The nets named in FRESH_NETS, whose wires the caller dropped, also get new
+# guides.
+proc route_changes {dir {fresh_nets {}}} {
   global pins_before droute_end_iteration diode_master antenna_ratio_margin congestion_iterations
   set block [ord::get_db_block]
   set rerouted 0
@@ -359,6 +361,22 @@ proc route_changes {dir} {
   }
   puts "eco: $rerouted nets to route of [llength [$block getNets]]"
   global_route -end_incremental -congestion_report_file $dir/congestion_eco.rpt
+
+  # Route the fresh nets globally on their own. The incremental route keeps
+  # the old guides of a net whose pins did not move, and the detailed router
+  # followed them around the same detour again (signoff-11). This route sees
+  # the blockages but no other net, so each guide runs from pin to driver.
+  if {[llength $fresh_nets] > 0} {
+    foreach name $fresh_nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: no net $name to route on its own"
+      }
+      grt::add_net_to_route $net
+    }
+    global_route -congestion_iterations $congestion_iterations
+    puts "eco: [llength $fresh_nets] nets with new guides of their own"
+  }
   report_time "global route done"
 
   detailed_route_checked $dir/eco_drc.rpt
@@ -400,7 +418,19 @@ proc route_changes {dir} {
       # Route globally again, so that the buffered nets have guides. The
       # router leaves a net without guides open, also after incremental
       # global routing around the insertion (signoff-06). Routed nets keep
-      # their wires.
+      # their wires. Once nets were routed on their own, the global router
+      # routes only the nets named to it for the rest of the session, so
+      # the buffered nets are named too.
+      if {[llength $fresh_nets] > 0} {
+        foreach buffer $buffers {
+          foreach iterm [$buffer getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+              grt::add_net_to_route $net
+            }
+          }
+        }
+      }
       global_route -congestion_iterations $congestion_iterations
     }
     check_placement

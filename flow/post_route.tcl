@@ -7,9 +7,9 @@
 #   At the tree stage the clock estimate of the SRAM pins was off from the
 #   extraction by -0.41 to +0.47 ns (signoff-07), too far to balance there.
 # - SRAM pin nets that the extraction reads over the pin load target lose
-#   their wires and are routed again. In signoff-07 the detailed router took
-#   u_template0.u_macro/dout1[14] on a 180 um loop to its buffer 14 um away
-#   (49.3 fF).
+#   their wires and guides and are routed again. In signoff-07 the detailed
+#   router took u_template0.u_macro/dout1[14] on a 180 um loop to its buffer
+#   14 um away (49.3 fF).
 # - Slew and capacitance misses and hold are repaired on the extraction.
 # Changed cells are legalized with every other cell locked, and only the
 # nets whose pins changed, or whose wires were dropped, are routed again.
@@ -154,9 +154,10 @@ global_connect
 puts "post_route: $balanced SRAM clock pins buffered"
 
 # Drop the wires of the SRAM pin nets over the load target, so that the
-# router connects them afresh
+# router connects them afresh on guides of their own
 set scene [sta::find_scene slow]
 set dropped 0
+set fresh_nets {}
 foreach inst [$block getInsts] {
   if {![string match sky130_sram_* [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
@@ -168,6 +169,7 @@ foreach inst [$block getInsts] {
     set load [expr {[[get_nets -of_objects $pin] capacitance $scene max] * 1e15}]
     if {$load <= $sram_pin_route_load} continue
     odb::dbWire_destroy [$net getWire]
+    lappend fresh_nets [$net getName]
     dict set touched [string map {\\ {}} [$net getName]] 1
     puts [format "post_route: %s/%s on %s, %.1f fF, routed again" [$inst getName] $pin_name \
       [$net getName] $load]
@@ -219,7 +221,7 @@ report_time "repaired"
 # Legalize and route the changes
 place_changes
 report_time "placed"
-route_changes $post_dir
+route_changes $post_dir $fresh_nets
 save_stage $post_output
 report_time "routed"
 

@@ -119,8 +119,8 @@ check-clock-tree-selftest:
 	done
 
 # SRAM pin drivers and loads at the slow corner on the level's extraction,
-# held to 0.8 ns of input slew and 22 fF of dout load, the margins of the
-# released block, or to the limits on the updated kit
+# held to 0.8 ns of input slew and 22 fF of load on every pin, the margins
+# of the released block, or to the limits on the updated kit
 check-sram-pins: $(B)/route/sram_pins.txt scripts/sram_pin_summary.py
 	$(PYTHON) scripts/sram_pin_summary.py $(B)/route/sram_pins.txt $(SRAM_PIN_LIMITS)
 $(B)/route/sram_pins.txt: $(B)/route/final.odb $(B)/route/final_slow.spef scripts/sram_pin_table.tcl
@@ -131,7 +131,7 @@ $(B)/route/sram_pins.txt: $(B)/route/final.odb $(B)/route/final_slow.spef script
 check-sram-pins-selftest:
 	@$(PYTHON) scripts/sram_pin_summary.py tests/cases/sram_pins/good.txt > /dev/null \
 	  || { echo "selftest: good.txt failed, expected a pass"; exit 1; }
-	@for case in slow_input heavy_dout dout_just_over shared_driver far_driver; do \
+	@for case in slow_input heavy_dout dout_just_over input_just_over shared_driver far_driver; do \
 	  if $(PYTHON) scripts/sram_pin_summary.py tests/cases/sram_pins/$$case.txt > build/selftest_sram_pins.log 2>&1; then \
 	    echo "selftest: $$case.txt passed, expected a failure"; exit 1; fi; \
 	  echo "selftest: $$case.txt fails as it should"; \

@@ -84,7 +84,7 @@ build/clock_eco/%.txt: $(B)/stamps/clock_eco.sha
 
 # SRAM pin drivers and loads of the updated block at the slow corner on the
 # scaled rules, held to the limits that the frozen block's 0.8 ns and 22 fF
-# margins were set for: 1.0 ns of input slew and 27.56 fF of dout load
+# margins were set for: 1.0 ns of input slew and 27.56 fF of pin load
 check-eco-sram-pins: build/eco_kit/sram_pins.txt scripts/sram_pin_summary.py
 	$(PYTHON) scripts/sram_pin_summary.py build/eco_kit/sram_pins.txt --max-slew 1.0 --max-load 27.56
 build/eco_kit/sram_pins.txt: build/eco_kit/final.odb build/eco_kit/final_slow.spef scripts/sram_pin_table.tcl
@@ -93,7 +93,7 @@ build/eco_kit/sram_pins.txt: build/eco_kit/final.odb build/eco_kit/final_slow.sp
 	@mv $@.new $@
 
 # The good case passes the updated limits, each case over them fails, and
-# the cases made for the frozen margins (0.85 ns, 23.1 fF) pass them
+# the cases made for the frozen margins (0.85 ns, 23.1 fF, 22.004 fF) pass them
 check-eco-sram-pins-selftest:
 	@mkdir -p build
 	@limits="--max-slew 1.0 --max-load 27.56"; \
@@ -104,7 +104,7 @@ check-eco-sram-pins-selftest:
 	    echo "selftest: $$case.txt passed, expected a failure"; exit 1; fi; \
 	  echo "selftest: $$case.txt fails the updated limits as it should"; \
 	done; \
-	for case in slow_input heavy_dout; do \
+	for case in slow_input heavy_dout input_just_over; do \
 	  $(PYTHON) scripts/sram_pin_summary.py tests/cases/sram_pins/$$case.txt $$limits > build/selftest_eco_sram_pins.log 2>&1 \
 	    || { cat build/selftest_eco_sram_pins.log; echo "selftest: $$case.txt failed the updated limits"; exit 1; }; \
 	  echo "selftest: $$case.txt meets the updated limits"; \
