@@ -348,3 +348,117 @@ Closure findings
        no hold margin
      - signoff-09 (post-route stage: 25 nets routed, 10.7 minutes at 8
        threads), signoff-10 (12 minutes with the DRT-1231 restart)
+
+Compact derivative
+------------------
+
+The plan of the compact derivative (the specification's section of that
+name) was reviewed by reading it against the requirements and the released
+block's physical plan, with the derivative's synthesis report and limits,
+and working its geometry, clock reach and checks through. Rows D1 to D3 were
+found while the arrangement was first drawn, and D4 to D10 by that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With the result macro at the east end of the sign row, beside the
+       peak list, its 87 signal nets run about 2.7 mm to the result unit in
+       the west column, 1.3 mm of it west through the lane band, which
+       already carries the 111 broadcast nets of the window and the
+       template row
+     - serious
+     - The result macro stands at the west end of the sign row, above the
+       west column, and its nets run about 1.4 mm down that column
+     - the derivative's global route, placed timing of the record paths
+   * - D2
+     - With ``clk_core`` among the result pins in the south-west, the east
+       end of the lane band is 3.3 to 3.5 mm and the pocket east of S2 up
+       to 4.0 mm from the pin, against 3.2 mm in ``mcor`` with 12% more
+       wire capacitance
+     - serious
+     - The pin stays under the T1 to G2 gap (farthest sinks 2.7 to 3.0 mm)
+       and the pocket east of S2 is a soft blockage without flops
+     - compact-02 (trial tree on the scaled clock model),
+       ``make compact-check-floorplan``, ``make compact-check-clock-tree``
+   * - D3
+     - The plan's own checks held clock-pin slew at typical to 150 ps,
+       which the sign-off command's clock check already judges
+     - minor
+     - The own clock tree check measures insertion and skew, and pin slew
+       only as the released block's 140 ps margin; the constraints set no
+       clock-path slew limit
+     - ``make check-clock-tree-selftest``, the derivative's sign-off run
+   * - D4
+     - The first trial tree was read as built by the released rules, yet
+       one branch net had 17 loads where branch nets are split above 16.
+       The fanout split treats the copies that it makes as first-level
+       buffers, so a copy made under a net that was already passed adds a
+       load to it (``mcor``'s tree has one such net, ``clkbuf_3_1_0``, with
+       17 loads)
+     - minor
+     - Kept in both levels, so that the released tree is unchanged. The
+       derivative's branch split for slew (0.45 ns) catches the heavy
+       nets whatever their fanout
+     - compact-02
+   * - D5
+     - The tree's estimate read 0.69 ns of skew and 2.84 ns of insertion on
+       placement, and the released block's SRAM pin estimate was off from
+       the extraction by -0.41 to +0.47 ns. The post-route stage can delay
+       an early SRAM pin but cannot speed up a late one
+     - serious
+     - Insertion and skew are judged on the extraction of the routed
+       derivative before its arrangement is taken as fixed
+     - compact-03 and later routed runs, ``make compact-check-clock-tree``
+   * - D6
+     - The requirements fix the starting utilization at 45%. Within the
+       derivative's locked die area of 4.5 mm2 the macros alone fill
+       51.8% of the largest core, so no outline of the derivative can
+       start at 45%
+     - serious
+     - Recorded as a departure of the derivative, set by its locked die
+       area. The released block keeps its 45% outline
+     - none (a limit of the derivative, not a check)
+   * - D7
+     - The region table gave the lane band only the sign macros' capture,
+       but the upper fine row's top edges (T0, G0, G1 in R0) also face the
+       band with 96 dout1 bits, five addr1 bits and three clock pins
+     - minor
+     - The band's row names them, and the band's route is judged with them
+     - compact-03 (global route)
+   * - D8
+     - The plan said the record macro's nets never cross the lane band. In
+       R0 at x = 70.38 um its ``addr1[7:4]`` pins (x about 484 um) stand
+       above T0 east of the west column, and ``addr1[3:1]`` and ``csb1``
+       leave through the R to S0 gap, so about eight nets enter the west
+       end of the band
+     - minor
+     - The plan says so. Those nets are short and end at the band's west
+       end
+     - compact-03 (global route)
+   * - D9
+     - The synthesis report counts only the full-adder, xor3 and xnor3
+       masters against a 10% bound, while the derivative may hold no
+       banned instance at all, and ``clkbuf_1`` and ``dlygate4sd1_1`` can
+       only appear at the clock tree or hold repair
+     - minor
+     - ``make compact-check-banned`` reads all 14 masters from the kit
+       update's list and fails on any instance of them in the final
+       database. The synthesis report's bound applies to the released
+       block's ECO only
+     - ``make compact-check-banned``
+   * - D10
+     - At 24 lanes the coarse pass takes 3,072 cycles and the fine pass
+       4,608, which would miss the 7,000-cycle latency goal unless the
+       coarse pass overlaps the tile's ingest
+     - none
+     - No change. The derivative runs the released RTL and stream order
+       (the sign plane of a TILE comes first, so the coarse pass runs while
+       the gray plane arrives), whose workload run measures 6,685 cycles
+     - ``signoff run`` bench figure ``bench_latency_cycles``

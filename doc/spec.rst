@@ -1078,3 +1078,181 @@ original with a SAT miter in Yosys, the cells modelled from their Liberty
 functions. The self-test above also runs the proof on a netlist with a wrong
 XNOR polarity and on one that still holds banned masters, and both must
 fail.
+
+Compact derivative
+------------------
+
+``mcor_compact`` is the same design (the frozen RTL at 24 lanes, the same
+constraints and bench) implemented again on the updated kit in an outline of
+at most 4.5 mm2 with a width to height ratio between 1.28 and 1.32. Its
+sign-off configuration is ``signoff/mcor_compact.toml``. Every stage script
+serves both levels: ``make compact-TARGET`` runs TARGET of the flow with the
+level set to ``mcor_compact``, which builds into ``build/compact/`` and reads
+``flow/settings_compact.tcl`` and ``flow/settings_backend_compact.tcl`` after
+the common settings. The ports, pin sides, clocks, supplies, macro spacing
+and edge distance are those of ``mcor``.
+
+Updated kit from synthesis on
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 14 banned masters of the kit update join the ``dont_use`` list that
+synthesis, placement repair, the clock tree, the post-route stage and every
+repair read, and every estimate and extraction takes the kit update's files:
+its layer values and signal and clock wire models for estimates, and its
+scaled rules for every extraction. The sign-off corners point at the same
+rules.
+
+Without the full adders and three-input XOR cells, the default mapping took
+the final adder of each eight-product sum in ``u_fine`` to a ripple of
+``maj3`` cells, about 0.73 ns a bit at the slow corner, and the first placed
+trial missed setup by 2.0 ns on ``u_fine.product`` to
+``u_fine.product_sum`` (run compact-01). ``u_fine`` alone is therefore
+mapped with the kit flow's speed script, which restructures that adder, for
+43,642 cells in all against 41,398 (5% more). A delay target of 10 ns for
+the default mapping left the ripple in place.
+
+Outline
+~~~~~~~
+
+The core stays 10.12 um (22 sites) inside the die on the west and east and
+10.88 um (4 rows) on the south and north, as in ``mcor``. With 676 rows the
+die is 1,860.48 um high, and 5,214 sites give the widest die within the
+limit:
+
+.. code-block:: text
+
+   die  = (5,214 x 0.46 + 20.24) x (676 x 2.72 + 21.76) = 2,418.68 x 1,860.48 um
+        = 4,499,906 um2, width over height 1.300
+   core = 2,398.44 x 1,838.72 um = 4,410,060 um2
+
+Measured on the placed design before repair, the cells after scan
+replacement (448,160 um2), the taps (31,892 um2) and the macros fill 62.6%
+of the core, against 45% in ``mcor``. The outline is written in
+``flow/outline_compact.tcl``.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The south row of ``mcor`` (R, T1, G2, G3 with their gaps) is about 2,626 um
+wide and no longer fits, so the result macro moves to the west end of the
+sign row, above the west column where the result unit stands. The result
+unit is the only user of both its ports, and its 87 signal nets then run
+down the west column. Only its port-1 address pins at the east end
+(``addr1[7:1]`` and ``csb1``, eight nets) enter the west end of the lane
+band, above T0. The fine block keeps
+its two rows facing each other across the fine channel, anchored on the east
+edge as in ``mcor``. Positions follow the same rules of 60 um gaps, 60 um
+from every core edge and the 6.9 um top grid.
+
+.. list-table:: Macro positions (lower-left corner, um)
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Position
+   * - R (``u_record``)
+     - R0
+     - (70.38, 1390.40)
+   * - S0, S1, S2
+     - MX
+     - (610.42, 1390.40), (1150.46, 1390.40), (1690.50, 1390.40)
+   * - T0, G0, G1
+     - R0
+     - (381.80, 755.60), (921.84, 757.26), (1665.20, 757.26)
+   * - T1, G2, G3
+     - MX
+     - (381.80, 72.50), (921.84, 74.16), (1665.20, 74.16)
+
+This leaves four regions for the logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent (um)
+     - Holds
+   * - west column
+     - x 10 to 382, from the south edge to the sign row
+     - result unit, ingest, FIFO read side, parser, select unit, sequencer
+   * - lane band
+     - y 1,174 to 1,390 (217 um) between the upper fine row and the sign row
+     - coarse lanes, drain bank, peak list, dout1 capture of the sign
+       macros and of the upper fine row (T0, G0 and G1 face the band with
+       96 dout1 bits, five addr1 bits and three clock pins)
+   * - fine channel
+     - y 491 to 757 (267 um) between the fine rows
+     - rotator, multipliers, accumulators
+   * - north and east strips
+     - 60 um along the core edges
+     - SRAM pin buffers, routes
+
+The lane band is 217 um rather than the 228 um of a continuous count,
+because each row's top edge sits on the 6.9 um grid. The pocket east of S2
+(x 2,170 to 2,409, y 1,390 to 1,850) is a soft placement blockage, because
+it is the farthest corner from the clock pin (about 0.4 mm more reach) and
+its flops would set the insertion delay. Repair buffers may still be placed
+there, for the port-1 address pins on S2's east edge. The gaps between the
+macros of one row carry soft blockages as in ``mcor``, R to S0 included.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Place (um, along the edge)
+   * - west
+     - ``s_axis_*``, ``clk_fab``, ``rst_fab_n``
+     - between 70.88 and 1,330.40, facing ingest
+   * - south
+     - ``m_res_*``
+     - between 20.12 and 261.24, in front of the result unit
+   * - south
+     - ``rst_core_n``, ``scan_*``
+     - between 271.24 and 371.80
+   * - south
+     - ``clk_core``
+     - at x = 892.17, under the middle of the T1 to G2 gap
+   * - west and east
+     - ``VPWR``, ``VGND``
+     - a 10 um met5 pin at each end of every met5 strap
+
+The power grid has the layers, widths and pitches of ``mcor``.
+
+Clock tree plan
+~~~~~~~~~~~~~~~
+
+``clk_core`` enters under the T1 to G2 gap and the tree is built by the same
+stage as in ``mcor``. The farthest sinks are the east end of the lane band
+and the sign macros' clock pins, about 2.7 to 3.0 mm from the pin, and the
+pocket east of S2 holds no flops. The first trial tree of the derivative, on
+the kit update's clock wire model, read 3.01 ns of insertion and 0.96 ns of
+skew at the slow corner on placement, because one branch net of 17 loads
+over 760 um took 0.89 ns behind a 0.79 ns edge and clocked the latest
+registers (``u_select``). The derivative's tree therefore splits every
+branch net whose driver reads over 0.45 ns of slew at the slow corner on
+placement, in halves across its longer side, as leaf nets are split for
+their clock pins (``clock_branch_slew`` in
+``flow/settings_backend_compact.tcl``; ``mcor`` leaves it off, so that its
+released tree stays as it is). With five branch nets split, the estimate
+read 2.15 to 2.84 ns, 0.69 ns of skew (run compact-02). On ``mcor`` the same
+estimate read 0.95 ns of skew and the routed tree 0.42 ns after the
+post-route stage.
+
+Checks
+~~~~~~
+
+The derivative's own checks are those of ``mcor`` that the sign-off command
+does not make, on its own database and the scaled rules: the floorplan check
+with its outline (``make compact-check-floorplan``: die area and ratio,
+62.6% utilization, keep-outs without flops, pin sides, macro orientations
+and layers), no banned instance (``compact-check-banned``), clock insertion
+and skew at every flop and SRAM clock pin at the slow corner in both modes
+within 3.2 and 0.6 ns (``compact-check-clock-tree``), SRAM pins within 1.0 ns
+of input slew and 27.56 fF of load with each input's driver beside its macro
+(``compact-check-sram-pins``), the scan shift through the eight chains
+(``compact-check-scan-shift``) and the reset X check, with the self-tests of
+each. ``make signoff-compact`` builds the derivative to GDS, its views and
+hand-off folder, and runs the sign-off command and every own check.
