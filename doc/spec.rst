@@ -1158,7 +1158,7 @@ from every core edge and the 6.9 um top grid.
      - (610.42, 1390.40), (1150.46, 1390.40), (1690.50, 1390.40)
    * - T0, G0, G1
      - R0
-     - (381.80, 755.60), (921.84, 757.26), (1665.20, 757.26)
+     - (381.80, 721.10), (921.84, 722.76), (1665.20, 722.76)
    * - T1, G2, G3
      - MX
      - (381.80, 72.50), (921.84, 74.16), (1665.20, 74.16)
@@ -1175,19 +1175,22 @@ This leaves four regions for the logic:
      - x 10 to 382, from the south edge to the sign row
      - result unit, ingest, FIFO read side, parser, select unit, sequencer
    * - lane band
-     - y 1,174 to 1,390 (217 um) between the upper fine row and the sign row
+     - y 1,139 to 1,390 (251 um) between the upper fine row and the sign row
      - coarse lanes, drain bank, peak list, dout1 capture of the sign
        macros and of the upper fine row (T0, G0 and G1 face the band with
        96 dout1 bits, five addr1 bits and three clock pins)
    * - fine channel
-     - y 491 to 757 (267 um) between the fine rows
+     - y 491 to 723 (232 um) between the fine rows
      - rotator, multipliers, accumulators
    * - north and east strips
      - 60 um along the core edges
      - SRAM pin buffers, routes
 
-The lane band is 217 um rather than the 228 um of a continuous count,
-because each row's top edge sits on the 6.9 um grid. The pocket east of S2
+The fine channel is 230 um, against 260 um in ``mcor``, so that the lane
+band is 251 um high. With the channel at 260 um the band was 217 um (each
+row's top edge sits on the 6.9 um grid) and its global route overflowed by
+148 in the densest part of the lanes (compact-03), while the fine channel
+at 230 um routed without overflow (compact-04). The pocket east of S2
 (x 2,170 to 2,409, y 1,390 to 1,850) is a soft placement blockage, because
 it is the farthest corner from the clock pin (about 0.4 mm more reach) and
 its flops would set the insertion delay. Repair buffers may still be placed

@@ -532,7 +532,10 @@ estimate_parasitics -placement
 puts "cts: [expr {$branches - $split_before}] branch buffers added after the leaf splits"
 
 # Split branch nets whose driver sees too slow an edge, in halves across
-# their longer side, where a level sets clock_branch_slew
+# their longer side, where a level sets clock_branch_slew. The copy stands
+# beside the driver, because a copy at the centre of its loads lengthened
+# the net above it, and on the root nets that cost more than the split
+# saved (compact-04).
 set branch_splits 0
 for {set pass 0} {$clock_branch_slew > 0 && $pass < 3} {incr pass} {
   set split_now 0
@@ -549,6 +552,7 @@ for {set pass 0} {$clock_branch_slew > 0 && $pass < 3} {incr pass} {
     if {[llength $loads] < 2} continue
     set half [expr {([llength $loads] + 1) / 2}]
     split_driver $inst [lindex [split_by_place $loads $half] 1] clock_branch_split_$branch_splits
+    [$block findInst clock_branch_split_$branch_splits] setLocation {*}[$inst getLocation]
     incr branch_splits
     incr split_now
   }

@@ -26,3 +26,6 @@ set outline_file flow/outline_compact.tcl
 set utilization 0.626
 set result_macro_row sign
 set east_pocket_keepout 1
+# A fine channel of 230 um leaves the lane band 251 um high. At 260 um the
+# band was 217 um and its global route overflowed (compact-03).
+set fine_channel 230.0

@@ -355,8 +355,71 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      - 0 (DRC and LVS clean), 0 antenna nets, both blocks
      - 590,261 um2 (frozen); worst dout load 16.897 fF
+   * - post-03
+     - 2026-12-26
+     - 756ce2a and the change (on signoff-11's route.odb)
+     - post-route stage and final; SRAM pin nets dropped get guides of their own
+     - 0.174
+     - 0.00
+     - 0.029
+     - n/a
+     - 0 (router), 0 antenna nets
+     - worst SRAM input load 12.296 fF (56.694 fF before)
+   * - compact-01
+     - 2026-12-26
+     - 1d979e9
+     - compact derivative, placement; default mapping of ``u_fine``
+     - -1.999
+     - -15.40
+     - 0.112
+     - 0
+     -
+     - 41,398 cells, 392,755 um2
+   * - compact-02
+     - 2026-12-26
+     - ae56224
+     - compact derivative, placement and trial clock tree
+     - -0.069 (placed), -0.19 (tree)
+     - -0.33, -0.40
+     - 0.112, 0.05
+     - 0
+     -
+     - 43,642 cells, 62.6% at placement
+   * - compact-03
+     - 2026-12-26
+     - b951276
+     - compact derivative, route stage stopped at global route
+     -
+     -
+     -
+     - 148 (lane band)
+     -
+     -
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build
 (WNS -0.055 ns, TNS -0.42 ns with no setup margin in repair) and has no
 record of its own.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run
+     - Levels signed off
+     - Notes
+   * - 1.0 (first naming, withdrawn)
+     - 1c9912f
+     - signoff-08
+     - frozen block only
+     - the updated block ended at -0.131 ns of setup after three ECO rounds
+   * - 1.0
+     - 6fe109f
+     - signoff-10
+     - frozen and updated blocks (``--release`` 29 and 30 checks)
+     - one dout pin at 22.004 fF, 4 aF over the frozen block's 22 fF
+       margin, passed by the own check's rounding (fixed in 756ce2a)
