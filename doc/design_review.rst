@@ -310,9 +310,13 @@ Closure findings
        started from the failed attempt's 1,529 violations and stalled at
        about 1,550
      - serious
-     - The stage writes the pins to a drop list and runs again in a fresh
-       session, which drops those pins' net wires before its edits
-     - post-01, signoff-08
+     - The route stage's detailed router leaves the pin's clock net cut
+       at y = 1,497.3 um, an edge of its first-pass boxes that the pin
+       crosses by 5 nm, and a fresh session's box beyond the edge finds no
+       access point. Every stage on a routed database now drops the wires
+       of a net with such a cut inside one of its pins before its edits.
+       The drop list and the fresh session stay as the fallback
+     - post-01, signoff-08, post-04 (no restart, the same database)
    * - C11
      - The hand-off timing models counted the constraints' ``buf_4`` on the
        clock ports into every arc: ``clk_core``'s fast clock tree path read

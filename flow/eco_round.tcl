@@ -271,9 +271,81 @@ proc place_only {cells} {
   }
 }
 
-# Pins without an access point. Where the router stops on one (DRT-1231),
-# which happens on a routed block on nets that no edit touched ('signoff
-# help closing', ECOs), the session cannot route again: a second
+# Drop the wires of every net with a wire end inside one of its own pins on
+# an edge of the router's first-pass boxes, which are seven gcells a side
+# from the grid's origin. The box beyond the edge takes the pin into the net
+# but can hold none of its access points, and the router stops on DRT-1231.
+# The route stage cut clknet_5_30__leaf_clock_root_net at y 1497.3 um inside
+# the CLK pin of u_parser.g_sign_pair[7].u_gate.u_cell_413, which crosses
+# that edge by 5 nm (post-04).
+proc drop_wires_split_in_pins {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set box_gcells 7
+  set edges_x [dict create]
+  set edges_y [dict create]
+  foreach {edges lines} [list edges_x [$grid getGridX] edges_y [$grid getGridY]] {
+    for {set index 0} {$index < [llength $lines]} {incr index $box_gcells} {
+      dict set $edges [lindex $lines $index] 1
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+
+    # Find the segment ends on a box edge across the segment
+    set ends {}
+    set last {}
+    $decoder begin [$net getWire]
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_POINT} {
+        set point [$decoder getPoint]
+      } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint_ext] 0 1]
+      } else {
+        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                      $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+          set layer [$decoder getLayer]
+          set last {}
+        }
+        continue
+      }
+      if {[llength $last] == 2} {
+        lassign $last x0 y0
+        lassign $point x1 y1
+        foreach {x y} [list $x0 $y0 $x1 $y1] {
+          if {($x0 == $x1 && [dict exists $edges_y $y]) || ($y0 == $y1 && [dict exists $edges_x $x])} {
+            lappend ends [list $layer $x $y]
+          }
+        }
+      }
+      set last $point
+    }
+
+    # Drop the net's wires if such an end lies in one of its pins
+    set found ""
+    foreach end $ends {
+      lassign $end layer x y
+      foreach iterm [$net getITerms] {
+        foreach shape [$iterm getGeometries] {
+          lassign $shape shape_layer rect
+          if {$shape_layer ne $layer} continue
+          if {[$rect xMin] <= $x && $x <= [$rect xMax] && [$rect yMin] <= $y && $y <= [$rect yMax]} {
+            set found [format "%s end at (%.3f, %.3f) in %s/%s" [$layer getName] [expr {$x / 1000.0}] \
+              [expr {$y / 1000.0}] [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+          }
+        }
+      }
+    }
+    if {$found eq ""} continue
+    odb::dbWire_destroy [$net getWire]
+    puts "eco: wires of [$net getName] dropped, $found on a first-pass box edge"
+  }
+}
+
+# Pins without an access point. Where the router still stops on one
+# (DRT-1231), which happens on a routed block on nets that no edit touched
+# ('signoff help closing', ECOs), the session cannot route again: a second
 # detailed_route in it started from the failed attempt's 1,529 violations
 # and stalled at about 1,550 (trial on signoff-07). So the stage names the
 # pins in its drop list and runs again in a fresh session, which drops the
@@ -281,6 +353,7 @@ proc place_only {cells} {
 # drop_list before it calls start_drop_list.
 proc start_drop_list {} {
   global drop_list
+  drop_wires_split_in_pins
   set block [ord::get_db_block]
   if {![info exists ::env(ECO_ATTEMPT)]} {
     file delete $drop_list
