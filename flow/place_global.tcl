@@ -11,7 +11,13 @@ set_placement_padding -masters $tie_master -left $placement_padding -right $plac
 
 # Place for wire length only. The timing-driven mode rebuffers the worst nets
 # at every pass, which took over 20 minutes at this size, so timing is
-# repaired in the next stage instead.
-global_placement -density $place_density
+# repaired in the next stage instead. A level may name a few overflows at
+# which the placer weights the critical nets.
+if {[llength $place_timing_overflows]} {
+  global_placement -density $place_density -timing_driven \
+    -timing_driven_net_reweight_overflow $place_timing_overflows
+} else {
+  global_placement -density $place_density
+}
 
 save_stage $out

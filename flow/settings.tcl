@@ -132,6 +132,7 @@ set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 
 # Placement
 set place_density 0.55
+set place_timing_overflows {}
 set placement_padding 1
 set setup_margin 0.2
 set repair_max_utilization 70
