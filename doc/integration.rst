@@ -368,3 +368,82 @@ worst hold slack 0.041 ns. The updated block is signed off (SIGNOFF PASS,
 parent that loads its outputs more than the 10 fF of the constraints, or
 balances its tree later than the models say, should run its own timing
 with the updated block's models.
+
+Compact derivative
+------------------
+
+``mcor_compact`` is the same design (the frozen RTL, constraints and
+ports) placed and routed again on the updated kit in a smaller outline. It
+is not signed off yet, and its hand-off folder (``make handoff-compact``,
+into ``build/handoff/mcor_compact/`` with the same file names as the other
+two) has not been built from a signed-off database, so treat what follows
+as the floorplan to plan for. The figures were read from the derivative's
+power grid database with ``scripts/pin_table.tcl`` (run compact-04's
+floorplan).
+
+The die is 2,418.68 x 1,860.48 um (4,499,906 um2), with the core inset as in
+``mcor`` (10.12 um west and east, 10.88 um south and north).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``s_axis_tdata[63:0]``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``
+     - west
+     - met3
+     - y = 884.19 to 975.61
+   * - ``clk_fab``
+     - west
+     - met3
+     - y = 976.67 to 976.97
+   * - ``rst_fab_n``
+     - west
+     - met3
+     - y = 885.55 to 885.85
+   * - ``m_res_tdata[31:0]``, ``m_res_tvalid``, ``m_res_tlast``, ``m_res_tready``
+     - south
+     - met2
+     - x = 229.24 to 260.66
+   * - ``scan_in[7:0]``
+     - south
+     - met2
+     - x = 271.56 to 278.14
+   * - ``rst_core_n``, ``scan_out[7:0]``, ``scan_mode``, ``scan_en``
+     - south
+     - met2
+     - x = 361.72 to 371.06
+   * - ``clk_core``
+     - south
+     - met2
+     - x = 892.03 to 892.31
+   * - ``VGND``
+     - west and east
+     - met5
+     - 34 pins on each edge, y = 36.48 to 1,834.88 at a 54.4 um pitch
+   * - ``VPWR``
+     - west and east
+     - met5
+     - 33 pins on each edge, y = 63.68 to 1,807.68 at a 54.4 um pitch
+
+What differs from ``mcor``:
+
+- The outline, the pin positions above and the number of supply pins. The
+  ports, their edges and layers, the clocks, resets, port budgets, scan
+  chains and the supply scheme are the same, so the port timing and scan
+  sections above apply.
+- The macros stand in three rows: the result macro joins the sign row in
+  the north-west, the fine block stays in the south-east. Nothing of the
+  parent may be routed over the block, as for ``mcor``.
+- The pocket east of the sign row (x 2,170 to 2,409 um, y 1,390 to
+  1,850 um in the die) holds no flops, which keeps the farthest clock sinks
+  within about 3 mm of the ``clk_core`` pin.
+- The cells and the parasitics are those of the updated kit from synthesis
+  on, so its timing models and SPEF are to be read with the updated kit's
+  rules, as for the updated block.
+
+Its clock insertion figures, timing models and power are not given here,
+because no routed database of the derivative has passed its route stage yet
+(runs compact-03 and compact-04).
