@@ -466,3 +466,14 @@ found while the arrangement was first drawn, and D4 to D10 by that review.
        (the sign plane of a TILE comes first, so the coarse pass runs while
        the gray plane arrives), whose workload run measures 6,685 cycles
      - ``signoff run`` bench figure ``bench_latency_cycles``
+   * - D11
+     - In the compact outline the clock tree builder's geometric partitions
+       span macro rows. A branch buffer in the lane band drives leaves in
+       the fine channel round G0, and the latest registers arrive at 3.2 to
+       3.75 ns at global route against 2.7 ns in ``mcor`` (found by trial,
+       not by the review)
+     - serious
+     - A subtree for each region, entered from the pin through the macro
+       gaps, so that no branch below the first level serves two regions.
+       Not yet made
+     - compact-05 (open)

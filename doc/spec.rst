@@ -1242,7 +1242,19 @@ their clock pins (``clock_branch_slew`` in
 released tree stays as it is). With five branch nets split, the estimate
 read 2.15 to 2.84 ns, 0.69 ns of skew (run compact-02). On ``mcor`` the same
 estimate read 0.95 ns of skew and the routed tree 0.42 ns after the
-post-route stage.
+post-route stage. A split copy stands beside its driver, because copies at
+the centre of their loads lengthened the root nets above them (compact-04).
+
+This tree does not yet meet the derivative's limits. At global route the
+latest registers arrive at 3.2 to 3.75 ns and the route stage's timing gate
+fails (compact-04 and compact-05), because the builder partitions the sinks
+geometrically and, in the compact outline, a partition often spans a macro
+row: a branch in the lane band then clocks registers of the fine channel
+through a 60 um gap round a gray macro. The tree has to be built by region
+instead. The pin feeds one subtree for each region (west column, fine
+channel, lane band, north strip), each entered through the gap nearest the
+pin (the T1 to G2 gap for the fine channel, then the T0 to G0 gap for the
+lane band), so that no branch below the first level serves two regions.
 
 Checks
 ~~~~~~

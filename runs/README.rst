@@ -395,6 +395,26 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 148 (lane band)
      -
      -
+   * - compact-04
+     - 2026-12-26
+     - b43af59 to 4c36c4e
+     - compact derivative, route stage stopped at its timing gate after global route
+     - -0.472 (global route)
+     - -0.96
+     - -0.096
+     - 0
+     -
+     - fine channel 230 um, lane band 251 um
+   * - compact-05
+     - 2026-12-26
+     - 347ef6a and trial settings
+     - compact derivative, four trials to the route stage's timing gate, none passed
+     - -0.82 to -1.41 (global route)
+     -
+     - -0.05 to -0.50
+     - 0
+     -
+     - tree partitions span macro rows
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build

@@ -1,5 +1,5 @@
 post-04: the post-route stage without its DRT-1231 restart
-=========================================================
+==========================================================
 
 The post-route stage (``flow/post_route.tcl``) ran by hand at commit
 0fdc83d with the change below, 4 threads, on a copy of signoff-11's
