@@ -475,5 +475,7 @@ found while the arrangement was first drawn, and D4 to D10 by that review.
      - serious
      - A subtree for each region, entered from the pin through the macro
        gaps, so that no branch below the first level serves two regions.
-       Not yet made
-     - compact-05 (open)
+       So far branch loads beyond a macro move to a buffer of the same
+       level on their side (latest registers 3.75 to 2.83 ns at global
+       route); the balanced tree by region is not yet made
+     - compact-05, compact-06 (open)

@@ -1254,7 +1254,12 @@ through a 60 um gap round a gray macro. The tree has to be built by region
 instead. The pin feeds one subtree for each region (west column, fine
 channel, lane band, north strip), each entered through the gap nearest the
 pin (the T1 to G2 gap for the fine channel, then the T0 to G0 gap for the
-lane band), so that no branch below the first level serves two regions.
+lane band), so that no branch below the first level serves two regions. As a first
+step the stage moves each branch load that lies beyond a macro from its
+driver to the nearest buffer of the same level on its side
+(``clock_region_loads``), which brought the latest registers from 3.75 to
+2.83 ns on the global route (compact-06); the tree is not yet balanced
+within 0.6 ns.
 
 Checks
 ~~~~~~

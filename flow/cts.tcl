@@ -166,6 +166,90 @@ proc split_by_place {members size} {
             [split_by_place [lrange $sorted $half end] $size]]
 }
 
+# Tell whether both L-shaped paths between two points cross a macro, so
+# that a wire between them has to go round one
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc crosses_macro {x0 y0 x1 y1} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box left bottom right top
+    if {$x0 == $x1 && $x0 > $left && $x0 < $right && max($y0, $y1) > $bottom && min($y0, $y1) < $top} {
+      return 1
+    }
+    if {$y0 == $y1 && $y0 > $bottom && $y0 < $top && max($x0, $x1) > $left && min($x0, $x1) < $right} {
+      return 1
+    }
+  }
+  return 0
+}
+proc separated {x0 y0 x1 y1} {
+  set across_first [expr {[crosses_macro $x0 $y0 $x1 $y0] || [crosses_macro $x1 $y0 $x1 $y1]}]
+  set up_first [expr {[crosses_macro $x0 $y0 $x0 $y1] || [crosses_macro $x0 $y1 $x1 $y1]}]
+  return [expr {$across_first && $up_first}]
+}
+proc inside_macro {x y} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Hang each load of a branch net that lies beyond a macro from its driver on
+# the nearest buffer of the same level on its own side, where a level sets
+# clock_region_loads. The builder partitions the sinks by place alone, and
+# in a tight outline a partition can span a macro row, so that a branch in
+# one channel clocked leaves in the next one round the macro (compact-05).
+set region_moves 0
+if {$clock_region_loads} {
+  set levels [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_([0-9]+)_.*clock_root_net$} [$inst getName] -> level]} {
+      dict lappend levels $level $inst
+    }
+  }
+  dict for {level drivers} $levels {
+    foreach driver $drivers {
+      lassign [centre $driver] driver_x driver_y
+      if {[inside_macro $driver_x $driver_y]} continue
+      foreach iterm [[[$driver findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {![separated $driver_x $driver_y $x $y]} continue
+        set best ""
+        set best_distance 1e12
+        foreach other $drivers {
+          if {$other eq $driver} continue
+          lassign [centre $other] other_x other_y
+          set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+          if {$distance < $best_distance && ![separated $other_x $other_y $x $y]} {
+            set best $other
+            set best_distance $distance
+          }
+        }
+        if {$best eq ""} continue
+        $iterm disconnect
+        $iterm connect [[$best findITerm X] getNet]
+        incr region_moves
+      }
+    }
+  }
+}
+puts "cts: $region_moves clock loads moved to a buffer on their side of the macros"
+
 # Move each branch buffer of the builder to the centre of its loads, the
 # lowest level first. The builder leaves them at the branch points of its
 # H-tree, so that some registers beside the clk_core pin were clocked through

@@ -40,6 +40,9 @@ set clock_macro_cluster_diameter 400
 # Branch nets are split until their driver is within this slew (ns) at the
 # slow corner on placement, where a level sets it
 set clock_branch_slew 0
+# Where a level sets this, branch loads beyond a macro from their driver
+# move to a buffer of the same level on their side
+set clock_region_loads 0
 
 # Timing repair after the tree
 # The late kit update's 12% more wire capacitance on met1 to met3 costs

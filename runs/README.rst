@@ -415,6 +415,16 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      -
      - tree partitions span macro rows
+   * - compact-06
+     - 2026-12-26
+     - 645c62d and the change
+     - compact derivative, clock loads kept on their side of the macros, route stage stopped at its gate
+     - -0.60 before, -1.167 after repair (global route)
+     - -7.95
+     - -0.324
+     - 0
+     -
+     - registers 1.97 to 2.83 ns at global route
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build
