@@ -34,16 +34,18 @@ history of releases is in `runs/README.rst`.
 ## Targets and results
 
 Each column names its run. The frozen and updated columns are release 1.0
-(signoff-10). Rows that depend only on the RTL and the bench are the same
-at every level.
+(signoff-10, commit 6fe109f). The compact column comes from the trial runs
+compact-01 to compact-06 (commits 1d979e9 to 0216819), whose records are in
+`runs/`. Rows that depend only on the RTL and the bench are the same at
+every level.
 
 | Target | Limit | Frozen `mcor` | Updated `mcor_eco` | Compact `mcor_compact` |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks (signoff-10) | PASS, 29 checks (signoff-10) | not signed off (compact-04) |
-| Setup, both modes, all corners, 5% OCV | >= 0 | +0.175 ns | +0.016 ns | open |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks (signoff-10) | PASS, 29 checks (signoff-10) | not run: the route stage stops at its timing gate (compact-06) |
+| Setup, both modes, all corners, 5% OCV | >= 0 | +0.175 ns | +0.016 ns | -0.472 ns at best, at global route (compact-04) |
 | Hold, both modes, all corners | >= 0 | +0.029 ns | +0.041 ns | open |
-| clk_core insertion, every flop and SRAM clock pin, ss | 3.2 ns | 2.210 to 2.628 ns | 2.272 to 2.756 ns | open |
-| clk_core skew, ss | 0.6 ns | 0.418 ns | 0.484 ns | open |
+| clk_core insertion, every flop and SRAM clock pin, ss | 3.2 ns | 2.210 to 2.628 ns | 2.272 to 2.756 ns | registers 1.973 to 2.825 ns at global route, not routed (compact-06) |
+| clk_core skew, ss | 0.6 ns | 0.418 ns | 0.484 ns | 0.85 ns at global route (compact-06) |
 | Die area | 6,320,000 to 6,322,000 um2 (compact: at most 4,500,000, 1.28 to 1.32) | 6,321,393 um2 | 6,321,393 um2 | 4,499,906 um2, 1.300 (compact-01) |
 | Starting utilization | 45% (see the open list for the compact level) | 45.0% | 45.0% | 62.6% (compact-01) |
 | Banned cells, instances kept in place | 0; at least 85% (updated) | 504 (allowed then) | 0; 98.72% of 51,924 | 0 in synthesis (compact-02) |
@@ -62,22 +64,36 @@ and coverage; the RTL, frozen at 89da760; constraints for `func` and
 `shift`; the flow from synthesis to GDS, the post-route stage and the kit
 update ECO; the sign-off of the frozen and the updated block (release 1.0)
 with every own check; both of their hand-off folders; the unbounded proof
-of the input FIFO crossing; CI. Since release 1.0 the post-route stage
-reroutes overloaded SRAM pin nets on guides of their own (post-03), and the
-own SRAM pin check holds every pin's load.
+of the input FIFO crossing; CI, which now also places the compact
+derivative and holds it to its floorplan check and `signoff run --early`.
+
+Since release 1.0: one set of stage scripts serves every level through
+settings; the post-route stage reroutes overloaded SRAM pin nets on guides
+of their own (post-03: the worst SRAM input net from 56.7 to 12.3 fF), and
+the own SRAM pin check holds every pin's load; the post-route and ECO
+stages drop the one clock net that the route stage leaves cut on a
+router box edge inside a pin, which removed the DRT-1231 restart (post-04);
+the own clock tree checks leave clock-pin slew to the sign-off command
+apart from the frozen block's 140 ps margin. These changes have not yet
+been through a clean `make signoff`.
 
 Open:
 
-- the compact derivative: its outline, macro rows and flow settings are in
-  place, its placement meets timing, and its route is being closed
-  (compact-01 to compact-04); it is not signed off, and its hand-off folder
-  has not been built;
+- the compact derivative is not signed off. Its outline (4,499,906 um2,
+  1.300), macro rows, pins and keep-outs are in place and pass the floorplan
+  check, it places with positive setup after repair, and it routes globally
+  without overflow since the fine channel was narrowed to 230 um
+  (compact-04). Its clock tree is the open item: the builder's partitions
+  span the macro rows of the compact outline, and although branch loads now
+  stay on their side of the macros (compact-06), the route stage still
+  stops at its timing gate (-1.167 ns after repair at global route, -0.472
+  ns at best in compact-04). A tree built for each region from the pin is
+  the next step. Its hand-off folder has not been built;
 - the compact level's starting utilization is 62.6%, because its locked
   die area (4.5 mm2) cannot hold the ten macros at 45% (they alone fill
   51.8% of the largest core); the released block keeps 45%;
 - release 1.1: one clean `make signoff` of all three levels and
   `signoff run --release` on each;
-- DRT-1231 at one clock gate pin costs the post-route stage a restart;
 - the updated block's setup margin is small (16 ps in signoff-10, 95 ps in
   signoff-11's ECO), and each ECO round reads its estimate 0.2 to 0.4 ns
   better than its extraction;
