@@ -44,6 +44,21 @@ falling edge, where the rising edge at the same pin reads under 2.9 ns in
 the clock dump. That difference was not traced. The root nets from the pin
 to the first-level buffers are the longest of the tree (up to 1.3 mm), and
 the pin's four root buffers share eight first-level buffers unevenly once
-branch copies hang on them (2 to 10 loads). What follows is a tree built for
+branch copies hang on them (2 to 10 loads). A second trial split the root into eight
+buffers, one for each first-level buffer (``clock_root_count`` 8):
+
+.. code-block:: text
+
+   registers 2.149 to 2.982 ns at global route (0.83 ns)
+   cts: after repair   worst slack max -0.25
+   route: global route setup WNS -0.724 ns, TNS -1.522 ns, hold WNS -0.176 ns
+
+   u_fine.product[1][51] to u_fine.product_sum[0][17]   -0.548 ns
+   launch clock 2.788 ns, capture clock 2.241 ns, data 12.1 ns
+
+The worst path is again the ``product_sum`` register that wire-length
+placement puts 700 um from its adder (compact-04), now 0.55 ns late on the
+clock as well. Neither setting was kept. What follows is a tree built for
 each region from the pin, balanced level by level, rather than a patch of
-the builder's tree. It was not done in this session.
+the builder's tree, together with timing-driven placement for the
+``product_sum`` registers. It was not done in this session.
