@@ -425,6 +425,26 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      -
      - registers 1.97 to 2.83 ns at global route
+   * - compact-07
+     - 2026-12-26
+     - 0216819 and trial settings
+     - compact derivative, timing-driven placement and region-aware tree, stopped in the repair at global route
+     - -0.43 before repair (global route)
+     -
+     - -0.10
+     - 0
+     -
+     - +0.19 ns after the tree's repair
+   * - rebuild-01
+     - 2026-12-26
+     - 53183ec
+     - both released blocks rebuilt from an empty build: frozen SIGNOFF PASS, every own check passed; updated block see its record
+     - 0.174 (frozen), 0.062 (ECO round 2)
+     - 0.00
+     - 0.029, 0.041
+     - 0
+     - 0 (DRC and LVS clean, frozen)
+     - 590,254 um2 (frozen)
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build
