@@ -74,8 +74,12 @@ the own SRAM pin check holds every pin's load; the post-route and ECO
 stages drop the one clock net that the route stage leaves cut on a
 router box edge inside a pin, which removed the DRT-1231 restart (post-04);
 the own clock tree checks leave clock-pin slew to the sign-off command
-apart from the frozen block's 140 ps margin. These changes have not yet
-been through a clean `make signoff`.
+apart from the frozen block's 140 ps margin. Run rebuild-01 rebuilt both
+released blocks with these changes from an empty build (`make final`, then
+the two blocks' sign-off targets, not `make signoff` and without
+`--release`): the frozen block ended SIGNOFF PASS with every own check
+passing and its figures within 0.12% of release 1.0, and the kit update ECO
+closed in its second round at +0.062 ns (`runs/rebuild-01.rst`).
 
 Open:
 
