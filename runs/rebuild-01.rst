@@ -80,3 +80,19 @@ extraction, and repair round 2 left none:
    eco-kit: round 1 left misses, repair round 2
    eco: after routing: 0 slew and 0 capacitance misses, setup WNS 0.062 ns TNS 0.000 ns, hold WNS 0.041 ns TNS 0.000 ns
    eco-kit: round 2 left no miss, no further round
+
+``signoff run signoff/mcor_eco.toml --record`` ended ``SIGNOFF PASS
+mcor_eco: 30 passed``, and every own check of the updated block passed:
+no banned instance, 51,252 instances kept (76 resized in place, 90 moved,
+504 removed, 1,121 added), clk_core 2.270 to 2.772 ns at the slow corner on
+the scaled rules with 0.501 ns of skew, SRAM pins within 0.109 ns of input
+slew, 12.952 fF of input load and 18.109 fF of dout load, scan shift
+through the eight chains. Setup +0.062 ns and hold +0.041 ns, against
++0.016 ns and +0.041 ns in release 1.0, which the record check's 2% of the
+period (0.256 ns) holds; cell area, power and wire length moved by under
+0.1%. The whole run took 2 hours 32 minutes.
+
+Not run: ``make signoff`` (it stops on the compact derivative's route
+stage), ``signoff run --release`` on either block. The recorded
+``runs/signoff.csv`` of the clone was not committed, so the file keeps the
+figures of release 1.0.
