@@ -83,7 +83,7 @@ extraction, and repair round 2 left none:
 
 ``signoff run signoff/mcor_eco.toml --record`` ended ``SIGNOFF PASS
 mcor_eco: 30 passed``, and every own check of the updated block passed:
-no banned instance, 51,252 instances kept (76 resized in place, 90 moved,
+no banned instance, 51,252 instances kept, 98.71% (76 resized in place, 90 moved,
 504 removed, 1,121 added), clk_core 2.270 to 2.772 ns at the slow corner on
 the scaled rules with 0.501 ns of skew, SRAM pins within 0.109 ns of input
 slew, 12.952 fF of input load and 18.109 fF of dout load, scan shift

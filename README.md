@@ -79,7 +79,8 @@ released blocks with these changes from an empty build (`make final`, then
 the two blocks' sign-off targets, not `make signoff` and without
 `--release`): the frozen block ended SIGNOFF PASS with every own check
 passing and its figures within 0.12% of release 1.0, and the kit update ECO
-closed in its second round at +0.062 ns (`runs/rebuild-01.rst`).
+closed in its second round at +0.062 ns, after which the updated block
+ended SIGNOFF PASS with every own check passing (`runs/rebuild-01.rst`).
 
 Open:
 
