@@ -29,12 +29,12 @@ threads. It is the best trial so far before the repair at global route:
      - +0.10 ns
      - +0.19 ns
      - -0.43 ns, hold -0.10 ns
-     - not reached when this record was written
+     - not reached (stopped in the incremental global route)
 
 The repair at global route inserted 1,274 buffers on 913 nets for slew
 and long wires, resized 110 cells for setup and inserted 166 hold buffers,
-and its incremental global route was still running after 20 minutes when
-the session's runs were stopped. Global placement took 13 minutes at 4
+and its incremental global route was still running 40 minutes later, when
+the run was stopped to free the machine. Global placement took 13 minutes at 4
 threads, against under one minute for wire length only, so CI would take
 about 20 minutes with it. The settings of this trial are not in the
 committed flow; they are the starting point of the next run.
