@@ -241,18 +241,25 @@ signoff-eco: eco-kit eco-picture handoff-eco
 	echo "signoff-eco: failed:$${failed:- none}"
 
 # Compact derivative: its flow to GDS, views, picture and hand-off, then its
-# sign-off with --record and its own checks
+# sign-off with --record and its own checks. A stop in its flow is recorded
+# as a failure of the level and does not stop the released blocks.
 COMPACT_OWN_CHECKS := check-floorplan check-floorplan-selftest check-banned check-clock-tree check-clock-tree-selftest \
   check-sram-pins check-sram-pins-selftest check-scan-shift check-scan-shift-selftest reset-x-check
 SIGNOFF_COMPACT_CONFIG := signoff/mcor_compact.toml
-signoff-compact: handoff-compact compact-picture
-	@failed=""; \
+signoff-compact:
+	@failed=""; flow=built; \
+	$(MAKE) --no-print-directory handoff-compact compact-picture || { failed="compact-flow"; flow=stopped; }; \
 	signoff run $(SIGNOFF_COMPACT_CONFIG) --out build/signoff/mcor_compact --record -j $(SIGNOFF_JOBS) || failed="$$failed signoff-compact"; \
-	for check in $(COMPACT_OWN_CHECKS); do \
-	  echo "own check: compact $$check"; \
-	  $(MAKE) --no-print-directory compact-$$check || failed="$$failed compact-$$check"; \
-	done; \
-	$(MAKE) --no-print-directory check-handoff HANDOFF_FOLDER=build/handoff/mcor_compact || failed="$$failed check-handoff-compact"; \
+	if [ $$flow = stopped ]; then \
+	  echo "signoff-compact: the flow stopped, so no own check was run; each counts as failed"; \
+	  failed="$$failed $(addprefix compact-,$(COMPACT_OWN_CHECKS)) check-handoff-compact"; \
+	else \
+	  for check in $(COMPACT_OWN_CHECKS); do \
+	    echo "own check: compact $$check"; \
+	    $(MAKE) --no-print-directory compact-$$check || failed="$$failed compact-$$check"; \
+	  done; \
+	  $(MAKE) --no-print-directory check-handoff HANDOFF_FOLDER=build/handoff/mcor_compact || failed="$$failed check-handoff-compact"; \
+	fi; \
 	echo "$$failed" > build/signoff/compact.result; \
 	echo "signoff-compact: failed:$${failed:- none}"
 

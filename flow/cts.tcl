@@ -646,6 +646,98 @@ for {set pass 0} {$clock_branch_slew > 0 && $pass < 3} {incr pass} {
 }
 puts "cts: $branch_splits branch nets split for slew"
 
+# Find the drivers of the clk_core sinks, walking the tree from the port,
+# and return a dict of each driver's name to its clock input and its sinks
+proc clock_sink_drivers {port} {
+  set block [ord::get_db_block]
+  set drivers [dict create]
+  set pending [list [[$block findBTerm $port] getNet]]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[is_sink $iterm]} {
+        if {$driver ne "NULL"} {
+          dict lappend drivers [[$driver getInst] getName] $iterm
+        }
+        continue
+      }
+      set output [output_iterm [$iterm getInst]]
+      if {$output ne "" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  return $drivers
+}
+
+# Balance the clk_core tree by delay, where a level sets clock_skew_target.
+# Each driver of sinks whose earliest sink is more than the target ahead of
+# the latest sink of the tree gets a delay cell in front of its clock input,
+# the one of clock_delay_masters that brings its earliest sink into the
+# window without taking its latest sink past the tree's latest. The passes
+# read the placement estimate again after each round of cells.
+set delays 0
+for {set pass 0} {$clock_skew_target > 0 && $pass < 4} {incr pass} {
+  set drivers [clock_sink_drivers clk_core]
+  set spans [dict create]
+  set latest 0.0
+  dict for {name sinks} $drivers {
+    set low 1e9
+    set high -1e9
+    foreach iterm $sinks {
+      set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      set low [expr {min($low, $arrival)}]
+      set high [expr {max($high, $arrival)}]
+    }
+    dict set spans $name [list $low $high]
+    set latest [expr {max($latest, $high)}]
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap span [dict values $spans] {lindex $span 0}]]
+  puts [format "cts: balance pass %d, clk_core sinks from %.3f to %.3f ns" $pass $earliest $latest]
+  set inserted 0
+  dict for {name span} $spans {
+    lassign $span low high
+    set need [expr {$latest - $clock_skew_target - $low}]
+    if {$need <= 0} continue
+    set room [expr {$latest - $clock_delay_guard - $high}]
+    set choice ""
+    set choice_delay 0
+    foreach {master delay} $clock_delay_masters {
+      if {$delay > $room} continue
+      if {$choice eq "" || ($choice_delay < $need && $delay > $choice_delay)
+          || ($delay >= $need && $delay < $choice_delay)} {
+        set choice $master
+        set choice_delay $delay
+      }
+    }
+    if {$choice eq ""} continue
+    set driver [$block findInst $name]
+    set input [$driver findITerm [expr {[string match *clkp* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    set upper_net [$input getNet]
+    set cell [odb::dbInst_create $block [$db findMaster $choice] clock_delay_$delays]
+    set net [odb::dbNet_create $block clock_delay_net_$delays]
+    $net setSigType CLOCK
+    $input disconnect
+    [$cell findITerm A] connect $upper_net
+    [$cell findITerm X] connect $net
+    $input connect $net
+    $cell setLocation {*}[$driver getLocation]
+    $cell setPlacementStatus PLACED
+    incr delays
+    incr inserted
+  }
+  global_connect
+  estimate_parasitics -placement
+  if {$inserted == 0} break
+}
+puts "cts: $delays delay cells balance the clk_core tree"
+
 # Legalize the split leaves
 detailed_placement
 

@@ -40,6 +40,19 @@ set clock_macro_cluster_diameter 400
 # Branch nets are split until their driver is within this slew (ns) at the
 # slow corner on placement, where a level sets it
 set clock_branch_slew 0
+# Where a level sets this (ns), the drivers of early clk_core sinks get a
+# delay cell in front, until every sink is within it of the latest one. The
+# delays are those of the kit's Liberty at the slow corner into about 4.5 fF
+# at 0.22 ns of input slew. A cell is chosen only where it keeps the
+# driver's latest sink this guard (ns) before the tree's latest.
+set clock_skew_target 0
+set clock_delay_masters {
+  sky130_fd_sc_hd__clkbuf_2 0.255
+  sky130_fd_sc_hd__clkdlybuf4s15_2 0.427
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.553
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.949
+}
+set clock_delay_guard 0.05
 # Where a level sets this, branch loads beyond a macro from their driver
 # move to a buffer of the same level on their side
 set clock_region_loads 0

@@ -29,3 +29,10 @@ set east_pocket_keepout 1
 # A fine channel of 230 um leaves the lane band 251 um high. At 260 um the
 # band was 217 um and its global route overflowed (compact-03).
 set fine_channel 230.0
+
+# Placement
+# Two timing passes of global placement weight the critical nets. With
+# wire-length placement u_fine.product_sum[0][17] stood 700 um from the
+# adder that drives it (compact-04); with these passes placement repair
+# ended at +0.10 ns (compact-07).
+set place_timing_overflows {64 29}
