@@ -248,7 +248,8 @@ COMPACT_OWN_CHECKS := check-floorplan check-floorplan-selftest check-banned chec
 SIGNOFF_COMPACT_CONFIG := signoff/mcor_compact.toml
 signoff-compact:
 	@failed=""; flow=built; \
-	$(MAKE) --no-print-directory handoff-compact compact-picture || { failed="compact-flow"; flow=stopped; }; \
+	{ $(MAKE) --no-print-directory handoff-compact && $(MAKE) --no-print-directory compact-picture; } \
+	  || { failed="compact-flow"; flow=stopped; }; \
 	signoff run $(SIGNOFF_COMPACT_CONFIG) --out build/signoff/mcor_compact --record -j $(SIGNOFF_JOBS) || failed="$$failed signoff-compact"; \
 	if [ $$flow = stopped ]; then \
 	  echo "signoff-compact: the flow stopped, so no own check was run; each counts as failed"; \

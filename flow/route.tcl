@@ -132,7 +132,25 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   puts "route: antenna round $round, $antenna_nets nets over the rule"
   if {$antenna_nets == 0} break
   if {$round <= 2} {
+    # Legalize the new diodes with every routed cell locked. The repair
+    # places them beside their gates without the tie cells' padding, and in
+    # the compact derivative two of them broke it (compact-08).
+    set existing [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set existing [$inst getName] 1
+    }
     repair_antennas $diode_master -ratio_margin $antenna_ratio_margin
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $existing [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
   } else {
     set buffers {}
     dict for {pin violation} [antenna_pins $build_dir/route/antenna.rpt] {

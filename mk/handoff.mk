@@ -69,7 +69,7 @@ build/handoff/mcor_eco/MANIFEST: $(HANDOFF_ECO_SCRIPTS) mk/handoff.mk build/view
 	$(call handoff_folder,build/handoff/mcor_eco,build/views_eco,$(HANDOFF_ECO_INPUT),updated block after the kit update ECO,$(HANDOFF_ECO_SCRIPTS))
 
 # Compact derivative, from its own routed database and views
-handoff-compact: compact-views compact-final
+handoff-compact: compact-views
 	$(MAKE) --no-print-directory build/handoff/mcor_compact/MANIFEST
 build/handoff/mcor_compact/MANIFEST: build/compact/stamps/views.done build/compact/route/final.gds \
   $(foreach corner,$(HANDOFF_CORNERS),build/compact/route/final_$(corner).spef) $(HANDOFF_COMPACT_SCRIPTS) mk/handoff.mk
