@@ -202,16 +202,17 @@ ECO_OWN_CHECKS := check-kit-swap check-eco-cells-selftest check-eco-banned check
   check-eco-sram-pins check-eco-sram-pins-selftest check-eco-scan-shift check-handoff-eco
 SIGNOFF_ECO_CONFIG := signoff/mcor_eco.toml
 
-# Full rebuild of both blocks to GDS, the whole sign-off of each and every
-# own check, outside CI. The frozen block's sign-off runs while the kit
-# update ECO builds the updated block from the frozen final database. Every
-# check runs even after another has failed, and the target fails at the end
-# if any did. Each half writes the checks that failed into build/signoff/.
+# Full rebuild of the three levels to GDS, the whole sign-off of each and
+# every own check, outside CI. The three run side by side in one make: the
+# compact derivative from the start, and the frozen block's sign-off while
+# the kit update ECO builds the updated block from the frozen final
+# database. Every check runs even after another has failed, and the target
+# fails at the end if any did. Each level writes the checks that failed
+# into build/signoff/.
 signoff:
 	@mkdir -p build/signoff
 	@rm -f build/signoff/frozen.result build/signoff/eco.result build/signoff/compact.result
-	$(MAKE) --no-print-directory -j2 final signoff-compact
-	$(MAKE) --no-print-directory -j2 signoff-frozen signoff-eco
+	$(MAKE) --no-print-directory -j3 signoff-frozen signoff-eco signoff-compact
 	@failed="$$(cat build/signoff/frozen.result build/signoff/eco.result build/signoff/compact.result)"; \
 	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed:" $$failed; exit 1; fi; \
 	echo "make signoff: every check of the three levels passed"
@@ -246,7 +247,7 @@ signoff-eco: eco-kit eco-picture handoff-eco
 COMPACT_OWN_CHECKS := check-floorplan check-floorplan-selftest check-banned check-clock-tree check-clock-tree-selftest \
   check-sram-pins check-sram-pins-selftest check-scan-shift check-scan-shift-selftest reset-x-check
 SIGNOFF_COMPACT_CONFIG := signoff/mcor_compact.toml
-signoff-compact:
+signoff-compact: $(KIT_VIEWS) $(KIT_UPDATE_FILES)
 	@failed=""; flow=built; \
 	{ $(MAKE) --no-print-directory handoff-compact && $(MAKE) --no-print-directory compact-picture; } \
 	  || { failed="compact-flow"; flow=stopped; }; \
