@@ -1245,21 +1245,36 @@ estimate read 0.95 ns of skew and the routed tree 0.42 ns after the
 post-route stage. A split copy stands beside its driver, because copies at
 the centre of their loads lengthened the root nets above them (compact-04).
 
-This tree does not yet meet the derivative's limits. At global route the
-latest registers arrive at 3.2 to 3.75 ns and the route stage's timing gate
-fails (compact-04 and compact-05), because the builder partitions the sinks
-geometrically and, in the compact outline, a partition often spans a macro
-row: a branch in the lane band then clocks registers of the fine channel
-through a 60 um gap round a gray macro. The tree has to be built by region
-instead. The pin feeds one subtree for each region (west column, fine
-channel, lane band, north strip), each entered through the gap nearest the
-pin (the T1 to G2 gap for the fine channel, then the T0 to G0 gap for the
-lane band), so that no branch below the first level serves two regions. As a first
-step the stage moves each branch load that lies beyond a macro from its
-driver to the nearest buffer of the same level on its side
-(``clock_region_loads``), which brought the latest registers from 3.75 to
-2.83 ns on the global route (compact-06); the tree is not yet balanced
-within 0.6 ns.
+The builder partitions the sinks geometrically, and in the compact outline a
+partition often spans a macro row: a branch in the lane band then clocked
+registers of the fine channel through a 60 um gap round a gray macro, and at
+global route the latest registers arrived at 3.2 to 3.75 ns (compact-04 and
+compact-05). The derivative's tree is therefore held to its regions in three
+ways, each a setting in ``flow/settings_backend_compact.tcl`` that ``mcor``
+leaves off:
+
+- each branch load that lies beyond a macro from its driver moves to the
+  nearest buffer of the same level on its side (``clock_region_loads``),
+  which brought the latest registers from 3.75 to 2.83 ns at global route
+  (compact-06);
+- eight root buffers stand at the pin, each driving a part of the first
+  level (``clock_root_count``), so that no single root net reaches every
+  region;
+- after the tree is built, each driver of ``clk_core`` sinks whose earliest
+  sink is more than 0.4 ns ahead of the tree's latest sink gets a delay cell
+  in front of its clock input (``clock_skew_target``), chosen from
+  ``clkbuf_2`` and the ``clkdlybuf4s`` cells so that its latest sink stays
+  50 ps before the tree's latest. On compact-07's placement this took the
+  sinks from 1.84 to 3.10 ns to 2.70 to 3.10 ns with 1,429 delay cells
+  (compact-08).
+
+The balance delays the early branches; it does not speed up the slowest
+one, so the latest sink at placement (3.10 ns) is 0.10 ns under the
+insertion limit, and the routed figures on the scaled rules decide. A
+faster trunk to the far north-west and north-east registers, which would
+give the insertion limit more room, was not tried. Repeaters on long clock
+wires and more root buffers made every sink later and were not kept
+(compact-08).
 
 Checks
 ~~~~~~

@@ -19,6 +19,8 @@ if {[llength $place_timing_overflows]} {
 } else {
   global_placement -density $place_density
 }
+# The timing passes insert buffers, which come without supply connections
+global_connect
 
 # Move out of the keep-outs any flop that global placement left there, as
 # the floorplan check requires. The placer keeps density out of a blockage
