@@ -470,7 +470,12 @@ proc route_changes {dir {fresh_nets {}}} {
       puts "eco: antenna round $round gains nothing on the last, stopped"
       break
     }
-    if {$round == 1} {
+    # Diodes only while the global router still knows every net. Once nets
+    # were routed on their own, it holds those nets alone, and the diode
+    # repair crashed in GlobalRouter::addDirtyNet on a net outside them
+    # (signoff-12, post-route stage of the compact derivative), so the
+    # gates are buffered from the first round on.
+    if {$round == 1 && [llength $fresh_nets] == 0} {
       repair_antennas $diode_master -ratio_margin $antenna_ratio_margin
     } else {
       set buffers {}

@@ -43,6 +43,19 @@ source $signal_rc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $clock_rc_file
 estimate_parasitics -placement
+
+# The placement estimate of each clock net's load at the slow corner, kept to
+# find the clock nets that the router took far round
+set clock_estimates [dict create]
+if {$clock_route_detour_ratio > 0} {
+  set scene [sta::find_scene slow]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} continue
+    dict set clock_estimates [$net getName] [expr {[$sta_net capacitance $scene max] * 1e15}]
+  }
+}
 extract_corners $post_input $post_dir/post_before
 read_sdc constraints/func.sdc
 set_dont_use $dont_use
@@ -195,6 +208,26 @@ foreach inst [$block getInsts] {
   }
 }
 puts "post_route: $dropped SRAM pin nets over $sram_pin_route_load fF routed again"
+
+# Drop the wires of the clock nets that the extraction reads far over their
+# placement estimate, so that the router connects them afresh on guides of
+# their own
+if {$clock_route_detour_ratio > 0} {
+  set detours 0
+  dict for {name estimate} $clock_estimates {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    set extracted [expr {[[get_nets [$net getName]] capacitance $scene max] * 1e15}]
+    if {$extracted <= $clock_route_detour_ratio * $estimate || $extracted <= $estimate + 50.0} continue
+    odb::dbWire_destroy [$net getWire]
+    lappend fresh_nets [$net getName]
+    dict set touched [string map {\\ {}} [$net getName]] 1
+    puts [format "post_route: clock net %s, %.1f fF extracted against %.1f fF estimated, routed again" \
+      [$net getName] $extracted $estimate]
+    incr detours
+  }
+  puts "post_route: $detours clock nets routed again"
+}
 
 # Estimate the wires again, because the edits went past the resizer, which
 # otherwise stops on EST-0104, and read the extraction back for every net

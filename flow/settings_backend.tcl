@@ -78,6 +78,11 @@ set route_wns_floor -0.3
 # this load (fF) at the slow corner loses its wires and is routed again.
 # The pin target is 22 fF.
 set sram_pin_route_load 20.0
+# Post-route stage: a clock net whose extracted capacitance at the slow
+# corner exceeds its placement estimate by this factor, and by 50 fF, loses
+# its wires and is routed again on guides of its own. 0 leaves clock nets
+# as routed, as the released blocks do.
+set clock_route_detour_ratio 0
 
 # Antennas
 set diode_master sky130_fd_sc_hd__diode_2

@@ -23,3 +23,11 @@ set clock_skew_target 0.4
 # buffers and the incremental route finished (compact-08). Slew and
 # capacitance are still repaired with their margins on the global routes.
 set route_max_wire_length 1000
+
+# Post-route stage
+# The route stage took clock_branch_net_26 (15 delay cells in the lane band,
+# pins within 440 x 140 um) up over the sign row to y = 1,823 um: 431 fF of
+# wire where the placement estimate read about 130 fF, and its sinks arrived
+# 0.74 ns later than estimated, at up to 3.635 ns (signoff-12). Clock nets
+# over twice their estimate are routed again on guides of their own.
+set clock_route_detour_ratio 2.0
