@@ -12,7 +12,8 @@ $(B)/scan_stitch/stitched.odb $(B)/scan_stitch/stitched.v $(B)/scan_stitch/chain
 
 # Shift a pattern through every chain of the final netlist
 check-scan-shift: $(B)/route/final.v $(B)/scan_stitch/chains.txt
-	$(PYTHON) scripts/scan_shift_check.py --netlist $(B)/route/final.v --out $(B)/scan_stitch/shift
+	$(PYTHON) scripts/scan_shift_check.py --netlist $(B)/route/final.v --chains $(B)/scan_stitch/chains.txt \
+	  --order $(B)/scan_stitch/order.txt --out $(B)/scan_stitch/shift
 
 # Each case cuts one link and must fail on the chain that it names
 check-scan-shift-selftest: $(B)/route/final.v $(B)/scan_stitch/chains.txt $(B)/scan_stitch/order.txt
@@ -20,7 +21,8 @@ check-scan-shift-selftest: $(B)/route/final.v $(B)/scan_stitch/chains.txt $(B)/s
 	  cut=$$(sed -n 's/.*"cut": *"\([^"]*\)".*/\1/p' $$case); \
 	  expected=$$(sed -n 's/.*"expect": *"\([^"]*\)".*/\1/p' $$case); \
 	  name=$$(basename $$case .json); \
-	  if $(PYTHON) scripts/scan_shift_check.py --netlist $(B)/route/final.v --cut $$cut --out $(B)/scan_stitch/$$name > $(B)/scan_stitch/$$name.log 2>&1; then \
+	  if $(PYTHON) scripts/scan_shift_check.py --netlist $(B)/route/final.v --chains $(B)/scan_stitch/chains.txt \
+	    --order $(B)/scan_stitch/order.txt --cut $$cut --out $(B)/scan_stitch/$$name > $(B)/scan_stitch/$$name.log 2>&1; then \
 	    echo "selftest: $$case passed, expected the failure '$$expected'"; exit 1; fi; \
 	  grep -q "$$expected" $(B)/scan_stitch/$$name.log || { tail -20 $(B)/scan_stitch/$$name.log; \
 	    echo "selftest: $$case failed without '$$expected'"; exit 1; }; \
