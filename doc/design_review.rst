@@ -473,9 +473,15 @@ found while the arrangement was first drawn, and D4 to D10 by that review.
        3.75 ns at global route against 2.7 ns in ``mcor`` (found by trial,
        not by the review)
      - serious
-     - A subtree for each region, entered from the pin through the macro
-       gaps, so that no branch below the first level serves two regions.
-       So far branch loads beyond a macro move to a buffer of the same
-       level on their side (latest registers 3.75 to 2.83 ns at global
-       route); the balanced tree by region is not yet made
-     - compact-05, compact-06 (open)
+     - Branch loads beyond a macro move to a buffer of the same level on
+       their side, eight root buffers stand at the pin, and delay cells
+       balance the early drivers to within 0.4 ns of the latest sink at
+       placement (2.70 to 3.10 ns, compact-08). The post-route stage routes
+       again a clock net that the extraction reads over twice its estimate
+       (one net, which had put 53 sinks at 3.48 to 3.64 ns, signoff-12).
+       Routed on the scaled rules the tree reads 2.646 to 3.252 ns, 0.606
+       ns of skew: the limits are missed by 52 and 6 ps, because the long
+       root nets read 0.2 to 0.3 ns later than their estimate. Open; the
+       next step is a faster trunk to the lane band
+     - compact-05, compact-06, compact-08, signoff-12, compact-09,
+       ``make compact-check-clock-tree`` (open, in ``signoff/pending``)

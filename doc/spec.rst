@@ -1276,6 +1276,17 @@ give the insertion limit more room, was not tried. Repeaters on long clock
 wires and more root buffers made every sink later and were not kept
 (compact-08).
 
+Routed, the tree first read 2.646 to 3.635 ns on the scaled rules, because
+the detailed router took one branch net (``clock_branch_net_26``) up over
+the sign row, 464 fF against 159 fF estimated (signoff-12). The post-route
+stage therefore routes again, on guides of its own, every clock net that
+the extraction reads over twice its placement estimate and by 50 fF
+(``clock_route_detour_ratio``, off for ``mcor``). After it the tree reads
+2.646 to 3.252 ns, 0.606 ns of skew, at the slow corner (compact-09): 52 ps
+over the insertion limit and 6 ps over the skew limit, because the long
+root nets read 0.2 to 0.3 ns later than the estimate on which the tree was
+balanced. This is open (``signoff/pending``).
+
 Checks
 ~~~~~~
 

@@ -17,44 +17,43 @@ macros, built at three levels from the same RTL:
 | `mcor_eco` (updated) | `signoff/mcor_eco.toml` | the frozen database carried through the late kit update (14 banned cells, met1 to met3 capacitance +12%) as an ECO |
 | `mcor_compact` | `signoff/mcor_compact.toml` | the same design placed and routed again on the updated kit in a 4.5 mm2 outline |
 
-![Routed layout of the frozen block, run signoff-11](runs/signoff-11.png)
+![Routed layout of the frozen block, run signoff-12](runs/signoff-12.png)
 
-The picture is the frozen block's routed GDS in run signoff-11: the sign
+The picture is the frozen block's routed GDS in run signoff-12: the sign
 macros along the north edge, the fine block's six macros in the south-east,
 the result macro in the south-west.
 
 ## Release
 
-The current release is **1.0, commit 6fe109f** (run signoff-10): the frozen
-and the updated block are signed off (`signoff run --release` passed with 29
-and 30 checks). The compact derivative is not part of it. Release 1.1, which
-is to name all three levels, has not been made; see the open list. The
-history of releases is in `runs/README.rst`.
+The current release is **1.1, commit 4bf97f5** (run signoff-12, one clean
+`make signoff` of the three levels, then `signoff run --release` on the
+frozen and the updated block). It signs off the frozen and the updated
+block. The compact derivative is **not signed off** and is not part of the
+release: its best run, compact-09 (commit 1c9c948), ends SIGNOFF FAIL on
+three checks and misses its own clock insertion and skew limits (open list
+below). The history of releases is in `runs/README.rst`. The figures of the
+frozen and updated columns come from commit 4bf97f5 (signoff-12), those of
+the compact column from commit 1c9c948 (compact-09).
 
 ## Targets and results
 
-Each column names its run. The frozen and updated columns are release 1.0
-(signoff-10, commit 6fe109f). The compact column comes from the trial runs
-compact-01 to compact-06 (commits 1d979e9 to 0216819), whose records are in
-`runs/`. Rows that depend only on the RTL and the bench are the same at
-every level.
-
-| Target | Limit | Frozen `mcor` | Updated `mcor_eco` | Compact `mcor_compact` |
+| Target | Limit | Frozen `mcor` (signoff-12) | Updated `mcor_eco` (signoff-12) | Compact `mcor_compact` (compact-09) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks (signoff-10) | PASS, 29 checks (signoff-10) | not run: the route stage stops at its timing gate (compact-06) |
-| Setup, both modes, all corners, 5% OCV | >= 0 | +0.175 ns | +0.016 ns | -0.472 ns at best, at global route (compact-04) |
-| Hold, both modes, all corners | >= 0 | +0.029 ns | +0.041 ns | open |
-| clk_core insertion, every flop and SRAM clock pin, ss | 3.2 ns | 2.210 to 2.628 ns | 2.272 to 2.756 ns | registers 1.973 to 2.825 ns at global route, not routed (compact-06) |
-| clk_core skew, ss | 0.6 ns | 0.418 ns | 0.484 ns | 0.85 ns at global route (compact-06) |
-| Die area | 6,320,000 to 6,322,000 um2 (compact: at most 4,500,000, 1.28 to 1.32) | 6,321,393 um2 | 6,321,393 um2 | 4,499,906 um2, 1.300 (compact-01) |
-| Starting utilization | 45% (see the open list for the compact level) | 45.0% | 45.0% | 62.6% (compact-01) |
-| Banned cells, instances kept in place | 0; at least 85% (updated) | 504 (allowed then) | 0; 98.72% of 51,924 | 0 in synthesis (compact-02) |
-| SRAM input slew, pin load at ss | 1.0 ns, 27.56 fF (frozen margins 0.8 ns, 22 fF) | 0.344 ns, 22.004 fF (4 aF over the margin) | 0.383 ns, 24.03 fF | open |
-| Slew, capacitance, antennas, DRC, LVS | none, clean | 0, 0, 0, clean | 0, 0, 0, clean | open |
-| Static IR drop per rail | 3% | 0.49% at 138.5 mW | 0.50% at 140.1 mW | open |
-| Tile's last beat to MATCH, idle start | 7,000 cycles | 6,685 cycles | 6,685 | same RTL |
-| Bench, coverage, mutants | pass, 90%, 26 of 30 | pass, 99.8% lines, 100% | the same | same RTL and bench |
-| Scan | 8 chains, chain 0 on clk_fab | 618 and 7 x 1,127 to 1,128 flops, shift passes | passes | 618 and 7 x 1,127 to 1,128 (compact-02) |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 | PASS, 30 checks; `--release` ECO_RELEASE | FAIL, 26 passed: antenna, clocks, electrical failed |
+| Setup, hold, all corners and modes | >= 0 | +0.174 ns, +0.029 ns | +0.062 ns, +0.041 ns | +0.528 ns, +0.025 ns |
+| clk_core insertion, every flop and SRAM clock pin, ss | 3.2 ns | 2.206 to 2.625 ns | 2.270 to 2.772 ns | **2.646 to 3.252 ns** (18 pins over) |
+| clk_core skew, ss | 0.6 ns | 0.419 ns | 0.501 ns | **0.606 ns** |
+| Port register skew at ss, clk_core and clk_fab | 0.5 ns, 0.6 ns | 0.161 ns, 0.543 ns | 0.173 ns, 0.552 ns | 0.226 ns, **0.648 ns** |
+| Die area, aspect | 6,320,000 to 6,322,000 um2 (compact: at most 4,500,000, 1.28 to 1.32) | 6,321,393 um2 | 6,321,393 um2 | 4,499,906 um2, 1.300 |
+| Starting utilization | 45% (compact: see the open list) | 45.0% | 45.0% | 62.6% |
+| Banned cells; instances kept | 0; at least 85% (updated) | 504 (allowed then) | 0; 98.71% | 0 |
+| SRAM input slew, dout load at ss | 1.0 ns, 27.56 fF (frozen margins 0.8 ns, 22 fF) | 0.107 ns, 16.897 fF | 0.109 ns, 18.109 fF | 0.127 ns, 22.566 fF |
+| Slew pins, capacitance, antenna nets | none | 0, 0, 0 | 0, 0, 0 | **105 slew pins** (scan enable, 2.52 ns), 0, **1 net** |
+| DRC, LVS | clean | clean | clean | clean |
+| Static IR drop | 3% | 0.49% at 138.5 mW | 0.50% at 140.1 mW | 0.48% at 148.0 mW |
+| Tile's last beat to MATCH, idle start | 7,000 cycles | 6,685 | 6,685 | 6,685 |
+| Bench, coverage, mutants, gate-level simulation | pass, 90%, 26 of 30, pass | pass, 99.8% lines, 100% | pass | pass |
+| Scan | 8 chains, chain 0 on clk_fab | 618 and 7 x 1,127 to 1,128 flops, shift passes | passes | 618 and 7 x 1,127 to 1,128 flops, shift passes |
 
 ## Closed and open
 
@@ -62,52 +61,54 @@ Closed: the specification, interface description, design review and
 integration notes (`doc/`); the reference model, the testbench with mutants
 and coverage; the RTL, frozen at 89da760; constraints for `func` and
 `shift`; the flow from synthesis to GDS, the post-route stage and the kit
-update ECO; the sign-off of the frozen and the updated block (release 1.0)
-with every own check; both of their hand-off folders; the unbounded proof
-of the input FIFO crossing; CI, which now also places the compact
-derivative and holds it to its floorplan check and `signoff run --early`.
-
-Since release 1.0: one set of stage scripts serves every level through
-settings; the post-route stage reroutes overloaded SRAM pin nets on guides
-of their own (post-03: the worst SRAM input net from 56.7 to 12.3 fF), and
-the own SRAM pin check holds every pin's load; the post-route and ECO
-stages drop the one clock net that the route stage leaves cut on a
-router box edge inside a pin, which removed the DRT-1231 restart (post-04);
-the own clock tree checks leave clock-pin slew to the sign-off command
-apart from the frozen block's 140 ps margin. Run rebuild-01 rebuilt both
-released blocks with these changes from an empty build (`make final`, then
-the two blocks' sign-off targets, not `make signoff` and without
-`--release`): the frozen block ended SIGNOFF PASS with every own check
-passing and its figures within 0.12% of release 1.0, and the kit update ECO
-closed in its second round at +0.062 ns, after which the updated block
-ended SIGNOFF PASS with every own check passing (`runs/rebuild-01.rst`).
+update ECO; release 1.1 of the frozen and the updated block with every own
+check and their hand-off folders; the findings on release 1.0 (this short
+README with the release history in `runs/README.rst`, the DRT-1231 restart
+removed, SRAM input nets routed again by the post-route stage and held by
+the own SRAM pin check, clock-pin slew left to the sign-off command); one
+set of stage scripts for all three levels; CI, which also places the compact
+derivative and holds it to its floorplan check and `signoff run --early`
+(about 30 minutes when run beside a release build, against an aim of 20).
 
 Open:
 
-- the compact derivative is not signed off. Its outline (4,499,906 um2,
-  1.300), macro rows, pins and keep-outs are in place and pass the floorplan
-  check, it places with positive setup after repair, and it routes globally
-  without overflow since the fine channel was narrowed to 230 um
-  (compact-04). Its clock tree is the open item: the builder's partitions
-  span the macro rows of the compact outline, and although branch loads now
-  stay on their side of the macros (compact-06), the route stage still
-  stops at its timing gate (-1.167 ns after repair at global route, -0.472
-  ns at best in compact-04). A tree built for each region from the pin is
-  the next step. Its hand-off folder has not been built;
-- the compact level's starting utilization is 62.6%, because its locked
+- The compact derivative is not signed off. compact-09 built it to GDS,
+  views and hand-off folder (`make handoff-compact`), DRC and LVS clean,
+  setup +0.528 ns, hold +0.025 ns, with these misses, each in
+  `signoff/pending` with its figure and cause:
+  - clk_core insertion 3.252 ns against 3.2 ns and skew
+    0.606 ns against 0.6 ns (own check). Three attempts at the
+    tree (region loads, compact-06; delay-cell balance with timing-driven
+    placement, compact-08 and signoff-12; the post-route stage routing a
+    detoured clock net again, compact-09) brought the latest routed sink
+    from 3.75 to 3.25 ns. The routed root nets (up to 1.9 mm) read 0.2 to
+    0.3 ns later than the placement estimate that the balance works on;
+    a faster trunk to the lane band is the next step.
+  - 105 scan enable pins over 1.0 ns of slew at ss (worst 2.52 ns):
+    buffered scan enable nets in the lane band read 552 fF of wire against
+    23 loads after detailed routing; not yet traced to the route.
+  - one antenna net (net19706, scan enable to 42 clock gate pins, ratio
+    444.5 against 400): the post-route stage's buffer rounds stop when a
+    round does not lower the count.
+  - clk_fab port register skew 0.648 ns against 0.6 ns at ss, set by one
+    early register (`u_ingest.in_data[36]`, 1.116 ns against a mean of
+    1.764 ns); not yet traced.
+- The compact level's starting utilization is 62.6%, because its locked
   die area (4.5 mm2) cannot hold the ten macros at 45% (they alone fill
-  51.8% of the largest core); the released block keeps 45%;
-- release 1.1: one clean `make signoff` of all three levels and
-  `signoff run --release` on each;
-- the updated block's setup margin is small (16 ps in signoff-10, 95 ps in
-  signoff-11's ECO), and each ECO round reads its estimate 0.2 to 0.4 ns
-  better than its extraction;
-- the SRAM views are typical only, so every slack at a macro pin is an
+  51.8% of the largest core); the released block keeps 45%.
+- compact-09 continued from signoff-12's routed database at 1c9c948, not
+  from an empty build; no clean `make signoff` has run since 1c9c948.
+  `make signoff` ends with "failed:" naming the compact level's sign-off
+  and own clock check for as long as these misses stand.
+- Weaknesses found on the way and not yet reworked: the post-route
+  stage's antenna rounds stop while a multi-gate net still moves its
+  violation from gate to gate; the clock tree is balanced on the placement
+  estimate, which reads long root nets 0.2 to 0.3 ns early on the scaled
+  rules.
+- The updated block's setup margin is small (+0.062 ns).
+- The SRAM views are typical only, so every slack at a macro pin is an
   estimate; the scan shift simulation bypasses the clock trees; only
   `LANES = 24` is simulated at the top.
-
-The lock check compares the locked files with a folder beside the
-checkout, so it is not applicable in a clean checkout elsewhere.
 
 ## Using it
 
@@ -132,6 +133,9 @@ on each placed database.
 | `make handoff`, `handoff-eco`, `handoff-compact` | the hand-off folders under `build/handoff/` |
 | `make signoff` | every level from an empty build to GDS, each level's sign-off with `--record` and its own checks; it fails at the end if any failed |
 | `make check-clock-tree`, `check-sram-pins`, `check-scan-shift`, `check-floorplan` | the own checks of a level (prefix `compact-` for the derivative) |
+
+The lock check compares the locked files with a folder beside the
+checkout, so it is not applicable in a clean checkout elsewhere.
 
 Stages rerun when the content of their inputs changes. Make `build/` a link
 to a folder outside the checkout. Back-end stages take 8 threads for `mcor`
