@@ -445,6 +445,36 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      - 0 (DRC and LVS clean, frozen)
      - 590,254 um2 (frozen)
+   * - compact-08
+     - 2026-12-26
+     - 0216819 and trial settings (kept in 3a9bcfe)
+     - compact derivative, trials from compact-07's placement: delay-cell balance of the tree, 1,000 um wire cap at global route; route gate passed, detailed route converged
+     - +0.157 (global route)
+     - 0.00
+     - -0.115
+     - 0
+     - 0 violations (detailed route)
+     - clk_core 2.695 to 3.099 ns at placement
+   * - signoff-12
+     - 2026-12-26
+     - 4bf97f5
+     - release 1.1 run: clean ``make signoff`` of the three levels; frozen and updated SIGNOFF PASS with every own check, ``--release`` on both; compact stopped in its post-route stage
+     - 0.174 (frozen), 0.062 (updated)
+     - 0.00
+     - 0.029, 0.041
+     - 0
+     - 0 (DRC and LVS clean, frozen and updated)
+     - 590,254 um2 (frozen)
+   * - compact-09
+     - 2026-12-26
+     - 1c9c948 (from signoff-12's routed compact database)
+     - compact derivative to GDS, views and hand-off folder: SIGNOFF FAIL, 26 passed (antenna, clocks, electrical failed); own clock check failed
+     - 0.528
+     - 0.00
+     - 0.025
+     - 0
+     - 0 (DRC and LVS clean)
+     - 599,087 um2, 66.1% of the core
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build
@@ -473,3 +503,8 @@ Releases
      - frozen and updated blocks (``--release`` 29 and 30 checks)
      - one dout pin at 22.004 fF, 4 aF over the frozen block's 22 fF
        margin, passed by the own check's rounding (fixed in 756ce2a)
+   * - 1.1
+     - 4bf97f5
+     - signoff-12
+     - frozen and updated blocks (``--release`` 30 and 31 checks)
+     - the compact derivative is not signed off (compact-09, ``signoff/pending``)

@@ -2,7 +2,7 @@ name,figure,value
 mcor,bench_latency_cycles,6685
 mcor,bench_tile_cycles,5856
 mcor,bench_tile_cycles_worst,5956
-mcor,cell_area_um2,590266
+mcor,cell_area_um2,590254
 mcor,core_area_um2,6.21485e+06
 mcor,die_area_um2,6.32139e+06
 mcor,excepted_endpoints,1572
@@ -10,24 +10,28 @@ mcor,exceptions,28
 mcor,hold_slack_ns,0.029127
 mcor,max_delays_ns,62.82
 mcor,period_ns,12.82
-mcor,power_mw,138.548
-mcor,setup_slack_ns,0.174644
+mcor,power_mw,138.546
+mcor,setup_slack_ns,0.174428
 mcor,synth_cells,40799
 mcor,timed_endpoints,37953
-mcor,wire_length_um,2.73343e+06
+mcor,wire_length_um,2.73274e+06
+mcor_compact,bench_latency_cycles,6685
+mcor_compact,bench_tile_cycles,5856
+mcor_compact,bench_tile_cycles_worst,5956
+mcor_compact,synth_cells,43618
 mcor_eco,bench_latency_cycles,6685
 mcor_eco,bench_tile_cycles,5856
 mcor_eco,bench_tile_cycles_worst,5956
-mcor_eco,cell_area_um2,589515
+mcor_eco,cell_area_um2,589544
 mcor_eco,core_area_um2,6.21485e+06
 mcor_eco,die_area_um2,6.32139e+06
 mcor_eco,excepted_endpoints,1572
 mcor_eco,exceptions,28
-mcor_eco,hold_slack_ns,0.041118
+mcor_eco,hold_slack_ns,0.040961
 mcor_eco,max_delays_ns,62.82
 mcor_eco,period_ns,12.82
-mcor_eco,power_mw,140.118
-mcor_eco,setup_slack_ns,0.016464
+mcor_eco,power_mw,140.124
+mcor_eco,setup_slack_ns,0.062465
 mcor_eco,synth_cells,40799
 mcor_eco,timed_endpoints,37953
-mcor_eco,wire_length_um,2.75193e+06
+mcor_eco,wire_length_um,2.75148e+06
