@@ -39,7 +39,7 @@ the compact column from commit 1c9c948 (compact-09).
 
 | Target | Limit | Frozen `mcor` (signoff-12) | Updated `mcor_eco` (signoff-12) | Compact `mcor_compact` (compact-09) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 | PASS, 30 checks; `--release` ECO_RELEASE | FAIL, 26 passed: antenna, clocks, electrical failed |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 | PASS, 30 checks; `--release` PASS, 31 | FAIL, 26 passed: antenna, clocks, electrical failed; OPEN with `signoff/pending` |
 | Setup, hold, all corners and modes | >= 0 | +0.174 ns, +0.029 ns | +0.062 ns, +0.041 ns | +0.528 ns, +0.025 ns |
 | clk_core insertion, every flop and SRAM clock pin, ss | 3.2 ns | 2.206 to 2.625 ns | 2.270 to 2.772 ns | **2.646 to 3.252 ns** (18 pins over) |
 | clk_core skew, ss | 0.6 ns | 0.419 ns | 0.501 ns | **0.606 ns** |
