@@ -68,7 +68,8 @@ removed, SRAM input nets routed again by the post-route stage and held by
 the own SRAM pin check, clock-pin slew left to the sign-off command); one
 set of stage scripts for all three levels; CI, which also places the compact
 derivative and holds it to its floorplan check and `signoff run --early`
-(about 30 minutes when run beside a release build, against an aim of 20).
+(it passed at ced6b4a in 28.5 minutes, run beside two sign-off runs,
+against an aim of 20).
 
 Open:
 
