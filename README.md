@@ -31,7 +31,7 @@ frozen and the updated block). It signs off the frozen and the updated
 block. The compact derivative is **not signed off** and is not part of the
 release: its best run, compact-09 (commit 1c9c948), ends SIGNOFF FAIL on
 three checks and misses its own clock insertion and skew limits (open list
-below). The history of releases is in `runs/README.rst`. The figures of the
+below). The history of releases is in the Releases section of the run records (`runs/`). The figures of the
 frozen and updated columns come from commit 4bf97f5 (signoff-12), those of
 the compact column from commit 1c9c948 (compact-09).
 
@@ -63,7 +63,7 @@ and coverage; the RTL, frozen at 89da760; constraints for `func` and
 `shift`; the flow from synthesis to GDS, the post-route stage and the kit
 update ECO; release 1.1 of the frozen and the updated block with every own
 check and their hand-off folders; the findings on release 1.0 (this short
-README with the release history in `runs/README.rst`, the DRT-1231 restart
+README with the release history among the run records, the DRT-1231 restart
 removed, SRAM input nets routed again by the post-route stage and held by
 the own SRAM pin check, clock-pin slew left to the sign-off command); one
 set of stage scripts for all three levels; CI, which also places the compact
