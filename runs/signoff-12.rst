@@ -261,3 +261,12 @@ Weaknesses and what was not checked
   run; with them the derivative's sign-off on compact-09's build reads
   ``SIGNOFF OPEN mcor_compact (not signed off): 27 passed; open: antenna,
   clocks, electrical`` (run at ced6b4a).
+- The changes after 4bf97f5 are meant to leave the released blocks as they
+  are (the clock reroute is off for them, the antenna change applies only
+  after nets routed on their own guides with a diode round still to run,
+  the scan targets name the same files for them). Only the post-route
+  stage was rerun to see it: at 021df46, on this run's frozen routed
+  database, it gave the same figures (2 SRAM clock pins buffered, 6 SRAM
+  pin nets routed again, setup +0.174 ns, hold +0.029 ns, registers 2.206
+  to 2.609 ns). No clean ``make signoff`` has run since.
+
