@@ -646,6 +646,37 @@ for {set pass 0} {$clock_branch_slew > 0 && $pass < 3} {incr pass} {
 }
 puts "cts: $branch_splits branch nets split for slew"
 
+# Split the root nets whose loads see too slow an edge at placement, in
+# halves across their longer side, where a level sets clock_root_slew. The
+# copy of the root buffer stands beside it at the pin.
+set root_splits 0
+for {set pass 0} {$clock_root_slew > 0 && $pass < 3} {incr pass} {
+  set split_now 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^clock_root(_[0-9]+|_split_[0-9]+)?$} $name]} continue
+    set loads {}
+    set worst 0.0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] < 2 || $worst <= $clock_root_slew} continue
+    set half [expr {([llength $loads] + 1) / 2}]
+    split_driver $inst [lindex [split_by_place $loads $half] 1] clock_root_split_$root_splits
+    [$block findInst clock_root_split_$root_splits] setLocation {*}[$inst getLocation]
+    incr root_splits
+    incr split_now
+  }
+  global_connect
+  estimate_parasitics -placement
+  if {$split_now == 0} break
+}
+puts "cts: $root_splits root nets split for slew"
+
 # Find the drivers of the clk_core sinks, walking the tree from the port,
 # and return a dict of each driver's name to its clock input and its sinks
 proc clock_sink_drivers {port} {

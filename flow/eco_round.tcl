@@ -256,6 +256,37 @@ proc buffer_gate {pin} {
   return $buffer
 }
 
+# Put a diode beside each gate pin of a net, on that net. The net loses
+# its wires, so that the router joins the diodes. Returns the diodes.
+proc diode_gates {net_name} {
+  global diode_master
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "eco: no net $net_name for antenna diodes"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set master [[ord::get_db] findMaster $diode_master]
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst getMaster] eq $master} continue
+    set index 1
+    while {[$block findInst eco_antenna_diode_$index] ne "NULL"} {
+      incr index
+    }
+    set diode [odb::dbInst_create $block $master eco_antenna_diode_$index]
+    [$diode findITerm DIODE] connect $net
+    $diode setLocation {*}[$inst getLocation]
+    $diode setPlacementStatus PLACED
+    lappend diodes $diode
+  }
+  return $diodes
+}
+
 # Legalize a few new cells with every other placed cell locked
 proc place_only {cells} {
   set locked {}
@@ -420,6 +451,7 @@ proc detailed_route_checked {report} {
 # guides.
 proc route_changes {dir {fresh_nets {}}} {
   global pins_before droute_end_iteration diode_master antenna_ratio_margin congestion_iterations
+  global antenna_net_diodes
   set block [ord::get_db_block]
   set rerouted 0
   foreach net [$block getNets] {
@@ -461,6 +493,7 @@ proc route_changes {dir {fresh_nets {}}} {
   # buffer in front of each gate still over the rule, as the route stage does.
   set antenna_rounds 3
   set last_count -1
+  set antenna_buffered [dict create]
   for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set antenna_nets [check_antennas -report_file $dir/eco_antenna.rpt]
     set nets [antenna_nets $dir/eco_antenna.rpt]
@@ -479,16 +512,50 @@ proc route_changes {dir {fresh_nets {}}} {
       repair_antennas $diode_master -ratio_margin $antenna_ratio_margin
     } else {
       set buffers {}
+      set round_nets [dict create]
       dict for {pin violation} [antenna_pins $dir/eco_antenna.rpt] {
         lassign $violation net excess
 
-        # Leave clock nets to the diodes, because the tree is frozen
+        # Leave clock nets to the diodes, because the tree is frozen. Where
+        # antenna_net_diodes is set, the diodes go beside each gate pin of
+        # the net here, since a post-route stage that routed nets on their
+        # own runs no diode repair (compact trial on compact-09's routed
+        # database: a split root net at 1.54 times the rule, three rounds).
         if {[[[ord::get_db_block] findNet $net] getSigType] eq "CLOCK"} {
+          if {$antenna_net_diodes && [llength $fresh_nets] > 0} {
+            if {![dict exists $round_nets $net]} {
+              dict set round_nets $net 1
+              set diodes [diode_gates $net]
+              puts [format "eco: %s on clock net %s, %.2f times the rule: %d diodes beside its gate pins" \
+                $pin $net $excess [llength $diodes]]
+              lappend buffers {*}$diodes
+            }
+            continue
+          }
           puts [format "eco: %s on clock net %s left to the diodes, %.2f times the rule" $pin $net $excess]
           continue
         }
+
+        # A buffer round routes the whole net again, and a net of many
+        # gates can come back over the rule at another gate. Where
+        # antenna_net_diodes is set, such a net gets a diode beside each
+        # of its gate pins instead.
+        if {$antenna_net_diodes && [dict exists $antenna_buffered $net]} {
+          if {![dict exists $round_nets $net]} {
+            dict set round_nets $net 1
+            set diodes [diode_gates $net]
+            puts [format "eco: %s over the rule again at %s, %.2f times the rule: %d diodes beside its gate pins" \
+              $net $pin $excess [llength $diodes]]
+            lappend buffers {*}$diodes
+          }
+          continue
+        }
+        dict set round_nets $net 1
         puts [format "eco: buffer in front of %s on %s, %.2f times the rule" $pin $net $excess]
         lappend buffers [buffer_gate $pin]
+      }
+      dict for {net flag} $round_nets {
+        dict set antenna_buffered $net 1
       }
       global_connect
       place_only $buffers
@@ -500,10 +567,12 @@ proc route_changes {dir {fresh_nets {}}} {
       # routes only the nets named to it for the rest of the session, so
       # the buffered nets are named too.
       if {[llength $fresh_nets] > 0} {
+        set named [dict create]
         foreach buffer $buffers {
           foreach iterm [$buffer getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
+            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $named [$net getName]]} {
+              dict set named [$net getName] 1
               grt::add_net_to_route $net
             }
           }

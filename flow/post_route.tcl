@@ -10,6 +10,13 @@
 #   their wires and guides and are routed again. In signoff-07 the detailed
 #   router took u_template0.u_macro/dout1[14] on a 180 um loop to its buffer
 #   14 um away (49.3 fF).
+# - Where a level sets them: the early part of each clock of
+#   clock_port_clocks gets a delay cell, which brings its registers within
+#   clock_port_window of the clock's mean arrival; clock and signal nets far
+#   over their placement estimate are routed again on guides of their own;
+#   and once the changes are routed, flow/clock_trim.tcl takes out, in a
+#   session of its own, the clk_core delay cells whose sinks the extraction
+#   puts after clock_trim_target.
 # - Slew and capacitance misses and hold are repaired on the extraction.
 # Changed cells are legalized with every other cell locked, and only the
 # nets whose pins changed, or whose wires were dropped, are routed again.
@@ -17,6 +24,7 @@
 source flow/load.tcl
 source flow/settings_backend.tcl
 source flow/eco_round.tcl
+source flow/clock_sinks.tcl
 set_thread_count $threads
 
 set post_input $build_dir/route/route.odb
@@ -44,16 +52,25 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source $clock_rc_file
 estimate_parasitics -placement
 
-# The placement estimate of each clock net's load at the slow corner, kept to
-# find the clock nets that the router took far round
+# The placement estimate of each clock and signal net's load at the slow
+# corner, kept to find the nets that the router took far round
 set clock_estimates [dict create]
-if {$clock_route_detour_ratio > 0} {
+set signal_estimates [dict create]
+if {$clock_route_detour_ratio > 0 || $signal_route_detour_ratio > 0} {
   set scene [sta::find_scene slow]
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    if {[$net getWire] eq "NULL"} continue
+    set type [$net getSigType]
+    if {$type eq "CLOCK" && $clock_route_detour_ratio > 0} {
+      set estimates clock_estimates
+    } elseif {$type eq "SIGNAL" && $signal_route_detour_ratio > 0} {
+      set estimates signal_estimates
+    } else {
+      continue
+    }
     set sta_net [get_nets -quiet [$net getName]]
     if {$sta_net eq ""} continue
-    dict set clock_estimates [$net getName] [expr {[$sta_net capacitance $scene max] * 1e15}]
+    dict set $estimates [$net getName] [expr {[$sta_net capacitance $scene max] * 1e15}]
   }
 }
 extract_corners $post_input $post_dir/post_before
@@ -62,65 +79,6 @@ set_dont_use $dont_use
 unset_case_analysis [get_ports $scan_enable_port]
 report_state "routed database"
 report_time "loaded"
-
-# Arrival of a clock at every register and macro clock pin, walked from its
-# port as the clock tree check walks it. Each sink is {iterm kind arrival}.
-proc clock_sinks {port} {
-  set block [ord::get_db_block]
-  set sinks {}
-  set pending [list [[$block findBTerm $port] getNet]]
-  set seen [dict create]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      set is_macro [string match BLOCK* [$master getType]]
-      set is_register [expr {!$is_macro && [[$iterm getMTerm] getSigType] eq "CLOCK"
-                             && ![string match *clkp* [$master getName]]}]
-      if {$is_macro || $is_register} {
-        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        lappend sinks [list $iterm [expr {$is_macro ? "macro" : "register"}] \
-          [get_property $pin arrival_max_rise]]
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-  }
-  return $sinks
-}
-
-# Print the registers' window of a clock and each macro pin against it, and
-# return the window
-proc report_clock_window {port label} {
-  set low 1e9
-  set high -1e9
-  set macros {}
-  foreach sink [clock_sinks $port] {
-    lassign $sink iterm kind arrival
-    if {$kind eq "register"} {
-      set low [expr {min($low, $arrival)}]
-      set high [expr {max($high, $arrival)}]
-    } else {
-      lappend macros $sink
-    }
-  }
-  puts [format "post_route: %s: %s registers from %.3f to %.3f ns" $label $port $low $high]
-  foreach sink $macros {
-    lassign $sink iterm kind arrival
-    puts [format "post_route: %s: %s/%s at %.3f ns" $label [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] $arrival]
-  }
-  return [list $low $high $macros]
-}
 
 remove_fill
 set stage_script flow/post_route.tcl
@@ -165,12 +123,98 @@ foreach sink $macro_sinks {
 }
 global_connect
 puts "post_route: $balanced SRAM clock pins buffered"
+set fresh_nets {}
+
+# Clock nets that the extraction reads far over their placement estimate,
+# which are routed again on guides of their own below
+set clock_detours [dict create]
+if {$clock_route_detour_ratio > 0} {
+  set scene [sta::find_scene slow]
+  dict for {name estimate} $clock_estimates {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    set extracted [expr {[[get_nets [$net getName]] capacitance $scene max] * 1e15}]
+    if {$extracted <= $clock_route_detour_ratio * $estimate || $extracted <= $estimate + 50.0} continue
+    dict set clock_detours $name [list $extracted $estimate]
+  }
+}
+
+# Delay the early part of each clock of clock_port_clocks: the highest
+# tree cell whose sinks all arrive more than clock_port_window before the
+# clock's mean sink arrival gets the shortest delay cell of
+# clock_delay_masters that brings its earliest sink into the window, with
+# 0.05 ns to spare, and keeps its latest sink within the window after it
+set port_delays 0
+foreach port $clock_port_clocks {
+  set arrivals [sink_arrivals $port]
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set bound [expr {$mean - $clock_port_window}]
+  puts [format "post_route: %s sinks from %.3f to %.3f ns, mean %.3f ns" $port \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set driver [$iterm getInst]
+      set master [$driver getMaster]
+      if {[string match BLOCK* [$master getType]]
+          || ([[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match *clkp* [$master getName]])} continue
+      set output ""
+      foreach candidate [$driver getITerms] {
+        if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
+          set output $candidate
+        }
+      }
+      if {$output eq ""} continue
+      set sinks [lmap sink [tree_sinks [$output getNet]] {expr {[dict exists $arrivals $sink] ? $sink : [continue]}}]
+      if {[llength $sinks] == 0} continue
+      set now [lmap sink $sinks {dict get $arrivals $sink}]
+      set high [tcl::mathfunc::max {*}$now]
+      set low [tcl::mathfunc::min {*}$now]
+      if {$high >= $bound} {
+        lappend pending [$output getNet]
+        continue
+      }
+      set need [expr {$bound - $low + 0.05}]
+      set choice ""
+      foreach {master delay} $clock_delay_masters {
+        if {$delay >= $need && $high + $delay <= $mean + $clock_port_window} {
+          set choice $master
+          break
+        }
+      }
+      if {$choice eq ""} {
+        puts [format "post_route: %s sinks from %.3f to %.3f ns: no delay cell fits" [$driver getName] $low $high]
+        continue
+      }
+      set upper_net [$iterm getNet]
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $choice] clock_port_delay_$port_delays]
+      set cell_net [odb::dbNet_create $block clock_port_delay_net_$port_delays]
+      $cell_net setSigType CLOCK
+      $iterm disconnect
+      [$cell findITerm A] connect $upper_net
+      [$cell findITerm X] connect $cell_net
+      $iterm connect $cell_net
+      $cell setLocation {*}[$driver getLocation]
+      $cell setPlacementStatus PLACED
+      dict set touched [string map {\\ {}} [$upper_net getName]] 1
+      dict set touched clock_port_delay_net_$port_delays 1
+      puts [format "post_route: %s in front of %s, whose %d sinks arrive from %.3f to %.3f ns" $choice \
+        [$driver getName] [llength $sinks] $low $high]
+      incr port_delays
+    }
+  }
+}
+global_connect
+puts "post_route: $port_delays clock delay cells for the port window"
 
 # Drop the wires of the SRAM pin nets over the load target, so that the
 # router connects them afresh on guides of their own
 set scene [sta::find_scene slow]
 set dropped 0
-set fresh_nets {}
 foreach inst [$block getInsts] {
   if {![string match sky130_sram_* [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
@@ -214,11 +258,10 @@ puts "post_route: $dropped SRAM pin nets over $sram_pin_route_load fF routed aga
 # their own
 if {$clock_route_detour_ratio > 0} {
   set detours 0
-  dict for {name estimate} $clock_estimates {
+  dict for {name figures} $clock_detours {
+    lassign $figures extracted estimate
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    set extracted [expr {[[get_nets [$net getName]] capacitance $scene max] * 1e15}]
-    if {$extracted <= $clock_route_detour_ratio * $estimate || $extracted <= $estimate + 50.0} continue
     odb::dbWire_destroy [$net getWire]
     lappend fresh_nets [$net getName]
     dict set touched [string map {\\ {}} [$net getName]] 1
@@ -228,6 +271,112 @@ if {$clock_route_detour_ratio > 0} {
   }
   puts "post_route: $detours clock nets routed again"
 }
+
+# The same for signal nets, where signal_route_detour_ratio is set
+if {$signal_route_detour_ratio > 0} {
+  set detours 0
+  dict for {name estimate} $signal_estimates {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    set extracted [expr {[[get_nets [$net getName]] capacitance $scene max] * 1e15}]
+    if {$extracted <= $signal_route_detour_ratio * $estimate || $extracted <= $estimate + 50.0} continue
+    odb::dbWire_destroy [$net getWire]
+    lappend fresh_nets [$net getName]
+    dict set touched [string map {\\ {}} [$net getName]] 1
+    puts [format "post_route: signal net %s, %.1f fF extracted against %.1f fF estimated, routed again" \
+      [$net getName] $extracted $estimate]
+    incr detours
+  }
+  puts "post_route: $detours signal nets routed again"
+}
+
+# Split the signal nets of a strong buffer whose loads the extraction puts
+# over post_split_slew, where a level sets it: a copy of the driver beside
+# it, on the same input, takes the half of the loads on one side of the
+# longer axis of their spread, and both nets are routed on guides of their
+# own. The resizer left such nets as they were: in compact-09 scan enable
+# net18914 (buf_16, 17 loads over 460 x 71 um, 1.7 mm routed) read 1.12 ns
+# at its SCE pins. Clock nets are left to the tree stage: split here, the
+# root nets moved their sinks by up to 0.45 ns (trial on compact-09's
+# routed database).
+set slew_splits 0
+if {$post_split_slew > 0} {
+  set slow_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    if {![regexp {^sky130_fd_sc_hd__buf_(8|12|16)$} [[[$driver getInst] getMaster] getName]]} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} continue
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $post_split_slew} {
+      lappend slow_nets [list [$net getName] $worst]
+    }
+  }
+  foreach entry $slow_nets {
+    lassign $entry name worst
+    set net [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] < 2} continue
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set group [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    set copy [odb::dbInst_create $block [$driver getMaster] post_split_$slew_splits]
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        set upper_net [$iterm getNet]
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $upper_net
+        dict set touched [string map {\\ {}} [$upper_net getName]] 1
+      }
+    }
+    set copy_net [odb::dbNet_create $block post_split_net_$slew_splits]
+    $copy_net setSigType [$net getSigType]
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $copy_net
+      }
+    }
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}[$driver getLocation]
+    $copy setPlacementStatus PLACED
+    odb::dbWire_destroy [$net getWire]
+    lappend fresh_nets [$net getName] post_split_net_$slew_splits
+    dict set touched [string map {\\ {}} [$net getName]] 1
+    dict set touched post_split_net_$slew_splits 1
+    puts [format "post_route: %s (%s, %d loads) at %.3f ns of slew split, %d loads to post_split_%d" $name \
+      [[$driver getMaster] getName] [llength $loads] $worst [llength $group] $slew_splits]
+    incr slew_splits
+  }
+  global_connect
+  puts "post_route: $slew_splits nets split for slew"
+}
+
+# Each net to route on its own once, and only nets that are still there
+set names [dict create]
+foreach name $fresh_nets {
+  if {[$block findNet $name] ne "NULL"} {
+    dict set names $name 1
+  }
+}
+set fresh_nets [dict keys $names]
 
 # Estimate the wires again, because the edits went past the resizer, which
 # otherwise stops on EST-0104, and read the extraction back for every net
@@ -258,22 +407,12 @@ route_changes $post_dir $fresh_nets
 save_stage $post_output
 report_time "routed"
 
-# Judge the result on its own extraction
-extract_corners $post_output $post_dir/post_after
-report_state "after routing"
-report_clock_window clk_core "after"
-foreach inst [$block getInsts] {
-  if {![string match sky130_sram_* [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set pin_name [[$iterm getMTerm] getName]
-    if {![regexp {^(addr[01]|csb[01]|web0|wmask0|din0|dout[01])} $pin_name]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    set pin [get_pins [$inst getName]/$pin_name]
-    set load [expr {[[get_nets -of_objects $pin] capacitance $scene max] * 1e15}]
-    if {$load > $sram_pin_route_load} {
-      puts [format "post_route: %s/%s still at %.1f fF" [$inst getName] $pin_name $load]
-    }
-  }
+# Take out late delay cells of the clock tree in a session of its own, which
+# judges the result, or judge it here
+if {$clock_trim_target > 0} {
+  unset -nocomplain ::env(ECO_ATTEMPT)
+  set ::env(POST_TRIM_INPUT) $post_output
+  exec openroad -no_init -exit flow/clock_trim.tcl >@ stdout 2>@ stderr
+} else {
+  judge_post_route $post_output $post_dir
 }
-report_time "done"

@@ -40,6 +40,9 @@ set clock_macro_cluster_diameter 400
 # Branch nets are split until their driver is within this slew (ns) at the
 # slow corner on placement, where a level sets it
 set clock_branch_slew 0
+# Root nets are split until their loads are within this slew (ns) at the
+# slow corner on placement, where a level sets it
+set clock_root_slew 0
 # Where a level sets this (ns), the drivers of early clk_core sinks get a
 # delay cell in front, until every sink is within it of the latest one. The
 # delays are those of the kit's Liberty at the slow corner into about 4.5 fF
@@ -83,6 +86,24 @@ set sram_pin_route_load 20.0
 # its wires and is routed again on guides of its own. 0 leaves clock nets
 # as routed, as the released blocks do.
 set clock_route_detour_ratio 0
+# Post-route stage: the same for signal nets. 0 leaves them as routed.
+set signal_route_detour_ratio 0
+# Post-route stage: a signal net of a buf_8 to buf_16 whose loads the
+# extraction puts over this slew (ns) at the slow corner is split in two by
+# a copy of its driver. 0 splits none, as the released blocks do.
+set post_split_slew 0
+# Post-route stage: a clk_core delay cell whose latest sink the extraction
+# of the routed stage puts after this arrival (ns) at the slow corner is
+# taken out (flow/clock_trim.tcl), where that keeps its earliest sink at or
+# after the tree's earliest. 0 keeps every delay cell, as the released
+# blocks do.
+set clock_trim_target 0
+# Post-route stage: in each clock named here, the highest tree cell whose
+# sinks all arrive more than clock_port_window (ns) before the mean sink
+# arrival at the slow corner gets a delay cell in front, the shortest of
+# clock_delay_masters that brings its earliest sink into that window.
+set clock_port_clocks {}
+set clock_port_window 0.45
 
 # Antennas
 set diode_master sky130_fd_sc_hd__diode_2
@@ -91,6 +112,10 @@ set diode_master sky130_fd_sc_hd__diode_2
 # after detailed routing buffer such gates instead.
 set antenna_iterations 2
 set antenna_ratio_margin 30
+# Where set, a net that is over the rule again after an antenna round in the
+# post-route and ECO stages gets a diode beside each of its gate pins in
+# place of one more buffer. 0 keeps the buffers, as the released blocks do.
+set antenna_net_diodes 0
 
 # Detailed route
 set droute_end_iteration 64

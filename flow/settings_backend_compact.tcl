@@ -9,6 +9,13 @@ set clock_branch_slew 0.45
 set clock_region_loads 1
 # Eight root buffers at the pin, each for a part of the first level
 set clock_root_count 8
+# The root nets of clock_root and clock_root_3 (six and seven branch
+# buffers up to 1.3 mm from the pin) read 1.0 and 0.75 ns of slew at their
+# far loads at placement and 1.11 and 1.02 ns on the extraction, over the
+# limit of 1.0 ns (compact-09). Splitting them after routing moved their
+# sinks by up to 0.45 ns (trial on compact-09's routed database), so they
+# are split here, before the balance.
+set clock_root_slew 0.6
 # The tree clocked its registers from 1.84 to 3.10 ns at placement
 # (compact-08). Early drivers get delay cells until every sink is within
 # 0.4 ns of the latest at placement, which leaves room under the skew limit
@@ -31,3 +38,38 @@ set route_max_wire_length 1000
 # 0.74 ns later than estimated, at up to 3.635 ns (signoff-12). Clock nets
 # over twice their estimate are routed again on guides of their own.
 set clock_route_detour_ratio 2.0
+
+# The route stage took the scan enable nets of the upper lane band, such as
+# net18915 (buf_16, 23 loads within 454 x 60 um), over the sign row to
+# y = 1,835 um: 2.7 mm of wire, 637 fF extracted against 261 fF estimated,
+# and 2.52 ns of slew at their SCE pins (compact-09). The global route's
+# guides already ran there. Signal nets over twice their estimate are routed
+# again on guides of their own, as clock nets are.
+set signal_route_detour_ratio 2.0
+
+# The tree's balance worked on the placement estimate, and of its 1,429
+# delay cells those on the latest paths read 0.3 to 0.45 ns later on the
+# extraction: sinks behind delay cells reached 3.252 ns, where the latest
+# sink without one was at 3.118 ns (compact-09). The post-route stage takes
+# out the delay cells whose sinks the extraction puts after 3.1 ns. A first
+# trial at 3.05 ns took out 221 cells, where the latest sink is set by the
+# paths without one anyway.
+set clock_trim_target 3.1
+
+# clk_fab's free registers, the input registers of s_axis_ among them,
+# arrive at about 1.12 to 1.20 ns, and its gated word registers (512 of the
+# 618 sinks) at about 2.0 ns; the port registers are held to within 0.6 ns
+# of the mean arrival (1.764 ns), which u_ingest.in_data[36] missed at
+# 1.116 ns (compact-09). The post-route stage delays the early part.
+set clock_port_clocks {clk_fab}
+
+# Scan enable net19706 to 42 clock gate SCE pins was over the antenna rule
+# after each of three post-route rounds, at another gate each time, since a
+# buffer round routes the whole net again (compact-09).
+set antenna_net_diodes 1
+
+# After those reroutes, 23 pins stayed over the slew limit of 1.0 ns in a
+# trial of the post-route stage on compact-09's routed database: scan enable
+# net18914 (buf_16, 17 loads, 1.7 mm) at 1.12 ns among them. The post-route
+# stage splits such signal nets, with 10% of the limit in hand.
+set post_split_slew 0.9

@@ -22,7 +22,7 @@ CLOCK_SCALED_DUMPS := $(foreach mode,func shift,$(foreach corner,slow typical fa
 $(eval $(call stamp,cts,$(CTS_INPUT) flow/cts.tcl flow/clock_rc.tcl constraints/func.sdc $(BACKEND_COMMON)))
 $(eval $(call stamp,route,$(B)/cts/cts.odb flow/route.tcl constraints/func.sdc $(BACKEND_COMMON)))
 $(eval $(call stamp,eco,$(B)/route/route.odb flow/eco.tcl flow/eco_round.tcl flow/eco_repair.tcl flow/clock_rc.tcl constraints/func.sdc $(BACKEND_COMMON)))
-$(eval $(call stamp,post,$(B)/route/route.odb flow/post_route.tcl flow/eco_round.tcl flow/clock_rc.tcl constraints/func.sdc $(BACKEND_COMMON)))
+$(eval $(call stamp,post,$(B)/route/route.odb flow/post_route.tcl flow/clock_sinks.tcl flow/clock_trim.tcl flow/eco_round.tcl flow/clock_rc.tcl constraints/func.sdc $(BACKEND_COMMON)))
 $(eval $(call stamp,final,$(B)/route/post.odb flow/final.tcl $(BACKEND_COMMON)))
 $(eval $(call stamp,views,$(B)/route/final.odb $(B)/route/final_slow.spef $(B)/route/final_typical.spef $(B)/route/final_fast.spef flow/views.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND_COMMON)))
 $(eval $(call stamp,clock,$(CLOCK_ODB) scripts/clock_tree_dump.tcl flow/clock_rc.tcl constraints/func.sdc constraints/shift.sdc flow/settings.tcl))
