@@ -493,7 +493,6 @@ proc route_changes {dir {fresh_nets {}}} {
   # buffer in front of each gate still over the rule, as the route stage does.
   set antenna_rounds 3
   set last_count -1
-  set antenna_buffered [dict create]
   for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set antenna_nets [check_antennas -report_file $dir/eco_antenna.rpt]
     set nets [antenna_nets $dir/eco_antenna.rpt]
@@ -516,46 +515,33 @@ proc route_changes {dir {fresh_nets {}}} {
       dict for {pin violation} [antenna_pins $dir/eco_antenna.rpt] {
         lassign $violation net excess
 
-        # Leave clock nets to the diodes, because the tree is frozen. Where
-        # antenna_net_diodes is set, the diodes go beside each gate pin of
-        # the net here, since a post-route stage that routed nets on their
-        # own runs no diode repair (compact trial on compact-09's routed
-        # database: a split root net at 1.54 times the rule, three rounds).
-        if {[[[ord::get_db_block] findNet $net] getSigType] eq "CLOCK"} {
-          if {$antenna_net_diodes && [llength $fresh_nets] > 0} {
-            if {![dict exists $round_nets $net]} {
-              dict set round_nets $net 1
-              set diodes [diode_gates $net]
-              puts [format "eco: %s on clock net %s, %.2f times the rule: %d diodes beside its gate pins" \
-                $pin $net $excess [llength $diodes]]
-              lappend buffers {*}$diodes
-            }
-            continue
-          }
-          puts [format "eco: %s on clock net %s left to the diodes, %.2f times the rule" $pin $net $excess]
-          continue
-        }
-
-        # A buffer round routes the whole net again, and a net of many
-        # gates can come back over the rule at another gate. Where
-        # antenna_net_diodes is set, such a net gets a diode beside each
-        # of its gate pins instead.
-        if {$antenna_net_diodes && [dict exists $antenna_buffered $net]} {
+        # Where antenna_net_diodes is set and nets were routed on their
+        # own, each net over the rule gets a diode beside each of its gate
+        # pins, clock nets too, since this state runs no diode repair. A
+        # buffer round routes the whole net again, and a net of many gates
+        # came back over the rule at another gate in each of three rounds
+        # (compact-09); in a trial on compact-09's routed database, the
+        # global route after four antenna buffers, on nets routed on their
+        # own, stopped on a vector range error inside the router.
+        if {$antenna_net_diodes && [llength $fresh_nets] > 0} {
           if {![dict exists $round_nets $net]} {
             dict set round_nets $net 1
             set diodes [diode_gates $net]
-            puts [format "eco: %s over the rule again at %s, %.2f times the rule: %d diodes beside its gate pins" \
+            puts [format "eco: %s over the rule at %s, %.2f times the rule: %d diodes beside its gate pins" \
               $net $pin $excess [llength $diodes]]
             lappend buffers {*}$diodes
           }
           continue
         }
+
+        # Leave clock nets to the diodes, because the tree is frozen
+        if {[[[ord::get_db_block] findNet $net] getSigType] eq "CLOCK"} {
+          puts [format "eco: %s on clock net %s left to the diodes, %.2f times the rule" $pin $net $excess]
+          continue
+        }
         dict set round_nets $net 1
         puts [format "eco: buffer in front of %s on %s, %.2f times the rule" $pin $net $excess]
         lappend buffers [buffer_gate $pin]
-      }
-      dict for {net flag} $round_nets {
-        dict set antenna_buffered $net 1
       }
       global_connect
       place_only $buffers

@@ -112,9 +112,10 @@ set diode_master sky130_fd_sc_hd__diode_2
 # after detailed routing buffer such gates instead.
 set antenna_iterations 2
 set antenna_ratio_margin 30
-# Where set, a net that is over the rule again after an antenna round in the
-# post-route and ECO stages gets a diode beside each of its gate pins in
-# place of one more buffer. 0 keeps the buffers, as the released blocks do.
+# Where set, a net over the rule after detailed routing in the post-route
+# and ECO stages, once nets were routed on their own, gets a diode beside
+# each of its gate pins in place of a buffer. 0 keeps the buffers, as the
+# released blocks do.
 set antenna_net_diodes 0
 
 # Detailed route

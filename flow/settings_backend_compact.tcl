@@ -65,7 +65,8 @@ set clock_port_clocks {clk_fab}
 
 # Scan enable net19706 to 42 clock gate SCE pins was over the antenna rule
 # after each of three post-route rounds, at another gate each time, since a
-# buffer round routes the whole net again (compact-09).
+# buffer round routes the whole net again (compact-09). Diodes beside each
+# gate pin of the net closed it in a trial on compact-09's routed database.
 set antenna_net_diodes 1
 
 # After those reroutes, 23 pins stayed over the slew limit of 1.0 ns in a
