@@ -44,11 +44,6 @@ set stage_script flow/clock_trim.tcl
 set drop_list $post_dir/trim_drop_list.txt
 start_drop_list
 record_layout
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_placement_padding -masters $tie_master -left $placement_padding -right $placement_padding
-global_route -start_incremental
 report_clock_window clk_core "routed"
 
 proc trim_clock_delays {} {
@@ -106,8 +101,18 @@ proc trim_clock_delays {} {
   return [lmap name [dict keys $nets] {expr {[$block findNet $name] ne "NULL" ? $name : [continue]}}]
 }
 
+# The cells come out before the global router's incremental mode starts:
+# destroyed while it ran, their nets crashed it in updateDirtyRoutes (a
+# trial on compact-09's routed database). The changed nets are routed on
+# guides of their own below.
 set trim_nets [trim_clock_delays]
 if {[llength $trim_nets] > 0} {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_placement_padding -masters $tie_master -left $placement_padding -right $placement_padding
+  global_route -start_incremental
+
   # The changed nets keep the placement estimate, every other net its
   # extraction
   set touched [dict create]
