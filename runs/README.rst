@@ -475,6 +475,16 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      - 0 (DRC and LVS clean)
      - 599,087 um2, 66.1% of the core
+   * - compact-10
+     - 2026-12-26
+     - cab4f60, 1a36b7a, 59a9916 (trials on compact-09's routed database)
+     - post-route stage and clock trim, four trials, no sign-off; the last routed clean with clk_core 2.646 to 3.162 ns and 13 root-net slew pins left
+     - 0.528
+     - 0.00
+     - 0.043
+     - 0
+     - 0 violations (detailed route), 0 antenna nets
+     - tree stage trial: 2.506 to 2.919 ns at placement, 278 delay cells
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build
