@@ -479,9 +479,63 @@ found while the arrangement was first drawn, and D4 to D10 by that review.
        placement (2.70 to 3.10 ns, compact-08). The post-route stage routes
        again a clock net that the extraction reads over twice its estimate
        (one net, which had put 53 sinks at 3.48 to 3.64 ns, signoff-12).
-       Routed on the scaled rules the tree reads 2.646 to 3.252 ns, 0.606
-       ns of skew: the limits are missed by 52 and 6 ps, because the long
-       root nets read 0.2 to 0.3 ns later than their estimate. Open; the
-       next step is a faster trunk to the lane band
+       Routed on the scaled rules that tree read 2.646 to 3.252 ns, 0.606
+       ns of skew (compact-09): its delay cells on the latest paths read
+       0.3 to 0.45 ns later than the estimate that the balance worked on.
+       The post-route stage now takes out, in a session of its own, the
+       delay cells whose sinks the extraction puts after 3.1 ns (compact-10:
+       2.646 to 3.162 ns on compact-09's routed database), and the tree
+       stage splits root nets over 0.6 ns of slew at placement (288 delay
+       cells instead of 1,429). In the clean run signoff-13 the
+       tree reads up to 3.488 ns: its latest sinks have no delay cell and
+       hang on a root net that the route stage took 4.0 mm round for
+       1.65 mm. Open
      - compact-05, compact-06, compact-08, signoff-12, compact-09,
-       ``make compact-check-clock-tree`` (open, in ``signoff/pending``)
+       compact-10, signoff-13, ``make compact-check-clock-tree``
+   * - D12
+     - The lane band is the derivative's densest region, and the global
+       router took scan enable nets of its upper half over the sign row:
+       net18915 (23 SCE loads within 454 x 60 um) 2.7 mm long, 2.52 ns of
+       slew at its pins; 105 pins over the 1.0 ns limit (found on the
+       routed derivative, not by the review)
+     - serious
+     - The post-route stage routes again, on guides of their own, the
+       signal nets that the extraction reads over twice their estimate
+       (24 nets on compact-09's database), and splits the nets of strong
+       buffers that still read over 0.9 ns (three nets). In signoff-13 no scan
+       enable pin is over the limit; 14 pins remain, 13 of them on one SRAM
+       output net with twelve diodes of the route stage. Open
+     - compact-09, compact-10, signoff-13 (sign-off ``electrical``)
+   * - D13
+     - After routing, a buffer in front of one gate of a net over the
+       antenna rule routes the whole net again, and the 42-gate scan
+       enable net of the clock gates came back over the rule at another
+       gate in each of three rounds (found on the routed derivative)
+     - serious
+     - Once nets were routed on their own, a net over the rule gets a
+       diode beside each of its gate pins (compact-10: closed in one
+       round). signoff-13: no antenna violation
+     - compact-09, compact-10, signoff-13 (sign-off ``antenna``)
+   * - D14
+     - ``clk_fab``'s free registers, the ``s_axis_`` input registers among
+       them, arrive about 0.8 ns before its 512 gated word registers, and
+       the sign-off command holds port registers to within 0.6 ns of the
+       mean of all 618 sinks: ``u_ingest.in_data[36]`` missed by 48 ps
+       (found on the routed derivative)
+     - minor
+     - The post-route stage puts a delay cell in front of the subtree whose
+       sinks all arrive more than 0.45 ns before the mean (one
+       ``clkdlybuf4s15_2`` for 98 registers). signoff-13: the port window passes
+     - compact-09, compact-10, signoff-13 (sign-off ``clocks``)
+   * - D15
+     - The derivative's root nets reach branch buffers up to 1.3 mm from
+       the pin: the root net of ``clock_root`` gave its loads 1.10 ns of
+       slew on the extraction, over the 1.0 ns limit (compact-09, found
+       on the routed derivative)
+     - serious
+     - The tree stage splits root nets whose loads see over 0.6 ns at
+       placement (nine in signoff-13). Splitting them after routing moved
+       sinks by up to 0.45 ns and was not kept (compact-10).
+       In signoff-13 a root net that the route
+       stage detoured still gives its load 1.044 ns. Open
+     - compact-10, signoff-13 (sign-off ``electrical``)

@@ -1269,23 +1269,78 @@ leaves off:
   (compact-08).
 
 The balance delays the early branches; it does not speed up the slowest
-one, so the latest sink at placement (3.10 ns) is 0.10 ns under the
-insertion limit, and the routed figures on the scaled rules decide. A
-faster trunk to the far north-west and north-east registers, which would
-give the insertion limit more room, was not tried. Repeaters on long clock
-wires and more root buffers made every sink later and were not kept
-(compact-08).
+one. The root nets set the slowest: in compact-09 the root net of
+``clock_root`` (a ``clkbuf_16`` at the pin, six branch buffers up to 1.3 mm
+away) gave its far loads 1.10 ns of slew on the extraction, over the 1.0 ns
+limit. Root nets whose loads see more than 0.6 ns of slew at placement are
+therefore split at the pin before the balance (``clock_root_slew``, off for
+``mcor``); split after routing instead, in a trial, they moved their sinks
+by up to 0.45 ns (compact-10). On the derivative's placement in signoff-13
+the stage split nine root nets and balanced the tree with 288 delay cells,
+2.576 to 2.994 ns at placement, where compact-08's tree needed 1,429 for
+2.695 to 3.099 ns. Repeaters on long clock wires and more root buffers from
+the start made every sink later and were not kept (compact-08).
 
-Routed, the tree first read 2.646 to 3.635 ns on the scaled rules, because
-the detailed router took one branch net (``clock_branch_net_26``) up over
-the sign row, 464 fF against 159 fF estimated (signoff-12). The post-route
-stage therefore routes again, on guides of its own, every clock net that
-the extraction reads over twice its placement estimate and by 50 fF
-(``clock_route_detour_ratio``, off for ``mcor``). After it the tree reads
-2.646 to 3.252 ns, 0.606 ns of skew, at the slow corner (compact-09): 52 ps
-over the insertion limit and 6 ps over the skew limit, because the long
-root nets read 0.2 to 0.3 ns later than the estimate on which the tree was
-balanced. This is open (``signoff/pending``).
+Routed, compact-09's tree read 2.646 to 3.635 ns on the scaled rules,
+because the detailed router took one branch net (``clock_branch_net_26``)
+up over the sign row, 464 fF against 159 fF estimated (signoff-12). The
+post-route stage therefore routes again, on guides of its own, every clock
+net that the extraction reads over twice its placement estimate and by
+50 fF (``clock_route_detour_ratio``, off for ``mcor``). The balance works on
+the placement estimate, and the delay cells on the latest paths read 0.3 to
+0.45 ns later on the extraction (compact-09: sinks behind a delay cell up to
+3.252 ns, sinks without one up to 3.118 ns). So, once the post-route stage
+has routed its own changes, ``flow/clock_trim.tcl`` takes out, in a session
+of its own and before the router's incremental mode starts, every delay
+cell whose latest sink the extraction puts after 3.1 ns, where its earliest
+sink stays at or after the tree's earliest; hold is repaired again and the
+changed nets are routed on guides of their own (``clock_trim_target``, off
+for ``mcor``). On compact-09's routed database this took the tree from
+2.646 to 3.256 ns to 2.646 to 3.162 ns (compact-10). In the clean run signoff-13 the trim had nothing to take out: the latest
+663 sinks, up to 3.488 ns, have no delay cell. They hang on root nets that
+the route stage took round the macro rows: ``clock_root_split_4_net`` runs
+4,029 um for 1,646 um from the pin to its one load and reads 1.64 times its
+estimate, under the 2.0 at which the post-route stage routes a clock net
+again. With 1.5 in a trial on signoff-13's routed database three clock nets
+were routed again and the latest sink read 3.389 ns (compact-11). The
+insertion limit is still missed, and the skew with it; this is open
+(``signoff/pending``).
+
+``clk_fab`` has no balance of its own: its 512 word registers behind the
+``u_ingest`` gates arrive about 0.8 ns after its free registers, and the
+sign-off command holds the port registers to within 0.6 ns of the mean
+arrival of all 618 sinks; ``u_ingest.in_data[36]`` missed that by 48 ps in
+compact-09. The post-route stage puts one delay cell in front of the highest
+tree cell whose sinks all arrive more than 0.45 ns before the mean
+(``clock_port_clocks``, ``clock_port_window``): a ``clkdlybuf4s15_2`` in
+front of ``clkbuf_regs_0_clk_fab`` for its 98 free registers (compact-10).
+In signoff-13 the port registers of ``clk_fab`` pass the sign-off
+command's window.
+
+Routing after the tree
+~~~~~~~~~~~~~~~~~~~~~~
+
+The lane band between the fine rows is the derivative's densest region, and
+the global router took some of its nets over the sign row: scan enable
+net18915 (a ``buf_16`` with 23 SCE loads within 454 x 60 um) came out
+2.7 mm long, 637 fF against 261 fF estimated, and its SCE pins read 2.52 ns
+of slew (compact-09, 105 pins over the 1.0 ns limit). The post-route stage
+routes again, on guides of its own, every signal net that the extraction
+reads over twice its placement estimate and by 50 fF
+(``signal_route_detour_ratio``), and splits each net of a ``buf_8`` to
+``buf_16`` that still reads over 0.9 ns by a copy of its driver
+(``post_split_slew``); both are off for ``mcor``. On compact-09's routed
+database these left no signal net over the slew limit (compact-10).
+After routing, a net over the antenna rule gets a diode beside each of its
+gate pins (``antenna_net_diodes``): a buffer in front of one gate, as the
+released blocks' rounds do, routes the whole net again, and compact-09's
+42-gate scan enable net came back over the rule at another gate in each of
+three rounds. In signoff-13 the post-route stage routed 19 signal nets again and split
+two, two nets took diodes and the derivative has no antenna violation; 14
+pins stay over the slew limit, 13 of them on ``u_gray0.dout1[17]``, a
+``buf_6`` after the SRAM's dout pin that drives one flop 500 um away and
+twelve diodes of the route stage's antenna repair over 1,383 um (open,
+``signoff/pending``).
 
 Checks
 ~~~~~~

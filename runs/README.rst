@@ -485,6 +485,26 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      - 0 violations (detailed route), 0 antenna nets
      - tree stage trial: 2.506 to 2.919 ns at placement, 278 delay cells
+   * - signoff-13
+     - 2026-12-26
+     - 59a9916
+     - clean ``make signoff`` of the three levels: frozen SIGNOFF PASS with every own check; updated ECO closed in round 2 at +0.062 ns as in signoff-12, sign-off not run (make stopped at 00:00 to land); compact SIGNOFF FAIL only on pending rows with nothing under them (antenna, clk_fab port skew now pass), electrical open (14 slew pins), own clock check failed (3.488 ns)
+     - 0.174 (frozen), 0.295 (compact, post-route stage)
+     - 0.00
+     - 0.029 (frozen), 0.003 (compact, post-route stage)
+     - 0
+     - 0 (DRC and LVS clean, frozen and compact)
+     - 590,254 um2 (frozen)
+   * - compact-11
+     - 2026-12-26
+     - ca5a5e2 (clock detour ratio 1.5 in a scratch clone, on signoff-13's routed derivative)
+     - post-route stage and clock trim: latest clk_core sink 3.389 ns against 3.488; not committed
+     - 0.306
+     - 0.00
+     - 0.003
+     - 0
+     - 0 violations (detailed route), 0 antenna nets
+     -
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build

@@ -29,28 +29,33 @@ The current release is **1.1, commit 4bf97f5** (run signoff-12, one clean
 `make signoff` of the three levels, then `signoff run --release` on the
 frozen and the updated block). It signs off the frozen and the updated
 block. The compact derivative is **not signed off** and is not part of the
-release: its best run, compact-09 (commit 1c9c948), ends SIGNOFF FAIL on
-three checks and misses its own clock insertion and skew limits (open list
-below). The history of releases is in the Releases section of the run records (`runs/`). The figures of the
-frozen and updated columns come from commit 4bf97f5 (signoff-12), those of
-the compact column from commit 1c9c948 (compact-09).
+release: the clean run signoff-13 (commit 59a9916) ends its sign-off failing
+only on the slew of 14 pins (open in `signoff/pending`) and on two pending
+rows that nothing failed under any more (removed since: with the committed
+list its antenna and clocks checks pass on that build and electrical stays
+open), and its own clock check misses the
+insertion and skew limits (open list below). The history of releases is in
+the Releases section of the run records (`runs/`). The figures of the
+frozen and updated columns come from commit 4bf97f5 (signoff-12; signoff-13
+at 59a9916 gave the frozen block the same figures and the updated block the same ECO figures through its last round; the updated block's sign-off did not run in signoff-13), those of
+the compact column from commit 59a9916 (signoff-13).
 
 ## Targets and results
 
-| Target | Limit | Frozen `mcor` (signoff-12) | Updated `mcor_eco` (signoff-12) | Compact `mcor_compact` (compact-09) |
+| Target | Limit | Frozen `mcor` (signoff-12) | Updated `mcor_eco` (signoff-12) | Compact `mcor_compact` (signoff-13) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 | PASS, 30 checks; `--release` PASS, 31 | FAIL, 26 passed: antenna, clocks, electrical failed; OPEN with `signoff/pending` |
-| Setup, hold, all corners and modes | >= 0 | +0.174 ns, +0.029 ns | +0.062 ns, +0.041 ns | +0.528 ns, +0.025 ns |
-| clk_core insertion, every flop and SRAM clock pin, ss | 3.2 ns | 2.206 to 2.625 ns | 2.270 to 2.772 ns | **2.646 to 3.252 ns** (18 pins over) |
-| clk_core skew, ss | 0.6 ns | 0.419 ns | 0.501 ns | **0.606 ns** |
-| Port register skew at ss, clk_core and clk_fab | 0.5 ns, 0.6 ns | 0.161 ns, 0.543 ns | 0.173 ns, 0.552 ns | 0.226 ns, **0.648 ns** |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 | PASS, 30 checks; `--release` PASS, 31 | FAIL, 26 passed: electrical open (slew), antenna and clocks fail only on pending rows with nothing under them |
+| Setup, hold, all corners and modes | >= 0 | +0.174 ns, +0.029 ns | +0.062 ns, +0.041 ns | +0.295 ns, +0.003 ns |
+| clk_core insertion, every flop and SRAM clock pin, ss | 3.2 ns | 2.206 to 2.625 ns | 2.270 to 2.772 ns | **2.496 to 3.488 ns** |
+| clk_core skew, ss | 0.6 ns | 0.419 ns | 0.501 ns | **0.992 ns** |
+| Port register skew at ss, clk_core and clk_fab | 0.5 ns, 0.6 ns | 0.161 ns, 0.543 ns | 0.173 ns, 0.552 ns | 0.281 ns, 0.326 ns |
 | Die area, aspect | 6,320,000 to 6,322,000 um2 (compact: at most 4,500,000, 1.28 to 1.32) | 6,321,393 um2 | 6,321,393 um2 | 4,499,906 um2, 1.300 |
 | Starting utilization | 45% (compact: see the open list) | 45.0% | 45.0% | 62.6% |
 | Banned cells; instances kept | 0; at least 85% (updated) | 504 (allowed then) | 0; 98.71% | 0 |
-| SRAM input slew, dout load at ss | 1.0 ns, 27.56 fF (frozen margins 0.8 ns, 22 fF) | 0.107 ns, 16.897 fF | 0.109 ns, 18.109 fF | 0.127 ns, 22.566 fF |
-| Slew pins, capacitance, antenna nets | none | 0, 0, 0 | 0, 0, 0 | **105 slew pins** (scan enable, 2.52 ns), 0, **1 net** |
+| SRAM input slew, dout load at ss | 1.0 ns, 27.56 fF (frozen margins 0.8 ns, 22 fF) | 0.107 ns, 16.897 fF | 0.109 ns, 18.109 fF | 0.113 ns, 21.542 fF |
+| Slew pins, capacitance, antenna nets | none | 0, 0, 0 | 0, 0, 0 | **14 slew pins** (1.086 ns), 0, 0 |
 | DRC, LVS | clean | clean | clean | clean |
-| Static IR drop | 3% | 0.49% at 138.5 mW | 0.50% at 140.1 mW | 0.48% at 148.0 mW |
+| Static IR drop | 3% | 0.49% at 138.5 mW | 0.50% at 140.1 mW | 0.47% at 143.9 mW |
 | Tile's last beat to MATCH, idle start | 7,000 cycles | 6,685 | 6,685 | 6,685 |
 | Bench, coverage, mutants, gate-level simulation | pass, 90%, 26 of 30, pass | pass, 99.8% lines, 100% | pass | pass |
 | Scan | 8 chains, chain 0 on clk_fab | 618 and 7 x 1,127 to 1,128 flops, shift passes | passes | 618 and 7 x 1,127 to 1,128 flops, shift passes |
@@ -66,46 +71,40 @@ check and their hand-off folders; the findings on release 1.0 (this short
 README with the release history among the run records, the DRT-1231 restart
 removed, SRAM input nets routed again by the post-route stage and held by
 the own SRAM pin check, clock-pin slew left to the sign-off command); one
-set of stage scripts for all three levels; CI, which also places the compact
-derivative and holds it to its floorplan check and `signoff run --early`
-(it passed at ced6b4a in 28.5 minutes, run beside two sign-off runs,
-against an aim of 20).
+set of stage scripts for all three levels; the compact derivative's scan
+enable nets, antenna nets and clk_fab port registers, which its clean run
+signoff-13 passes; CI, which also places the compact derivative and holds
+it to its floorplan check and `signoff run --early` (it passed at ca5a5e2
+in 31.4 minutes, run beside a sign-off run, against an aim of 20).
 
 Open:
 
-- The compact derivative is not signed off. compact-09 built it to GDS,
-  views and hand-off folder (`make handoff-compact`), DRC and LVS clean,
-  setup +0.528 ns, hold +0.025 ns, with these misses, each in
-  `signoff/pending` with its figure and cause:
-  - clk_core insertion 3.252 ns against 3.2 ns and skew
-    0.606 ns against 0.6 ns (own check). Three attempts at the
-    tree (region loads, compact-06; delay-cell balance with timing-driven
-    placement, compact-08 and signoff-12; the post-route stage routing a
-    detoured clock net again, compact-09) brought the latest routed sink
-    from 3.75 to 3.25 ns. The routed root nets (up to 1.9 mm) read 0.2 to
-    0.3 ns later than the placement estimate that the balance works on;
-    a faster trunk to the lane band is the next step.
-  - 105 scan enable pins over 1.0 ns of slew at ss (worst 2.52 ns):
-    buffered scan enable nets in the lane band read 552 fF of wire against
-    23 loads after detailed routing; not yet traced to the route.
-  - one antenna net (net19706, scan enable to 42 clock gate pins, ratio
-    444.5 against 400): the post-route stage's buffer rounds stop when a
-    round does not lower the count.
-  - clk_fab port register skew 0.648 ns against 0.6 ns at ss, set by one
-    early register (`u_ingest.in_data[36]`, 1.116 ns against a mean of
-    1.764 ns); not yet traced.
+- The compact derivative is not signed off. signoff-13 built it from an
+  empty build to GDS, views and hand-off folder (`make handoff-compact`),
+  DRC and LVS clean, setup +0.295 ns, hold +0.003 ns, with these misses,
+  each in `signoff/pending` with its figure and cause:
+  - clk_core insertion 3.488 ns against 3.2 ns and skew 0.992 ns
+    against 0.6 ns (own check). The latest sinks have no delay cell for
+    the post-route clock trim to take out; they hang on root nets that the
+    route stage took round the macro rows (`clock_root_split_4_net`:
+    4,029 um for 1,646 um from the pin to its one load). Routing clock
+    nets over 1.5 times their estimate again gave 3.389 ns in a trial
+    (compact-11); the best routed figure so far, 2.646 to 3.137 ns, came
+    from a trial of the clock trim on compact-09's routed database
+    (compact-10). The next step is the trunk across the macro rows, judged
+    at global route.
+  - 14 pins over 1.0 ns of slew at ss (worst 1.086 ns): 13 on
+    `u_gray0.dout1[17]`, a `buf_6` after an SRAM dout pin that drives one
+    flop 500 um away and twelve antenna diodes of the route stage, and
+    the load of the detoured root net above.
 - The compact level's starting utilization is 62.6%, because its locked
   die area (4.5 mm2) cannot hold the ten macros at 45% (they alone fill
   51.8% of the largest core); the released block keeps 45%.
-- compact-09 continued from signoff-12's routed database at 1c9c948, not
-  from an empty build; no clean `make signoff` has run since 1c9c948.
-  `make signoff` ends with "failed:" naming the compact level's sign-off
+- The compact level's hold margin at the fast corner is 3 ps, and its
+  post-route stage now takes about 45 minutes at 6 threads (trim session
+  included).
+- `make signoff` ends with "failed:" naming the compact level's sign-off
   and own clock check for as long as these misses stand.
-- Weaknesses found on the way and not yet reworked: the post-route
-  stage's antenna rounds stop while a multi-gate net still moves its
-  violation from gate to gate; the clock tree is balanced on the placement
-  estimate, which reads long root nets 0.2 to 0.3 ns early on the scaled
-  rules.
 - The updated block's setup margin is small (+0.062 ns).
 - The SRAM views are typical only, so every slack at a macro pin is an
   estimate; the scan shift simulation bypasses the clock trees; only
