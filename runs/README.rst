@@ -537,4 +537,6 @@ Releases
      - 4bf97f5
      - signoff-12
      - frozen and updated blocks (``--release`` 30 and 31 checks)
-     - the compact derivative is not signed off (compact-09, ``signoff/pending``)
+     - the compact derivative is not signed off (compact-09; its clean run
+       signoff-13 at 59a9916 still misses its clock limits and 14 slew
+       pins, ``signoff/pending``)
