@@ -9,7 +9,9 @@
 # repaired again for the registers that now launch earlier, and the changed
 # nets are routed as a repair round routes them. A first trial did this in
 # the post-route session itself, and the global route of the changed nets
-# there stopped on GRT-0116.
+# there stopped on GRT-0116. Slew and capacitance misses that this
+# extraction shows, on nets that the post-route stage routed again, are
+# repaired in the same round.
 
 source flow/load.tcl
 source flow/settings_backend.tcl
@@ -21,10 +23,11 @@ set trim_odb $::env(POST_TRIM_INPUT)
 set post_dir [file dirname $trim_odb]
 puts "clock_trim: $trim_odb, target $clock_trim_target ns, $threads threads"
 
-# Via resistances of the kit in ohms per cut, and the hold margin of the
-# post-route repair
+# Via resistances of the kit in ohms per cut, and the hold and slew margins
+# of the post-route repair
 set via_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 set post_route_hold_margin 0.0
+set post_route_margin 10
 
 # Load the database with the kit's parasitics, as the post-route stage does
 set ::clock_tree_built 1
@@ -101,17 +104,25 @@ proc trim_clock_delays {} {
   return [lmap name [dict keys $nets] {expr {[$block findNet $name] ne "NULL" ? $name : [continue]}}]
 }
 
+# Slew and capacitance misses on this extraction. The post-route stage
+# repaired on its own extraction before it routed nets again, and a net that
+# it routed again can come back over a limit: u_gray0.dout1[17] (a buf_6 to
+# one register in the fine channel) came back at 1,383 um and 1.086 ns of
+# slew at the slow corner in signoff-13. Such misses are repaired here.
+set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "clock_trim: $electrical_misses slew and capacitance misses on the post-route extraction"
+
 # The cells come out before the global router's incremental mode starts:
 # destroyed while it ran, their nets crashed it in updateDirtyRoutes (a
 # trial on compact-09's routed database). The changed nets are routed on
 # guides of their own below.
 set trim_nets [trim_clock_delays]
-if {[llength $trim_nets] > 0} {
+if {[llength $trim_nets] > 0 || $electrical_misses > 0} {
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   set_placement_padding -masters $tie_master -left $placement_padding -right $placement_padding
-  global_route -start_incremental
+  global_route -start_incremental {*}[global_route_flags]
 
   # The changed nets keep the placement estimate, every other net its
   # extraction
@@ -122,6 +133,11 @@ if {[llength $trim_nets] > 0} {
   estimate_parasitics -placement
   read_untouched_spef $post_dir/post_routed $touched
   report_state "after the trim, changed nets estimated"
+  if {$electrical_misses > 0} {
+    repair_design -slew_margin $post_route_margin -cap_margin $post_route_margin \
+      -max_utilization $cts_max_utilization
+    report_state "after slew and capacitance repair"
+  }
   repair_timing -hold -hold_margin $post_route_hold_margin -setup_margin $cts_setup_margin \
     -max_utilization $cts_max_utilization
   report_state "after hold repair"

@@ -72,7 +72,7 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -masters $tie_master -left $placement_padding -right $placement_padding
-global_route -start_incremental
+global_route -start_incremental {*}[global_route_flags]
 
 # Repair slew and capacitance, then setup and hold with a margin. The limits
 # get 20% of margin, because the new wires are estimated until the next

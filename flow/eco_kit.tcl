@@ -64,7 +64,7 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -masters $tie_master -left $placement_padding -right $placement_padding
-global_route -start_incremental
+global_route -start_incremental {*}[global_route_flags]
 
 # Replace every banned instance and connect the new cells' supplies
 set file [open $kit_update_dir/signal_rc.tcl]

@@ -465,7 +465,7 @@ proc route_changes {dir {fresh_nets {}}} {
     incr rerouted
   }
   puts "eco: $rerouted nets to route of [llength [$block getNets]]"
-  global_route -end_incremental -congestion_report_file $dir/congestion_eco.rpt
+  global_route -end_incremental {*}[global_route_flags] -congestion_report_file $dir/congestion_eco.rpt
 
   # Route the fresh nets globally on their own. The incremental route keeps
   # the old guides of a net whose pins did not move, and the detailed router
@@ -479,7 +479,7 @@ proc route_changes {dir {fresh_nets {}}} {
       }
       grt::add_net_to_route $net
     }
-    global_route -congestion_iterations $congestion_iterations
+    global_route -congestion_iterations $congestion_iterations {*}[global_route_flags]
     puts "eco: [llength $fresh_nets] nets with new guides of their own"
   }
   report_time "global route done"
@@ -564,7 +564,7 @@ proc route_changes {dir {fresh_nets {}}} {
           }
         }
       }
-      global_route -congestion_iterations $congestion_iterations
+      global_route -congestion_iterations $congestion_iterations {*}[global_route_flags]
     }
     check_placement
     detailed_route_checked $dir/eco_drc.rpt

@@ -89,7 +89,7 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -masters $tie_master -left $placement_padding -right $placement_padding
-global_route -start_incremental
+global_route -start_incremental {*}[global_route_flags]
 
 # Balance the SRAM clock pins of clk_core at the slow corner. A pin ahead of
 # every register gets a buffer at the pin, which adds a stage (about 0.24 ns

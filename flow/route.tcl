@@ -18,7 +18,7 @@ foreach {layer adjustment} $layer_adjustments {
 
 # Route globally. Any overflow left after the congestion passes stops the run.
 set_placement_padding -masters $tie_master -left $placement_padding -right $placement_padding
-global_route -congestion_iterations $congestion_iterations \
+global_route -congestion_iterations $congestion_iterations {*}[global_route_flags] \
   -congestion_report_file $build_dir/route/congestion.rpt -verbose
 
 # Release the SRAM pin nets that placement repair kept from later repair.
@@ -49,7 +49,7 @@ estimate_parasitics -global_routing
 puts "route: before repair at global route"
 report_worst_slack -max
 report_worst_slack -min
-global_route -start_incremental
+global_route -start_incremental {*}[global_route_flags]
 repair_design -max_utilization $cts_max_utilization \
   -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_wire_length $route_max_wire_length
 repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $cts_max_utilization \
@@ -57,7 +57,7 @@ repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $cts_max_u
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin \
   -max_utilization $cts_max_utilization
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/route/congestion_repair.rpt
+global_route -end_incremental {*}[global_route_flags] -congestion_report_file $build_dir/route/congestion_repair.rpt
 save_stage $build_dir/route/groute.odb
 
 # Judge timing on the global routes before committing to detailed routing
@@ -177,7 +177,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     # router leaves a net without guides unrouted, and antenna_net_1 stayed
     # open in signoff-06, also with incremental global routing around the
     # insertion. Nets that are routed keep their wires.
-    global_route -congestion_iterations $congestion_iterations
+    global_route -congestion_iterations $congestion_iterations {*}[global_route_flags]
   }
   check_placement
   detailed_route \

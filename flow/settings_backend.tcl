@@ -76,6 +76,19 @@ set congestion_iterations 100
 set route_max_wire_length 500
 # Start detailed routing only if setup is within this of closure at global route
 set route_wns_floor -0.3
+# Where set, every global route of the route and post-route stages runs in
+# the router's resistance-aware mode, which routes clock nets ahead of the
+# others and weighs the wire resistance of the nets it finds critical. 0
+# routes as the released blocks do.
+set route_resistance_aware 0
+
+# The options that each global route call adds for the level's settings
+proc global_route_flags {} {
+  if {$::route_resistance_aware} {
+    return {-resistance_aware}
+  }
+  return {}
+}
 
 # Post-route stage: an SRAM pin net that the kit's extraction reads over
 # this load (fF) at the slow corner loses its wires and is routed again.

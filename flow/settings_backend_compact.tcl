@@ -31,6 +31,17 @@ set clock_skew_target 0.4
 # capacitance are still repaired with their margins on the global routes.
 set route_max_wire_length 1000
 
+# The clock root nets run from the pin on the south edge through the 60 um
+# gaps of both fine rows to the lane band, on met3 and met4 only. The global
+# route took them round the rows where the gaps were full: on signoff-13's
+# tree clock_root_split_4_net got 2,629 um of guides for 1,633 um between
+# its pins (4,029 um once routed in detail) and five more root nets 1.2 to
+# 1.4 times their span, and the sinks behind them arrived at up to 3.458 ns
+# on the global routes. In resistance-aware mode, which orders clock nets
+# first, every root net but one came within 1.08 times its span and the
+# sinks arrived at 2.615 to 3.016 ns, with no overflow (compact-12).
+set route_resistance_aware 1
+
 # Post-route stage
 # The route stage took clock_branch_net_26 (15 delay cells in the lane band,
 # pins within 440 x 140 um) up over the sign row to y = 1,823 um: 431 fF of
