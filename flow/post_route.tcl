@@ -143,15 +143,35 @@ if {$clock_route_detour_ratio > 0} {
 # tree cell whose sinks all arrive more than clock_port_window before the
 # clock's mean sink arrival gets the shortest delay cell of
 # clock_delay_masters that brings its earliest sink into the window, with
-# 0.05 ns to spare, and keeps its latest sink within the window after it
+# 0.05 ns to spare, and keeps its latest sink within the window after it.
+# Each clock of clock_skew_clocks gets the same with the window counted back
+# from its latest sink: the highest tree cell whose sinks all arrive more
+# than clock_skew_window before the latest sink gets the delay cell that
+# brings its earliest sink within that window, with 0.05 ns to spare, and
+# keeps its latest sink clock_delay_guard before the clock's latest.
 set port_delays 0
+set delay_windows {}
 foreach port $clock_port_clocks {
+  lappend delay_windows [list $port port]
+}
+foreach port $clock_skew_clocks {
+  lappend delay_windows [list $port skew]
+}
+foreach window $delay_windows {
+  lassign $window port kind
   set arrivals [sink_arrivals $port]
   set values [dict values $arrivals]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  set bound [expr {$mean - $clock_port_window}]
-  puts [format "post_route: %s sinks from %.3f to %.3f ns, mean %.3f ns" $port \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+  set latest [tcl::mathfunc::max {*}$values]
+  if {$kind eq "port"} {
+    set bound [expr {$mean - $clock_port_window}]
+    set upper [expr {$mean + $clock_port_window}]
+  } else {
+    set bound [expr {$latest - $clock_skew_window}]
+    set upper [expr {$latest - $clock_delay_guard}]
+  }
+  puts [format "post_route: %s sinks from %.3f to %.3f ns, mean %.3f ns, %s window from %.3f ns" $port \
+    [tcl::mathfunc::min {*}$values] $latest $mean $kind $bound]
   set pending [list [[$block findBTerm $port] getNet]]
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
@@ -181,7 +201,7 @@ foreach port $clock_port_clocks {
       set need [expr {$bound - $low + 0.05}]
       set choice ""
       foreach {master delay} $clock_delay_masters {
-        if {$delay >= $need && $high + $delay <= $mean + $clock_port_window} {
+        if {$delay >= $need && $high + $delay <= $upper} {
           set choice $master
           break
         }
@@ -209,7 +229,7 @@ foreach port $clock_port_clocks {
   }
 }
 global_connect
-puts "post_route: $port_delays clock delay cells for the port window"
+puts "post_route: $port_delays clock delay cells for the port and skew windows"
 
 # Drop the wires of the SRAM pin nets over the load target, so that the
 # router connects them afresh on guides of their own

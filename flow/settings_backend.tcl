@@ -117,6 +117,13 @@ set clock_trim_target 0
 # clock_delay_masters that brings its earliest sink into that window.
 set clock_port_clocks {}
 set clock_port_window 0.45
+# Post-route stage: in each clock named here, the highest tree cell whose
+# sinks all arrive more than clock_skew_window (ns) before the clock's
+# latest sink at the slow corner gets the shortest delay cell of
+# clock_delay_masters that brings its earliest sink within that window. An
+# empty list adds none, as the released blocks do.
+set clock_skew_clocks {}
+set clock_skew_window 0.5
 
 # Antennas
 set diode_master sky130_fd_sc_hd__diode_2

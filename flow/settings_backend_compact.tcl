@@ -74,6 +74,15 @@ set clock_trim_target 3.1
 # 1.116 ns (compact-09). The post-route stage delays the early part.
 set clock_port_clocks {clk_fab}
 
+# With the root nets routed across the rows, signoff-14's routed tree read
+# clk_core at 2.411 to 3.101 ns on the extraction, 0.69 ns of skew against
+# the limit of 0.6 ns: 493 sinks under 2.55 ns, where the balance at
+# placement had put every sink at 2.576 ns or later (the earliest,
+# u_peak.row_buffer[47][8], behind clock_root_split_1 in the west column).
+# The post-route stage delays the early part to within 0.5 ns of the latest
+# sink.
+set clock_skew_clocks {clk_core}
+
 # Scan enable net19706 to 42 clock gate SCE pins was over the antenna rule
 # after each of three post-route rounds, at another gate each time, since a
 # buffer round routes the whole net again (compact-09). Diodes beside each
