@@ -23,10 +23,9 @@ set trim_odb $::env(POST_TRIM_INPUT)
 set post_dir [file dirname $trim_odb]
 puts "clock_trim: $trim_odb, target $clock_trim_target ns, $threads threads"
 
-# Via resistances of the kit in ohms per cut, and the hold and slew margins
-# of the post-route repair
+# Via resistances of the kit in ohms per cut, and the slew margin of the
+# post-route repair (its hold margin is a setting)
 set via_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
-set post_route_hold_margin 0.0
 set post_route_margin 10
 
 # Load the database with the kit's parasitics, as the post-route stage does

@@ -412,7 +412,6 @@ report_state "after the edits, edited nets estimated"
 # cells and added 33 hold buffers on a database without a miss, and routing
 # their 473 nets took 37.5 minutes (post-01).
 set post_route_margin 10
-set post_route_hold_margin 0.0
 repair_design -slew_margin $post_route_margin -cap_margin $post_route_margin \
   -max_utilization $cts_max_utilization
 repair_timing -hold -hold_margin $post_route_hold_margin -setup_margin $cts_setup_margin \

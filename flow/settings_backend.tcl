@@ -90,6 +90,10 @@ proc global_route_flags {} {
   return {}
 }
 
+# Post-route stage and clock trim: hold margin (ns) of their hold repair,
+# which times the slow and fast corners. 0 repairs to zero, as the released
+# blocks do.
+set post_route_hold_margin 0.0
 # Post-route stage: an SRAM pin net that the kit's extraction reads over
 # this load (fF) at the slow corner loses its wires and is routed again.
 # The pin target is 22 fF.

@@ -94,3 +94,11 @@ set antenna_net_diodes 1
 # net18914 (buf_16, 17 loads, 1.7 mm) at 1.12 ns among them. The post-route
 # stage splits such signal nets, with 10% of the limit in hand.
 set post_split_slew 0.9
+
+# The post-route stage repaired hold to zero at the slow and fast corners,
+# and routing the repair moved a few paths by some picoseconds: signoff-13
+# kept 3 ps at ff, and in signoff-14 one scan path into
+# u_parser.g_sign_pair[1].pair_rows[15] missed hold by 7.9 ps at tt (which
+# the flow does not time) and 0.9 ps at ff. The derivative's post-route
+# repair keeps 30 ps.
+set post_route_hold_margin 0.03
