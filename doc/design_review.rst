@@ -489,9 +489,18 @@ found while the arrangement was first drawn, and D4 to D10 by that review.
        cells instead of 1,429). In the clean run signoff-13 the
        tree reads up to 3.488 ns: its latest sinks have no delay cell and
        hang on a root net that the route stage took 4.0 mm round for
-       1.65 mm. Open
+       1.65 mm. Every global route of the derivative now runs in the
+       router's resistance-aware mode, which orders clock nets first
+       (compact-12: root nets within 1.19 times their span, 2.615 to
+       3.016 ns at global route). signoff-14 routed the tree at 2.411 to
+       3.101 ns, 0.69 ns of skew, and its post-route stage routed one root
+       net again on met1 and met2 (up to 3.245 ns). The post-route stage now
+       delays the early branches to within 0.5 ns of the latest sink:
+       2.548 to 3.100 ns, 0.552 ns, in a trial on signoff-14's routed
+       database (compact-13). Open until a clean run passes
      - compact-05, compact-06, compact-08, signoff-12, compact-09,
-       compact-10, signoff-13, ``make compact-check-clock-tree``
+       compact-10, signoff-13, compact-12, signoff-14, compact-13,
+       ``make compact-check-clock-tree``
    * - D12
      - The lane band is the derivative's densest region, and the global
        router took scan enable nets of its upper half over the sign row:
@@ -504,8 +513,14 @@ found while the arrangement was first drawn, and D4 to D10 by that review.
        (24 nets on compact-09's database), and splits the nets of strong
        buffers that still read over 0.9 ns (three nets). In signoff-13 no scan
        enable pin is over the limit; 14 pins remain, 13 of them on one SRAM
-       output net with twelve diodes of the route stage. Open
-     - compact-09, compact-10, signoff-13 (sign-off ``electrical``)
+       output net with twelve diodes of the route stage, routed again after
+       the post-route repair. The clock trim session now repairs the slew
+       and capacitance misses of its own extraction (compact-12: 14 to 1 on
+       signoff-13's database). signoff-14: two pins, both on the root net
+       that its post-route stage routed again on met1 and met2 (1.001 ns);
+       none in the trial compact-13. Open until a clean run passes
+     - compact-09, compact-10, signoff-13, compact-12, signoff-14,
+       compact-13 (sign-off ``electrical``)
    * - D13
      - After routing, a buffer in front of one gate of a net over the
        antenna rule routes the whole net again, and the 42-gate scan
@@ -537,5 +552,22 @@ found while the arrangement was first drawn, and D4 to D10 by that review.
        placement (nine in signoff-13). Splitting them after routing moved
        sinks by up to 0.45 ns and was not kept (compact-10).
        In signoff-13 a root net that the route
-       stage detoured still gives its load 1.044 ns. Open
-     - compact-10, signoff-13 (sign-off ``electrical``)
+       stage detoured still gives its load 1.044 ns. With the root nets
+       routed first (compact-12) signoff-14's route stage left no root net
+       over the limit; its post-route stage routed ``clock_root_split_6_net``
+       again on met1 and met2, whose load then read 1.001 ns. Why the router
+       used those layers for a clock net was not read. Open
+     - compact-10, signoff-13, compact-12, signoff-14 (sign-off
+       ``electrical``)
+   * - D16
+     - The post-route stage and the clock trim repair hold to zero at the
+       slow and fast corners, and their routing moves paths by a few
+       picoseconds: signoff-14's derivative missed hold by 7.9 ps at tt
+       (which the flow does not time) and 0.9 ps at ff on one scan path
+       (found on the routed derivative)
+     - minor
+     - The derivative's post-route repair keeps 30 ps
+       (``post_route_hold_margin``): +0.038 ns at ff and +0.094 ns at tt in
+       a trial on signoff-14's routed database. Open until a clean run
+       passes
+     - signoff-14, compact-13 (sign-off ``slack``)

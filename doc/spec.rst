@@ -1302,9 +1302,41 @@ the route stage took round the macro rows: ``clock_root_split_4_net`` runs
 4,029 um for 1,646 um from the pin to its one load and reads 1.64 times its
 estimate, under the 2.0 at which the post-route stage routes a clock net
 again. With 1.5 in a trial on signoff-13's routed database three clock nets
-were routed again and the latest sink read 3.389 ns (compact-11). The
-insertion limit is still missed, and the skew with it; this is open
-(``signoff/pending``).
+were routed again and the latest sink read 3.389 ns (compact-11).
+
+The detour comes from the global route: its guides already ran round the
+rows, and a first global route of signoff-13's tree gave
+``clock_root_split_4_net`` 2,629 um of guides for 1,633 um between its pins
+and five more root nets 1.14 to 1.36 times their span, with the sinks at
+2.630 to 3.458 ns on the global routes (compact-12). The root nets may use
+met3 and met4 only and cross both fine rows through 60 um gaps, where the
+router's default order gives clock nets no preference over the signal nets
+that cross there too. Every global route of the derivative therefore runs
+in the router's resistance-aware mode, which orders clock nets first and
+weighs wire resistance on the nets it finds critical
+(``route_resistance_aware`` in ``flow/settings_backend_compact.tcl``, off
+for ``mcor``). On the same tree every root net but one then came within
+1.08 times its span (the last 1.19) and the sinks arrived at 2.615 to
+3.016 ns, with no overflow; a non-default rule on the root nets, which the
+router also orders first, and met2 for clock nets left the detours in place
+or made them longer (compact-12).
+
+In the clean run signoff-14 (c2e305a) the routed tree then read 2.411 to
+3.101 ns on the extraction: the insertion limit held, but 493 sinks arrived
+under 2.55 ns, where the balance at placement had put every sink at
+2.576 ns or later, and the skew was 0.69 ns. The post-route stage therefore
+delays the early part of ``clk_core`` as it delays ``clk_fab``'s, with the
+window counted back from the latest sink (``clock_skew_clocks``,
+``clock_skew_window`` of 0.5 ns, off for ``mcor``): the highest tree cell
+whose sinks all arrive before the window gets the shortest delay cell that
+brings them in, 50 ps under the latest sink. On signoff-14's routed
+database that took 45 delay cells and gave 2.548 to 3.100 ns, 0.552 ns of
+skew, in the own clock check (compact-13). In signoff-14 itself, without
+it, the post-route stage routed one root net again on met1 and met2
+(``clock_root_split_6_net``), whose sinks then read up to 3.245 ns; the
+trial's stage left the root nets as they were. The derivative's insertion
+margin is thus about 0.1 ns, and a root net routed again on the lower
+layers takes it; this is listed as a weakness.
 
 ``clk_fab`` has no balance of its own: its 512 word registers behind the
 ``u_ingest`` gates arrive about 0.8 ns after its free registers, and the
@@ -1339,8 +1371,23 @@ three rounds. In signoff-13 the post-route stage routed 19 signal nets again and
 two, two nets took diodes and the derivative has no antenna violation; 14
 pins stay over the slew limit, 13 of them on ``u_gray0.dout1[17]``, a
 ``buf_6`` after the SRAM's dout pin that drives one flop 500 um away and
-twelve diodes of the route stage's antenna repair over 1,383 um (open,
-``signoff/pending``).
+twelve diodes of the route stage's antenna repair over 1,383 um. The
+post-route stage had repaired on its own extraction before it routed that
+net again. The clock trim session, which extracts the post-route database
+again, therefore also repairs the slew and capacitance misses that it reads
+there, with the post-route stage's 10% margin: on signoff-13's post-route
+database that left one of the 14 pins, the clock pin that the detoured root
+net drives, which the resizer does not repair (compact-12). In signoff-14
+two pins stay over the limit, both on the root net that its post-route
+stage routed again on met1 and met2 (above).
+
+The post-route stage and the clock trim repair hold at the slow and fast
+corners. With no margin, signoff-14's derivative missed hold by 7.9 ps at
+tt, which the flow does not time, and 0.9 ps at ff on one scan path whose
+capture clock came late behind that root net; the derivative's post-route
+repair keeps 30 ps (``post_route_hold_margin``, 0 for ``mcor``), for 47
+hold buffers instead of 27 in a trial on signoff-14's routed database
+(compact-13).
 
 Checks
 ~~~~~~

@@ -505,6 +505,36 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      - 0 violations (detailed route), 0 antenna nets
      -
+   * - compact-12
+     - 2026-12-27
+     - 59a9916 and c2e305a (trials on signoff-13's tree and post-route database)
+     - first global route in five ways, then the route stage to its global route and the clock trim session; resistance-aware mode kept (c2e305a): root nets within 1.19 times their span, clk_core 2.615 to 3.020 ns at global route
+     - 0.087 (global route)
+     -
+     - 0.050 (global route)
+     - 0
+     -
+     -
+   * - signoff-14
+     - 2026-12-27
+     - c2e305a
+     - clean ``make signoff`` of the three levels: frozen SIGNOFF PASS with every own check; updated SIGNOFF PASS with every own check (ECO closed in round 2 at +0.062 ns, as in signoff-12); compact SIGNOFF FAIL (slack: hold -7.9 ps at tt on one path; electrical open: 2 slew pins), own clock check failed (2.411 to 3.245 ns, 0.834 ns)
+     - 0.174 (frozen), 0.399 (compact)
+     - 0.00
+     - 0.029 (frozen), -0.008 (compact, tt)
+     - 0
+     - 0 (DRC and LVS clean, frozen and compact)
+     - 586,690 um2 cell area (compact)
+   * - compact-13
+     - 2026-12-27
+     - 1671ec3 (a) and 55a512d (b), trials on signoff-14's routed derivative
+     - post-route stage, clock trim and final stage; own clock check 2.548 to 3.100 ns, 0.552 ns (a); ``signoff run --only slack,clocks,electrical,corners``: no miss
+     - 0.399
+     - 0.00
+     - 0.038
+     - 0
+     - 0 violations (detailed route), 0 antenna nets
+     -
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build

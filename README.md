@@ -29,33 +29,31 @@ The current release is **1.1, commit 4bf97f5** (run signoff-12, one clean
 `make signoff` of the three levels, then `signoff run --release` on the
 frozen and the updated block). It signs off the frozen and the updated
 block. The compact derivative is **not signed off** and is not part of the
-release: the clean run signoff-13 (commit 59a9916) ends its sign-off failing
-only on the slew of 14 pins (open in `signoff/pending`) and on two pending
-rows that nothing failed under any more (removed since: with the committed
-list its antenna and clocks checks pass on that build and electrical stays
-open), and its own clock check misses the
-insertion and skew limits (open list below). The history of releases is in
-the Releases section of the run records (`runs/`). The figures of the
-frozen and updated columns come from commit 4bf97f5 (signoff-12; signoff-13
-at 59a9916 gave the frozen block the same figures and the updated block the same ECO figures through its last round; the updated block's sign-off did not run in signoff-13), those of
-the compact column from commit 59a9916 (signoff-13).
+release: its latest clean run, signoff-14 (commit c2e305a), ends its
+sign-off failing on hold at one scan path (7.9 ps at tt) and open on two
+slew pins, and its own clock check misses the insertion and skew limits
+(open list below). The history of releases is in the Releases section of
+the run records (`runs/`). The figures of the frozen and updated columns
+come from commit 4bf97f5 (signoff-12; signoff-14 at c2e305a gave the frozen
+block and the updated block the same figures, both SIGNOFF PASS with every own check), those of the compact column from commit
+c2e305a (signoff-14).
 
 ## Targets and results
 
-| Target | Limit | Frozen `mcor` (signoff-12) | Updated `mcor_eco` (signoff-12) | Compact `mcor_compact` (signoff-13) |
+| Target | Limit | Frozen `mcor` (signoff-12) | Updated `mcor_eco` (signoff-12) | Compact `mcor_compact` (signoff-14) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 | PASS, 30 checks; `--release` PASS, 31 | FAIL, 26 passed: electrical open (slew), antenna and clocks fail only on pending rows with nothing under them |
-| Setup, hold, all corners and modes | >= 0 | +0.174 ns, +0.029 ns | +0.062 ns, +0.041 ns | +0.295 ns, +0.003 ns |
-| clk_core insertion, every flop and SRAM clock pin, ss | 3.2 ns | 2.206 to 2.625 ns | 2.270 to 2.772 ns | **2.496 to 3.488 ns** |
-| clk_core skew, ss | 0.6 ns | 0.419 ns | 0.501 ns | **0.992 ns** |
-| Port register skew at ss, clk_core and clk_fab | 0.5 ns, 0.6 ns | 0.161 ns, 0.543 ns | 0.173 ns, 0.552 ns | 0.281 ns, 0.326 ns |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 | PASS, 30 checks; `--release` PASS, 31 | FAIL, 27 passed: slack failed (hold), electrical open (slew) |
+| Setup, hold, all corners and modes | >= 0 | +0.174 ns, +0.029 ns | +0.062 ns, +0.041 ns | +0.399 ns, **-0.008 ns** (tt, one scan path) |
+| clk_core insertion, every flop and SRAM clock pin, ss | 3.2 ns | 2.206 to 2.625 ns | 2.270 to 2.772 ns | **2.411 to 3.245 ns** |
+| clk_core skew, ss | 0.6 ns | 0.419 ns | 0.501 ns | **0.834 ns** |
+| Port register skew at ss, clk_core and clk_fab | 0.5 ns, 0.6 ns | 0.161 ns, 0.543 ns | 0.173 ns, 0.552 ns | 0.253 ns, 0.320 ns |
 | Die area, aspect | 6,320,000 to 6,322,000 um2 (compact: at most 4,500,000, 1.28 to 1.32) | 6,321,393 um2 | 6,321,393 um2 | 4,499,906 um2, 1.300 |
 | Starting utilization | 45% (compact: see the open list) | 45.0% | 45.0% | 62.6% |
 | Banned cells; instances kept | 0; at least 85% (updated) | 504 (allowed then) | 0; 98.71% | 0 |
-| SRAM input slew, dout load at ss | 1.0 ns, 27.56 fF (frozen margins 0.8 ns, 22 fF) | 0.107 ns, 16.897 fF | 0.109 ns, 18.109 fF | 0.113 ns, 21.542 fF |
-| Slew pins, capacitance, antenna nets | none | 0, 0, 0 | 0, 0, 0 | **14 slew pins** (1.086 ns), 0, 0 |
+| SRAM input slew, dout load at ss | 1.0 ns, 27.56 fF (frozen margins 0.8 ns, 22 fF) | 0.107 ns, 16.897 fF | 0.109 ns, 18.109 fF | 0.129 ns, 20.386 fF |
+| Slew pins, capacitance, antenna nets | none | 0, 0, 0 | 0, 0, 0 | **2 slew pins** (1.001 ns), 0, 0 |
 | DRC, LVS | clean | clean | clean | clean |
-| Static IR drop | 3% | 0.49% at 138.5 mW | 0.50% at 140.1 mW | 0.47% at 143.9 mW |
+| Static IR drop | 3% | 0.49% at 138.5 mW | 0.50% at 140.1 mW | 0.46% at 143.4 mW |
 | Tile's last beat to MATCH, idle start | 7,000 cycles | 6,685 | 6,685 | 6,685 |
 | Bench, coverage, mutants, gate-level simulation | pass, 90%, 26 of 30, pass | pass, 99.8% lines, 100% | pass | pass |
 | Scan | 8 chains, chain 0 on clk_fab | 618 and 7 x 1,127 to 1,128 flops, shift passes | passes | 618 and 7 x 1,127 to 1,128 flops, shift passes |
@@ -72,37 +70,46 @@ README with the release history among the run records, the DRT-1231 restart
 removed, SRAM input nets routed again by the post-route stage and held by
 the own SRAM pin check, clock-pin slew left to the sign-off command); one
 set of stage scripts for all three levels; the compact derivative's scan
-enable nets, antenna nets and clk_fab port registers, which its clean run
-signoff-13 passes; CI, which also places the compact derivative and holds
-it to its floorplan check and `signoff run --early` (it passed at ca5a5e2
-in 31.4 minutes, run beside a sign-off run, against an aim of 20).
+enable nets, antenna nets, clk_fab port registers and SRAM pins, and its
+route stage's root-net detours (signoff-14); CI, which also places the
+compact derivative and holds it to its floorplan check and `signoff run
+--early` (it passed at c2e305a in 34 minutes, run beside a sign-off run,
+against an aim of 20).
 
 Open:
 
-- The compact derivative is not signed off. signoff-13 built it from an
+- The compact derivative is not signed off. signoff-14 built it from an
   empty build to GDS, views and hand-off folder (`make handoff-compact`),
-  DRC and LVS clean, setup +0.295 ns, hold +0.003 ns, with these misses,
-  each in `signoff/pending` with its figure and cause:
-  - clk_core insertion 3.488 ns against 3.2 ns and skew 0.992 ns
-    against 0.6 ns (own check). The latest sinks have no delay cell for
-    the post-route clock trim to take out; they hang on root nets that the
-    route stage took round the macro rows (`clock_root_split_4_net`:
-    4,029 um for 1,646 um from the pin to its one load). Routing clock
-    nets over 1.5 times their estimate again gave 3.389 ns in a trial
-    (compact-11); the best routed figure so far, 2.646 to 3.137 ns, came
-    from a trial of the clock trim on compact-09's routed database
-    (compact-10). The next step is the trunk across the macro rows, judged
-    at global route.
-  - 14 pins over 1.0 ns of slew at ss (worst 1.086 ns): 13 on
-    `u_gray0.dout1[17]`, a `buf_6` after an SRAM dout pin that drives one
-    flop 500 um away and twelve antenna diodes of the route stage, and
-    the load of the detoured root net above.
+  DRC and LVS clean, setup +0.399 ns, with these misses, each in
+  `signoff/pending` with its figure and cause:
+  - clk_core insertion 3.245 ns against 3.2 ns and skew 0.834 ns against
+    0.6 ns (own check). The routed tree read 2.411 to 3.101 ns before the
+    post-route stage, which then routed one root net again on met1 and
+    met2 (`clock_root_split_6_net`); the 30 sinks behind it read up to
+    3.245 ns. Why the router took a clock net onto those layers was not
+    read.
+  - 2 pins over 1.0 ns of slew at ss (1.001 ns): the load of that root
+    net and its antenna diode.
+  - hold -7.9 ps at tt and -0.9 ps at ff on one scan path; the post-route
+    repair kept no margin and times ss and ff only.
+
+  1671ec3 delays the early part of clk_core after routing to within 0.5 ns
+  of its latest sink, and 55a512d gives the derivative's post-route hold
+  repair 30 ps. On signoff-14's routed database, in trials of the last
+  stages only (compact-13), the own clock check then read 2.548 to 3.100 ns
+  (skew 0.552 ns) and the sign-off command's slack, clocks, corners and
+  electrical checks found no miss. A clean `make signoff` at that commit is
+  the open step; it was not started, since it takes over three hours.
+- The compact level's insertion margin is about 0.1 ns and its skew margin
+  about 50 ps in those trials; a root net routed again on the lower layers
+  takes the insertion margin.
+- The compact level's post-route stage takes about 45 minutes at 6
+  threads (trim session included), and its code leans on the global
+  router's incremental state, where two router faults were worked round,
+  not traced in the tool.
 - The compact level's starting utilization is 62.6%, because its locked
   die area (4.5 mm2) cannot hold the ten macros at 45% (they alone fill
   51.8% of the largest core); the released block keeps 45%.
-- The compact level's hold margin at the fast corner is 3 ps, and its
-  post-route stage now takes about 45 minutes at 6 threads (trim session
-  included).
 - `make signoff` ends with "failed:" naming the compact level's sign-off
   and own clock check for as long as these misses stand.
 - The updated block's setup margin is small (+0.062 ns).
