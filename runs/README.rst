@@ -524,7 +524,7 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0.029 (frozen), -0.008 (compact, tt)
      - 0
      - 0 (DRC and LVS clean, frozen and compact)
-     - 586,690 um2 cell area (compact)
+     - 586,685 um2 cell area (compact)
    * - compact-13
      - 2026-12-27
      - 1671ec3 (a) and 55a512d (b), trials on signoff-14's routed derivative

@@ -97,9 +97,17 @@ Open:
   of its latest sink, and 55a512d gives the derivative's post-route hold
   repair 30 ps. On signoff-14's routed database, in trials of the last
   stages only (compact-13), the own clock check then read 2.548 to 3.100 ns
-  (skew 0.552 ns) and the sign-off command's slack, clocks, corners and
-  electrical checks found no miss. A clean `make signoff` at that commit is
-  the open step; it was not started, since it takes over three hours.
+  (skew 0.552 ns), and of the sign-off command's checks run there
+  (slack, clocks, corners, electrical) only electrical failed, on the
+  committed pending row of signoff-13's slew pins, under which nothing
+  failed; DRC, LVS and the other checks were not run on those trials. A
+  clean `make signoff` at 55a512d or later is the open step; it was not
+  started, since it takes over three hours.
+- The router puts clock nets on met1 and met2 although their layers are
+  met3 to met4: a scan of signoff-14's routed derivative found 972 clock
+  nets with over 50 um there (mostly leaf nets of 50 to 90 um), and the
+  post-route stage's reroute of a root net there caused signoff-14's
+  misses. The cause was not read.
 - The compact level's insertion margin is about 0.1 ns and its skew margin
   about 50 ps in those trials; a root net routed again on the lower layers
   takes the insertion margin.
