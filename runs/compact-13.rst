@@ -84,7 +84,7 @@ between 3.1 and 3.2 ns is the derivative's insertion margin against such a
 reroute, and the skew's margin is 48 ps.
 
 Trial b: skew window and hold margin (55a512d's flow)
-----------------------------------------------------
+-----------------------------------------------------
 
 As trial a, with ``post_route_hold_margin`` 0.03 ns for the derivative
 (signoff-14 missed hold by 7.9 ps at tt on one scan path):
