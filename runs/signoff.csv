@@ -18,20 +18,20 @@ mcor,wire_length_um,2.73274e+06
 mcor_compact,bench_latency_cycles,6685
 mcor_compact,bench_tile_cycles,5856
 mcor_compact,bench_tile_cycles_worst,5956
-mcor_compact,cell_area_um2,586685
+mcor_compact,cell_area_um2,587063
 mcor_compact,core_area_um2,4.41006e+06
 mcor_compact,die_area_um2,4.49991e+06
 mcor_compact,die_aspect,1.30003
 mcor_compact,excepted_endpoints,1548
 mcor_compact,exceptions,28
-mcor_compact,hold_slack_ns,-0.00792
+mcor_compact,hold_slack_ns,0.038497
 mcor_compact,max_delays_ns,62.82
 mcor_compact,period_ns,12.82
-mcor_compact,power_mw,143.356
-mcor_compact,setup_slack_ns,0.398631
+mcor_compact,power_mw,143.523
+mcor_compact,setup_slack_ns,0.3989
 mcor_compact,synth_cells,43618
 mcor_compact,timed_endpoints,38317
-mcor_compact,wire_length_um,2.85818e+06
+mcor_compact,wire_length_um,2.85879e+06
 mcor_eco,bench_latency_cycles,6685
 mcor_eco,bench_tile_cycles,5856
 mcor_eco,bench_tile_cycles_worst,5956
