@@ -552,19 +552,36 @@ proc route_changes {dir {fresh_nets {}}} {
       # their wires. Once nets were routed on their own, the global router
       # routes only the nets named to it for the rest of the session, so
       # the buffered nets are named too.
+      #
+      # Clock nets are not named. Routed on its own, a clock net does not
+      # keep to the clock layers: clock_root_split_6_net, which took a diode
+      # here in signoff-14, came back on met1 (474 um) and met2 (1,131 um)
+      # where the route stage had it on met3 (571 um) and met4 (1,142 um),
+      # with or without the diode (trials compact-14); its sinks then read
+      # up to 0.14 ns later. A clock net with a new diode keeps the guides
+      # of its earlier route instead, and the detailed router joins the
+      # diode on them (compact-14: the net back on met3 and met4, the diode
+      # joined, no antenna net left).
+      set route_named 1
       if {[llength $fresh_nets] > 0} {
         set named [dict create]
         foreach buffer $buffers {
           foreach iterm [$buffer getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $named [$net getName]]} {
-              dict set named [$net getName] 1
-              grt::add_net_to_route $net
+            if {$net eq "NULL" || [$net isSpecial] || [dict exists $named [$net getName]]} continue
+            if {[$net getSigType] eq "CLOCK"} {
+              puts "eco: clock net [$net getName] keeps its guides"
+              continue
             }
+            dict set named [$net getName] 1
+            grt::add_net_to_route $net
           }
         }
+        set route_named [expr {[dict size $named] > 0}]
       }
-      global_route -congestion_iterations $congestion_iterations {*}[global_route_flags]
+      if {$route_named} {
+        global_route -congestion_iterations $congestion_iterations {*}[global_route_flags]
+      }
     }
     check_placement
     detailed_route_checked $dir/eco_drc.rpt
