@@ -497,10 +497,14 @@ found while the arrangement was first drawn, and D4 to D10 by that review.
        net again on met1 and met2 (up to 3.245 ns). The post-route stage now
        delays the early branches to within 0.5 ns of the latest sink:
        2.548 to 3.100 ns, 0.552 ns, in a trial on signoff-14's routed
-       database (compact-13). Open until a clean run passes
+       database (compact-13). The root net of signoff-14 left its layers
+       in the antenna round, whose route of a net on its own does not hold
+       a clock net to the clock layers; such a net now keeps its earlier
+       guides (compact-14). Clean run signoff-15: 2.548 to 3.101 ns,
+       0.553 ns, in both modes. Closed
      - compact-05, compact-06, compact-08, signoff-12, compact-09,
        compact-10, signoff-13, compact-12, signoff-14, compact-13,
-       ``make compact-check-clock-tree``
+       compact-14, signoff-15, ``make compact-check-clock-tree``
    * - D12
      - The lane band is the derivative's densest region, and the global
        router took scan enable nets of its upper half over the sign row:
@@ -518,9 +522,10 @@ found while the arrangement was first drawn, and D4 to D10 by that review.
        and capacitance misses of its own extraction (compact-12: 14 to 1 on
        signoff-13's database). signoff-14: two pins, both on the root net
        that its post-route stage routed again on met1 and met2 (1.001 ns);
-       none in the trial compact-13. Open until a clean run passes
+       none in the trial compact-13. Clean run signoff-15: no pin over the
+       limit. Closed
      - compact-09, compact-10, signoff-13, compact-12, signoff-14,
-       compact-13 (sign-off ``electrical``)
+       compact-13, signoff-15 (sign-off ``electrical``)
    * - D13
      - After routing, a buffer in front of one gate of a net over the
        antenna rule routes the whole net again, and the 42-gate scan
@@ -555,10 +560,16 @@ found while the arrangement was first drawn, and D4 to D10 by that review.
        stage detoured still gives its load 1.044 ns. With the root nets
        routed first (compact-12) signoff-14's route stage left no root net
        over the limit; its post-route stage routed ``clock_root_split_6_net``
-       again on met1 and met2, whose load then read 1.001 ns. Why the router
-       used those layers for a clock net was not read. Open
-     - compact-10, signoff-13, compact-12, signoff-14 (sign-off
-       ``electrical``)
+       again on met1 and met2, whose load then read 1.001 ns. The antenna
+       round had routed that net on its own after giving it a diode, and
+       that route does not hold a clock net to the clock layers; a clock
+       net with a new diode now keeps its earlier guides (compact-14: the
+       net stayed on met3 and met4). Clean run signoff-15: no root net
+       over the limit. Closed; that the router can still take a clock net
+       off its layers in the post-route stage's other routes stays in the
+       README's open list
+     - compact-10, signoff-13, compact-12, signoff-14, compact-14,
+       signoff-15 (sign-off ``electrical``)
    * - D16
      - The post-route stage and the clock trim repair hold to zero at the
        slow and fast corners, and their routing moves paths by a few
@@ -568,6 +579,6 @@ found while the arrangement was first drawn, and D4 to D10 by that review.
      - minor
      - The derivative's post-route repair keeps 30 ps
        (``post_route_hold_margin``): +0.038 ns at ff and +0.094 ns at tt in
-       a trial on signoff-14's routed database. Open until a clean run
-       passes
-     - signoff-14, compact-13 (sign-off ``slack``)
+       a trial on signoff-14's routed database, and the same in the clean
+       run signoff-15. Closed
+     - signoff-14, compact-13, signoff-15 (sign-off ``slack``)

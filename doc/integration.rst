@@ -374,20 +374,18 @@ Compact derivative
 
 ``mcor_compact`` is the same design (the frozen RTL, constraints and
 ports) placed and routed again on the updated kit in a smaller outline. It
-is not signed off: its latest clean run (signoff-14) misses the clock
-insertion limit by 45 ps and the skew limit by 234 ps, hold by 7.9 ps on one
-scan path at tt, and the slew limit on 2 pins (the README's open list). ``make handoff-compact`` builds its folder,
+is signed off from release 1.2 (run signoff-15: SIGNOFF PASS and every own
+check on one clean build). ``make handoff-compact`` builds its folder,
 ``build/handoff/mcor_compact/``, with the same file names as the other two
 levels (GDS, LEF, Liberty for each corner and mode, netlist, SPEF for each
-corner, SDC by mode, manifest); signoff-14 built it from that run's
-database, so treat it as the floorplan and views to plan with, not as a
-signed-off block. The pin figures were read from the derivative's power
-grid database with ``scripts/pin_table.tcl`` (run compact-04's floorplan);
-compact-09's hand-off LEF has the same ``clk_core`` and ``clk_fab`` pins,
-and its sign-off counted 66 ``VPWR`` and 68 ``VGND`` pin shapes on met5;
-the floorplan stage and its inputs did not change after compact-09, and
-signoff-13's and signoff-14's floorplan checks passed (166 items); the
-LEF was not read again.
+corner, SDC by mode, manifest); signoff-15 built it from that run's
+database and its hand-off check passed. The pin figures were read from the
+derivative's power grid database with ``scripts/pin_table.tcl`` (run
+compact-04's floorplan); compact-09's hand-off LEF has the same
+``clk_core`` and ``clk_fab`` pins, and its sign-off counted 66 ``VPWR`` and
+68 ``VGND`` pin shapes on met5; the floorplan stage and its inputs did not
+change after compact-09, and the floorplan checks of signoff-13 to
+signoff-15 passed (166 items); the LEF was not read again.
 
 The die is 2,418.68 x 1,860.48 um (4,499,906 um2), with the core inset as in
 ``mcor`` (10.12 um west and east, 10.88 um south and north).
@@ -452,7 +450,7 @@ What differs from ``mcor``:
   on, so its timing models and SPEF are to be read with the updated kit's
   rules, as for the updated block.
 
-Clock insertion of the routed derivative (signoff-14, on the kit update's
+Clock insertion of the routed derivative (signoff-15, on the kit update's
 scaled rules, ``func``; ``shift`` reads the same tree):
 
 .. list-table::
@@ -462,20 +460,16 @@ scaled rules, ``func``; ``shift`` reads the same tree):
      - clk_core registers
      - clk_core SRAM clock pins
    * - ss_100C_1v60
-     - 2.411 to 3.245 ns
-     - 2.546 to 2.891 ns
+     - 2.548 to 3.101 ns
+     - 2.611 to 2.891 ns
    * - tt_025C_1v80
-     - 1.341 to 1.831 ns
-     - 1.441 to 1.627 ns
+     - 1.438 to 1.723 ns
+     - 1.482 to 1.643 ns
    * - ff_n40C_1v95
-     - 0.885 to 1.168 ns
-     - 0.948 to 1.068 ns
+     - 0.934 to 1.122 ns
+     - 0.985 to 1.078 ns
 
-The latest registers (``u_parser.g_sign_pair`` behind ``clock_branch_62``,
-on a root net that the post-route stage routed again on met1 and met2) are
-45 ps over the 3.2 ns limit at the slow corner, and the spread is 0.834 ns.
-In trials of the last stages at 55a512d on the same routed database the
-slow corner read 2.548 to 3.101 ns (compact-13); those figures are not from
-a clean run. A parent that balances
+The latest registers are 99 ps under the 3.2 ns limit at the slow corner,
+and the spread is 0.553 ns. A parent that balances
 its own clock against the block's should take these figures, not those of
 ``mcor`` (2.21 to 2.63 ns).

@@ -1333,10 +1333,21 @@ brings them in, 50 ps under the latest sink. On signoff-14's routed
 database that took 45 delay cells and gave 2.548 to 3.100 ns, 0.552 ns of
 skew, in the own clock check (compact-13). In signoff-14 itself, without
 it, the post-route stage routed one root net again on met1 and met2
-(``clock_root_split_6_net``), whose sinks then read up to 3.245 ns; the
-trial's stage left the root nets as they were. The derivative's insertion
-margin is thus about 0.1 ns, and a root net routed again on the lower
-layers takes it; this is listed as a weakness.
+(``clock_root_split_6_net``), whose sinks then read up to 3.245 ns. That
+net had broken the antenna rule after the stage's first detailed route and
+taken a diode, and the antenna round then routed it with a global route of
+its own, which does not hold a clock net to the clock layers: routed on its
+own, with or without the diode, the same net came back on met1 and met2
+(compact-14). A clock net that takes a diode there now keeps the guides of
+its earlier route, on which the detailed router joins the diode; on
+signoff-14's routed database the net then stayed on met3 and met4 and the
+stage ended at 2.411 to 3.102 ns without the skew window, and at 2.549 to
+3.101 ns with it (compact-14, d931528). The clean run signoff-15 (aad694d,
+before that change) read 2.548 to 3.101 ns, 0.553 ns of skew, in both
+modes. The derivative's insertion margin is about 0.1 ns and its skew
+margin about 50 ps; the incremental route of the post-route stage can
+also put part of a clock net on met2 (274 um in compact-14), which is
+listed as a weakness.
 
 ``clk_fab`` has no balance of its own: its 512 word registers behind the
 ``u_ingest`` gates arrive about 0.8 ns after its free registers, and the
@@ -1379,7 +1390,7 @@ there, with the post-route stage's 10% margin: on signoff-13's post-route
 database that left one of the 14 pins, the clock pin that the detoured root
 net drives, which the resizer does not repair (compact-12). In signoff-14
 two pins stay over the limit, both on the root net that its post-route
-stage routed again on met1 and met2 (above).
+stage routed again on met1 and met2 (above); in signoff-15 none.
 
 The post-route stage and the clock trim repair hold at the slow and fast
 corners. With no margin, signoff-14's derivative missed hold by 7.9 ps at
@@ -1387,7 +1398,7 @@ tt, which the flow does not time, and 0.9 ps at ff on one scan path whose
 capture clock came late behind that root net; the derivative's post-route
 repair keeps 30 ps (``post_route_hold_margin``, 0 for ``mcor``), for 47
 hold buffers instead of 27 in a trial on signoff-14's routed database
-(compact-13).
+(compact-13). signoff-15 read +0.038 ns at ff and +0.094 ns at tt.
 
 Checks
 ~~~~~~

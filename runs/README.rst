@@ -535,6 +535,26 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      - 0 violations (detailed route), 0 antenna nets
      -
+   * - signoff-15
+     - 2026-12-27
+     - aad694d (``make signoff``), 4018994 (configuration and record of the derivative's record run and the release runs)
+     - clean ``make signoff`` of the three levels: frozen SIGNOFF PASS with every own check; updated SIGNOFF PASS with every own check (ECO closed in round 2 at +0.062 ns, as in signoff-12 to signoff-14); compact: every own check passed, ``make signoff``'s sign-off FAIL only on aad694d's stale pending rows, SIGNOFF PASS (29) with 4018994's configuration on the same build; ``--release`` PASS on all three (30, 31, 30 checks): release 1.2
+     - 0.174 (frozen), 0.399 (compact)
+     - 0.00
+     - 0.029 (frozen), 0.038 (compact)
+     - 0
+     - 0 (DRC and LVS clean, three levels)
+     - 587,063 um2 cell area (compact)
+   * - compact-14
+     - 2026-12-27
+     - c2e305a and d931528 (trials on signoff-14's routed derivative)
+     - cause of signoff-14's root net on met1 and met2 read (the antenna round's route of a clock net on its own); post-route stage with the fix: 2.411 to 3.102 ns at c2e305a's settings; at d931528's, final stage, own clock check 2.549 to 3.101 ns, 0.553 ns, and 19 sign-off checks pass
+     - 0.399
+     - 0.00
+     - 0.038
+     - 0
+     - 0 violations (detailed route), 0 antenna nets; DRC and LVS clean (d931528)
+     -
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build
@@ -570,3 +590,11 @@ Releases
      - the compact derivative is not signed off (compact-09; its clean run
        signoff-13 at 59a9916 still misses its clock limits and 14 slew
        pins, ``signoff/pending``)
+   * - 1.2
+     - 4018994
+     - signoff-15
+     - frozen block, updated block and compact derivative (``--release`` 30, 31 and 30 checks)
+     - the first release of the compact derivative; ``make signoff`` ran at
+       aad694d, and 4018994 takes the derivative's stale pending rows out,
+       with which its sign-off in ``make signoff`` failed, and commits its
+       recorded figures; no build input differs
