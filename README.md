@@ -81,9 +81,9 @@ SRAM input nets routed again by the post-route stage and held by the own
 SRAM pin check, clock-pin slew left to the sign-off command); the compact
 derivative's clock insertion and skew, slew pins and hold (signoff-15);
 CI, which also places the compact derivative and holds it to its
-floorplan check and `signoff run --early` (it passed at b7e7030 in 37
-minutes, against an aim of 20; not run on the later commits before they
-landed).
+floorplan check and `signoff run --early` (`.ci/run` with an empty
+`HOME` passed at a9d579c in 33 minutes, alone on the machine, against an
+aim of 20; later commits change only this README).
 
 Open:
 
