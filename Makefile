@@ -24,6 +24,7 @@ OUTLINE_FIXED := flow/outline_compact.tcl
 LEVEL_BACKEND_INPUTS := flow/settings_backend_compact.tcl
 SRAM_PIN_LIMITS := --max-slew 1.0 --max-load 27.56
 SIGNOFF_CONFIG := signoff/mcor_compact.toml
+DETAIL_INPUT := $(B)/place/spares.odb
 else ifeq ($(LEVEL),mcor)
 B ?= build
 LEVEL_INPUTS :=
@@ -31,6 +32,7 @@ LEVEL_BACKEND_INPUTS :=
 OUTLINE_FIXED := $(wildcard flow/outline_fixed.tcl)
 SRAM_PIN_LIMITS :=
 SIGNOFF_CONFIG := signoff/mcor.toml
+DETAIL_INPUT := $(B)/place/repaired.odb
 else
 $(error unknown LEVEL $(LEVEL))
 endif
@@ -83,7 +85,8 @@ $(eval $(call stamp,scan,$(B)/pdn/pdn.odb flow/scan.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,taps,$(B)/scan/scan.odb flow/taps.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,global,$(B)/taps/taps.odb flow/place_global.tcl constraints/func.sdc $(FLOW_COMMON)))
 $(eval $(call stamp,repair,$(B)/place/global.odb flow/place_repair.tcl constraints/func.sdc $(FLOW_COMMON)))
-$(eval $(call stamp,detail,$(B)/place/repaired.odb flow/place_detail.tcl constraints/func.sdc $(FLOW_COMMON)))
+$(eval $(call stamp,spares,$(B)/place/repaired.odb flow/spares.tcl flow/spare_areas.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,detail,$(DETAIL_INPUT) flow/place_detail.tcl constraints/func.sdc $(FLOW_COMMON)))
 $(eval $(call stamp,report,$(B)/place/final.odb flow/report.tcl flow/layout_image.py constraints/func.sdc $(FLOW_COMMON)))
 
 # SRAM views for the tools
@@ -128,6 +131,11 @@ $(B)/place/global.odb: $(B)/stamps/global.sha
 
 $(B)/place/repaired.odb: $(B)/stamps/repair.sha
 	$(OPENROAD) flow/place_repair.tcl 2>&1 | tee $(B)/place/repair.log | grep -E "RSZ-|^worst|^tns|^checkpoint|Error|ERROR"
+
+# Spare cell clusters of a level that has them, after repair and before
+# legalization
+$(B)/place/spares.odb: $(B)/stamps/spares.sha
+	$(OPENROAD) flow/spares.tcl 2>&1 | tee $(B)/place/spares.log | grep -E "^spares: [0-9]|^checkpoint|Error|ERROR"
 
 $(B)/place/final.odb: $(B)/stamps/detail.sha
 	$(OPENROAD) flow/place_detail.tcl 2>&1 | tee $(B)/place/detail.log | grep -E "DPL-|^checkpoint|Error|ERROR"

@@ -3,7 +3,11 @@
 source flow/load.tcl
 set out $build_dir/place/final.odb
 
-load_stage $build_dir/place/repaired.odb
+set input $build_dir/place/repaired.odb
+if {$spare_cells} {
+  set input $build_dir/place/spares.odb
+}
+load_stage $input
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 unset_case_analysis [get_ports $scan_enable_port]

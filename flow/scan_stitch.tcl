@@ -63,9 +63,16 @@ proc trace_to_port {iterm} {
 set flops {}
 set errors 0
 set domains [dict create]
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm Q] eq "NULL"} continue
+
+  # Leave the spare flops out: they are tied off and carry no function
+  if {[string match $spare_prefix* [$inst getName]]} {
+    incr spares
+    continue
+  }
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL"} {
     puts "scan_stitch: error [$inst getName] ([$master getName]) has no rising-edge clock pin"
@@ -88,6 +95,7 @@ foreach inst [$block getInsts] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   dict lappend domains $source [list $inst $x $y]
 }
+puts "scan_stitch: $spares spare flops left out"
 foreach source {clk_fab clk_core} {
   puts "scan_stitch: $source has [llength [dict get $domains $source]] scan flops"
 }

@@ -130,6 +130,11 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 
+# Spare cells: none in the released block. Spare instances take this
+# prefix wherever a level has them.
+set spare_cells 0
+set spare_prefix spare
+
 # Placement
 set place_density 0.55
 set place_timing_overflows {}

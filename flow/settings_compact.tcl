@@ -36,3 +36,27 @@ set fine_channel 230.0
 # adder that drives it (compact-04); with these passes placement repair
 # ended at +0.10 ns (compact-07).
 set place_timing_overflows {64 29}
+
+# Spare cells. A cluster of the updated kit's cells stands on a grid over
+# the west column, the lane band and the fine channel, and beside the
+# control logic that a change of function is most likely to touch. The
+# pitch keeps every logic cell within about 165 um of a cluster, well inside
+# the 250 um reach that the floorplan check holds.
+set spare_cells 1
+set spare_cluster {
+  sdfrtp_1 2 nand2_2 2 nor2_2 2 inv_2 2 xor2_1 1 xnor2_1 1 mux2_2 1
+  a21oi_2 1 o21ai_2 1 and2_2 1 buf_4 1 diode_2 1 clkbuf_4 1 conb_1 1
+}
+set spare_pitch 200.0
+set spare_reach 250.0
+set spare_half_width 15.0
+set spare_half_height 5.0
+set spare_target_offset 30.0
+set spare_targets {
+  result 4 {u_result.queue* u_result.session* u_result.word_index* u_result.m_res_t*}
+  sequencer 2 {u_sequencer.*valid* u_sequencer.*start* u_sequencer.*count* u_sequencer.*ended*
+    u_sequencer.*done* u_sequencer.peak_* u_sequencer.*slot* u_sequencer.*reading* u_sequencer.gray_owned}
+  select 2 {u_select.state* u_select.pass* u_select.count_q* u_select.status* u_select.winner_valid}
+  parser 2 {u_parser.in_packet u_parser.packet_* u_parser.payload_count* u_parser.error_*
+    u_parser.loading u_parser.*_valid}
+}
