@@ -142,7 +142,7 @@ foreach site $sites {
       continue
     }
     foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+      if {[$iterm getSigType] ni {SIGNAL CLOCK} || ![$iterm isInputSignal]} continue
       if {[[$iterm getMTerm] getName] eq "RESET_B"} {
         $iterm connect $high
       } else {
