@@ -25,6 +25,7 @@ LEVEL_BACKEND_INPUTS := flow/settings_backend_compact.tcl
 SRAM_PIN_LIMITS := --max-slew 1.0 --max-load 27.56
 SIGNOFF_CONFIG := signoff/mcor_compact.toml
 DETAIL_INPUT := $(B)/place/spares.odb
+SPARE_FACTS := $(B)/place/spares.json
 else ifeq ($(LEVEL),mcor)
 B ?= build
 LEVEL_INPUTS :=
@@ -33,6 +34,7 @@ OUTLINE_FIXED := $(wildcard flow/outline_fixed.tcl)
 SRAM_PIN_LIMITS :=
 SIGNOFF_CONFIG := signoff/mcor.toml
 DETAIL_INPUT := $(B)/place/repaired.odb
+SPARE_FACTS :=
 else
 $(error unknown LEVEL $(LEVEL))
 endif
@@ -156,10 +158,14 @@ $(B)/place/check_%.log: $(B)/place/global.odb flow/check_flow.tcl constraints/%.
 	@mv $@.new $@
 
 # Floorplan and scan targets
-check-floorplan: $(B)/place/floorplan.json
-	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) $(B)/place/floorplan.json
+check-floorplan: $(B)/place/floorplan.json $(SPARE_FACTS)
+	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) $(B)/place/floorplan.json $(addprefix --spares ,$(SPARE_FACTS))
 $(B)/place/floorplan.json: $(B)/place/global.odb flow/floorplan_report.tcl $(FLOW_COMMON)
 	$(OPENROAD) flow/floorplan_report.tcl 2>&1 | tee $(B)/place/floorplan_report.log | grep -E "^floorplan_report|Error|ERROR"
+
+# Spare cells as detailed placement left them
+$(B)/place/spares.json: $(B)/place/final.odb flow/spare_report.tcl flow/spare_areas.tcl $(FLOW_COMMON)
+	$(OPENROAD) flow/spare_report.tcl 2>&1 | tee $(B)/place/spare_report.log | grep -E "^spare_report|Error|ERROR"
 
 check-floorplan-selftest:
 	@for case in tests/cases/floorplan/*.json; do \

@@ -14,8 +14,9 @@ ASPECT_TOLERANCE = 0.01
 # Outline by level. The released block's starting utilization is fixed, and
 # the compact derivative's follows from its die area limit.
 LEVELS = {
-    "mcor": {"utilization": 0.45, "max_die_area": None, "die_aspect": None, "pocket": False},
-    "mcor_compact": {"utilization": 0.626, "max_die_area": 4500000.0, "die_aspect": (1.28, 1.32), "pocket": True},
+    "mcor": {"utilization": 0.45, "max_die_area": None, "die_aspect": None, "pocket": False, "spare_clusters": 0},
+    "mcor_compact": {"utilization": 0.626, "max_die_area": 4500000.0, "die_aspect": (1.28, 1.32), "pocket": True,
+                     "spare_clusters": 43},
 }
 MACRO_SPACING = 60.0
 EDGE_SPACING = 60.0
@@ -26,6 +27,11 @@ SUPPLY_LAYERS = {"met4", "met5"}
 SUPPLY_PIN_LAYER = "met5"
 SUPPLY_PIN_SIDES = {"west", "east"}
 CHAINS = 8
+
+# Spare clusters: reach from any logic cell, and distance to the control
+# logic that each group of clusters stands beside
+SPARE_REACH = 250.0
+SPARE_TARGET_DISTANCE = 100.0
 
 # Pin sides by port prefix
 PIN_SIDES = [
@@ -216,10 +222,112 @@ def check_scan(check, facts):
                      f"{chain['length']} flops on {chain['clocks']}")
 
 
+def inside(point, box):
+    return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+
+
+def check_spares(check, spares, level):
+    """Spare clusters: count, contents, ties, places and reach."""
+    wanted = level["spare_clusters"]
+    if spares is None:
+        check.expect("spare report", wanted == 0, "no spare report" + (" for a level with spares" if wanted else ""))
+        return
+    check.expect("spare reach setting", spares["settings"]["reach"] <= SPARE_REACH,
+                 f"{spares['settings']['reach']} um against {SPARE_REACH}")
+
+    # Clusters by name prefix, each with the cluster's cells
+    clusters = {}
+    for cell in spares["spares"]:
+        clusters.setdefault(cell["name"].split("_")[0], []).append(cell)
+    check.expect("spare clusters", len(clusters) == wanted, f"{len(clusters)} clusters, planned {wanted}")
+    table = spares["settings"]["cluster"]
+    incomplete = []
+    for name, cells in sorted(clusters.items()):
+        counts = {}
+        for cell in cells:
+            counts[cell["master"]] = counts.get(cell["master"], 0) + 1
+        if counts != table:
+            incomplete.append(name)
+    check.expect("spare cluster contents", not incomplete,
+                 f"{len(clusters) - len(incomplete)} of {len(clusters)} clusters hold the planned cells"
+                 + (f", not {incomplete[:5]}" if incomplete else ""))
+
+    # Ties: every input on its cluster's tie nets, every output open. A flop
+    # on a clock or scan net would show here as a foreign net.
+    loose = []
+    for name, cells in sorted(clusters.items()):
+        ties = {f"{name}_low", f"{name}_high"}
+        for cell in cells:
+            for pin, direction, net in cell["pins"]:
+                tied = net in ties if direction == "input" else (net == "" or net in ties and "conb" in cell["master"])
+                if not tied:
+                    loose.append(f"{cell['name']}/{pin} on '{net}'")
+    check.expect("spare ties", not loose, f"{len(loose)} pins off their cluster's ties" +
+                 (f": {loose[:4]}" if loose else ", inputs tied and outputs open"))
+    wrong_flag = [cell["name"] for cell in spares["spares"]
+                  if cell["dont_touch"] != ("sdf" not in cell["master"])]
+    check.expect("spare dont_touch", not wrong_flag,
+                 f"gates dont_touch and flops free" + (f", not {wrong_flag[:4]}" if wrong_flag else ""))
+
+    # Places: no spare cell over a keep-out, the pocket or a pin strip
+    blocked = []
+    for cell in spares["spares"]:
+        box = cell["bbox"][0]
+        for kind in ("keepouts", "pocket", "strips"):
+            if any(overlaps(box, other) for other in spares[kind]):
+                blocked.append(f"{cell['name']} in {kind}")
+    check.expect("spare places", not blocked, f"{len(blocked)} spare cells over keep-outs, the pocket or pin strips" +
+                 (f": {blocked[:4]}" if blocked else ""))
+    check.expect("pocket box", len(spares["pocket"]) == 1, f"{len(spares['pocket'])} pocket blockages found")
+
+    # Reach: Manhattan distance from each logic cell to the nearest cluster
+    # centre, within the logic areas and outside the pin strips. Cells in the
+    # strips and outside the areas are reported, not judged.
+    centres = []
+    for name, cells in sorted(clusters.items()):
+        xs = [(c["bbox"][0][0] + c["bbox"][0][2]) / 2 for c in cells]
+        ys = [(c["bbox"][0][1] + c["bbox"][0][3]) / 2 for c in cells]
+        centres.append((name, sum(xs) / len(xs), sum(ys) / len(ys)))
+    if not centres:
+        return
+    worst = {"logic": (0.0, None), "strips": (0.0, None), "elsewhere": (0.0, None)}
+    judged = 0
+    for point in spares["logic_cells"]:
+        nearest = min(abs(point[0] - x) + abs(point[1] - y) for _, x, y in centres)
+        if any(inside(point, box) for box in spares["strips"]):
+            kind = "strips"
+        elif any(inside(point, area[0]) for area in spares["areas"].values()) and \
+                not any(inside(point, box) for box in spares["keepouts"]):
+            kind = "logic"
+            judged += 1
+        else:
+            kind = "elsewhere"
+        if nearest > worst[kind][0]:
+            worst[kind] = (nearest, point)
+    distance, point = worst["logic"]
+    check.expect("spare reach", judged > 0 and distance <= SPARE_REACH,
+                 f"{judged} logic cell sites, farthest {distance:.0f} um from a cluster at {point}")
+    for kind in ("strips", "elsewhere"):
+        distance, point = worst[kind]
+        print(f"note spare reach in {kind}: farthest {distance:.0f} um from a cluster at {point} (not judged)")
+
+    # Beside the control logic
+    for target in spares["targets"]:
+        if target["centre"] is None:
+            check.expect(f"spares beside {target['group']}", False, "no control register found")
+            continue
+        cx, cy = target["centre"]
+        near = [name for name, x, y in centres if abs(x - cx) + abs(y - cy) <= SPARE_TARGET_DISTANCE]
+        check.expect(f"spares beside {target['group']}", len(near) >= target["clusters"],
+                     f"{len(near)} clusters within {SPARE_TARGET_DISTANCE:.0f} um of {target['registers']} "
+                     f"control registers, at least {target['clusters']}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("facts", help="JSON written by flow/floorplan_report.tcl")
     parser.add_argument("--level", choices=sorted(LEVELS), default="mcor", help="level whose outline is planned")
+    parser.add_argument("--spares", help="JSON written by flow/spare_report.tcl")
     parser.add_argument("-v", "--verbose", action="store_true", help="print passed checks too")
     arguments = parser.parse_args()
     with open(arguments.facts) as handle:
@@ -236,6 +344,13 @@ def main():
         else:
             part(check, facts)
         print(f"check_floorplan: {part.__name__[6:]}, {check.passes + check.failures - before} checks")
+    spares = facts.get("spare_facts")
+    if arguments.spares:
+        with open(arguments.spares) as handle:
+            spares = json.load(handle)
+    before = check.passes + check.failures
+    check_spares(check, spares, level)
+    print(f"check_floorplan: spares, {check.passes + check.failures - before} checks")
     print(f"check_floorplan: {check.passes} passed, {check.failures} failed")
     sys.exit(1 if check.failures else 0)
 
