@@ -582,3 +582,91 @@ found while the arrangement was first drawn, and D4 to D10 by that review.
        a trial on signoff-14's routed database, and the same in the clean
        run signoff-15. Closed
      - signoff-14, compact-13, signoff-15 (sign-off ``slack``)
+
+Spare cells and metal-only ECO
+------------------------------
+
+The plan's section on spare cells and the metal-only ECO was reviewed by
+reading it against the requirements, the derivative's floorplan and its
+scan and clock figures, and working the header and record words, the scan
+chains, the clock leaf and the cluster budget through it. Its cluster
+figures were recomputed and hold (a cluster is 18 cells and 170.2 um2 with
+the clock buffer).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A READBACK cannot return the number that its MATCH carried. The
+       MATCH of tag 0x05 carries 3 in record word 0, but a READBACK pushes
+       its own header and then record words 1 to 16, so word 0 is never
+       read, and returning it would change the packet's length
+     - serious
+     - The number belongs to the port. Record word 0 keeps bits 15:12 at
+       zero, and one gating point on the word pushed into the output queue
+       covers all three headers, so a READBACK's header carries its own
+       number
+     - the patched bench's READBACK runs (``test=readback`` and every run
+       with READBACK packets) on ``mcor_compact_eco``
+   * - E2
+     - All four new flops on the nearest chain unbalance the chains: the
+       core chains hold 1,127 and 1,128 flops, four on one make 1,132, and
+       the nearest chain can be chain 0 on ``clk_fab``
+     - serious
+     - One flop into each of the four shortest ``clk_core`` chains, at a
+       link near the result unit, so the core chains stay within one flop
+       of each other
+     - the scan shift check of ``mcor_compact_eco`` with its new order, and
+       the floorplan check's chain clock rule
+   * - E3
+     - Tied spare flops stop the scan stitch: it takes every instance with
+       SCD and Q, traces the spare flop's CLK and SCE to a tie cell and
+       stops on two errors a flop
+     - serious
+     - The stitch leaves spare flops out by their name prefix
+     - the derivative's rebuild through the scan stitch (compact-15: 86
+       spare flops left out, chains of 1,127 and 1,128 flops)
+   * - E4
+     - Four new sinks move a leaf by tens of picoseconds: 9.4 fF of clock
+       pins and about 15 fF of wire on a ``clkbuf_8`` leaf move its sinks
+       by about +47 ps at ss and its slew at typical from 132 to about
+       173 ps, against 47 ps of skew margin and the 150 ps clock pin slew
+       limit, and a metal-only ECO cannot resize the driver
+     - serious
+     - A ``clkbuf_4`` in every cluster. The ECO takes a leaf whose figures
+       leave room, or gives the flops the spare clock buffer on a branch
+       net, and writes the predicted shift before the edit and the
+       measured one after it
+     - the clock tree check and sign-off of ``mcor_compact_eco``
+   * - E5
+     - 86 spare flops are on no chain and carry no function, against the
+       rules that every cell serves the function and that scan is full
+     - minor
+     - No change. Spare cells are the back end's ECO resource, placed like
+       fill, taps and antenna diodes. The specification counts them apart
+       from the design's cells and flops, full scan covers every flop that
+       carries function, and a spare flop that takes function joins a chain
+     - the specification's spare cell counts, the floorplan check's tie
+       rule, the scan shift check of both levels
+   * - E6
+     - The 250 um reach cannot hold in the strips in front of the macro
+       pins (the 61 um strip north of the sign row, the 60 um strip south
+       of the lower fine row), where pin buffers stand and no cluster may go
+     - minor
+     - The reach rule covers the logic areas outside the pin strips, and
+       the check reports the farthest cell in the strips
+     - the floorplan check (reach, and its note on the strips)
+   * - E7
+     - With the sequence number only in a patch, the interface description
+       would be wrong for every released level
+     - minor
+     - The interface description and the specification give bits 15:12 as
+       a feature of ``mcor_compact_eco`` alone, and ``eco/`` holds the RTL,
+       model and bench changes
+     - the interface description's result header table

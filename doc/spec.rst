@@ -1400,14 +1400,119 @@ repair keeps 30 ps (``post_route_hold_margin``, 0 for ``mcor``), for 47
 hold buffers instead of 27 in a trial on signoff-14's routed database
 (compact-13). signoff-15 read +0.038 ns at ff and +0.094 ns at tt.
 
+Spare cells
+~~~~~~~~~~~
+
+The derivative's base carries spare cells, so that a change of function
+found after the base masks are made can be carried in metal alone. They
+stand in clusters of the updated kit's cells, none of them banned:
+
+.. list-table:: Spare cluster
+   :header-rows: 1
+
+   * - Master
+     - Count
+     - Use
+   * - ``sdfrtp_1``
+     - 2
+     - scan flop with asynchronous reset, as the design's own
+   * - ``nand2_2``, ``nor2_2``, ``inv_2``
+     - 2 each
+     - random logic
+   * - ``xor2_1``, ``xnor2_1``, ``mux2_2``, ``a21oi_2``, ``o21ai_2``, ``and2_2``
+     - 1 each
+     - adders, selects, gating
+   * - ``buf_4``
+     - 1
+     - driver for a long ECO net
+   * - ``diode_2``
+     - 1
+     - antenna repair without a new base cell
+   * - ``clkbuf_4``
+     - 1
+     - leaf driver of its own for ECO flops
+   * - ``conb_1``
+     - 1
+     - the cluster's tie-offs
+
+A cluster is 18 cells and 170.2 um2. ``flow/spares.tcl`` inserts the
+clusters after placement repair, and detailed placement legalizes them with
+the rest. It derives the areas from the macro rows:
+
+.. list-table:: Spare areas (um, core coordinates of signoff-15's floorplan)
+   :header-rows: 1
+
+   * - Area
+     - Extent
+     - Clear part
+     - Grid
+   * - West column
+     - x 10.1 to 381.8, y 10.9 to 1,390.4
+     - x up to 321.8, y up to 1,330.4
+     - 2 columns x 7 rows
+   * - Lane band
+     - x 381.8 to 2,408.6, y 1,139.3 to 1,390.4
+     - y 1,199.3 to 1,330.4
+     - 11 x 1
+   * - Fine channel
+     - x 381.8 to 2,408.6, y 490.7 to 721.1
+     - y 550.7 to 661.1
+     - 11 x 1
+
+The clear part of an area leaves out a strip of the macro edge spacing
+(60 um) in front of every macro edge with signal pins, where the pin
+buffers stand, and no cluster may touch a macro's halo, a channel keep-out
+or the pocket east of S2. The grid divides each clear part at a pitch of at
+most 200 um (``spare_pitch``). First, clusters are set beside the control
+logic that a change of function is most likely to touch, around the
+centroid of its registers (``spare_targets``): four around the result
+unit's output queue, session and word index registers, 30 um from the
+centroid in each direction, and two beside each of the sequencer, select
+and parser control registers. A grid site within 100 um of one of these is
+left out. On signoff-15's floorplan this gives 10 control clusters and 33
+grid clusters:
+
+.. code-block:: text
+
+   clusters = 10 + (14 - 3) + 11 + 11 = 43
+   cells    = 43 x 18 = 774, of them 86 flops
+   area     = 43 x 170.2 = 7,317 um2, 1.6% of the 448,160 um2 of cells
+
+and the starting utilization (62.6%) is measured before the spare cells go
+in. Every input of a spare cell is tied to its cluster's ``conb_1``: data,
+scan data, scan enable and clock low, reset high (inactive). Every output
+is open. Spare gates are dont_touch, so that no repair resizes or removes
+them, and spare flops are not, because a dont_touch flop stops the clock
+tree builder. Spare instances are named ``spareNN_MASTER_K`` and their tie
+nets ``spareNN_low`` and ``spareNN_high``. The scan stitch leaves spare flops
+out by that prefix, so no spare flop is on a chain or a clock net.
+
+Spare cells are the back end's resource for an ECO, like fill, taps and
+antenna diodes, and they carry no function. The design's cells and its
+8,510 scan flops (618 on ``clk_fab``, 7,892 on ``clk_core``) are counted
+without them, and full scan covers every flop that carries function. A
+spare flop that takes function in an ECO joins a chain. The bench,
+equivalence and the derivative's limits see the same design as before the
+spare cells went in.
+
+The floorplan check holds the clusters on the detailed placement
+(``flow/spare_report.tcl``): 43 clusters, each with the cells of the table
+above; every input on its cluster's tie nets and every output open; gates
+dont_touch and flops free; no spare cell over a keep-out, the pocket or a
+pin strip; every logic cell of the three areas, outside the pin strips,
+within 250 um (Manhattan) of a cluster centre; and at least four clusters
+within 100 um of the result unit's control registers and two of each other
+group. Cells in the pin strips and outside the areas are reported with
+their farthest distance and not judged, since no cluster may stand there.
+
 Checks
 ~~~~~~
 
 The derivative's own checks are those of ``mcor`` that the sign-off command
 does not make, on its own database and the scaled rules: the floorplan check
 with its outline (``make compact-check-floorplan``: die area and ratio,
-62.6% utilization, keep-outs without flops, pin sides, macro orientations
-and layers), no banned instance (``compact-check-banned``), clock insertion
+62.6% utilization, keep-outs without flops, pin sides, macro orientations,
+layers and the spare clusters), no banned instance (``compact-check-banned``), clock insertion
 and skew at every flop and SRAM clock pin at the slow corner in both modes
 within 3.2 and 0.6 ns (``compact-check-clock-tree``), SRAM pins within 1.0 ns
 of input slew and 27.56 fF of load with each input's driver beside its macro
