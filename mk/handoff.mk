@@ -118,3 +118,27 @@ check-handoff-selftest:
 	    echo "selftest: $$name failed without '$$expected'"; exit 1; }; \
 	  echo "selftest: $$name fails on '$$expected' as it should"; \
 	done
+
+# Metal-only ECO of the compact derivative, from the ECO's routed database.
+# Its views are written on the derivative's settings, one session a mode and
+# corner, with the constraints of the flow.
+HANDOFF_COMPACT_ECO_INPUT := build/compact_eco/route
+HANDOFF_COMPACT_ECO_FILES := $(foreach file,final.odb final.gds $(foreach corner,$(HANDOFF_CORNERS),final_$(corner).spef), \
+  $(HANDOFF_COMPACT_ECO_INPUT)/$(file))
+HANDOFF_COMPACT_ECO_SCRIPTS = $(sort $(wildcard eco/*.patch flow/eco_compact*.tcl)) flow/final.tcl flow/views.tcl \
+  flow/settings_compact.tcl constraints/func.sdc constraints/shift.sdc
+build/views_compact_eco/views.done: $(HANDOFF_COMPACT_ECO_FILES) flow/views.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p build/views_compact_eco
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  echo "views: $$mode at $$corner, compact derivative after the metal-only ECO"; \
+	  MCOR_LEVEL=mcor_compact BUILD_DIR=build/compact VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	    VIEW_INPUT=$(HANDOFF_COMPACT_ECO_INPUT) VIEW_OUTPUT=build/views_compact_eco \
+	    THREADS=$(COMPACT_BACKEND_THREADS) $(OPENROAD) flow/views.tcl > build/views_compact_eco/$${mode}_$${corner}.log 2>&1 \
+	    || { tail -20 build/views_compact_eco/$${mode}_$${corner}.log; exit 1; }; \
+	done; done
+	@touch $@
+
+.PHONY: handoff-compact-eco
+handoff-compact-eco: build/handoff/mcor_compact_eco/MANIFEST
+build/handoff/mcor_compact_eco/MANIFEST: build/views_compact_eco/views.done $(HANDOFF_COMPACT_ECO_SCRIPTS) mk/handoff.mk
+	$(call handoff_folder,build/handoff/mcor_compact_eco,build/views_compact_eco,$(HANDOFF_COMPACT_ECO_INPUT),compact derivative after the metal-only ECO,$(HANDOFF_COMPACT_ECO_SCRIPTS))
