@@ -66,6 +66,7 @@ include mk/backend.mk
 include mk/kit_update.mk
 include mk/eco_kit.mk
 include mk/handoff.mk
+include mk/compact_eco.mk
 
 # Compact derivative: a target of the flow for it as compact-TARGET, after
 # the kit's SRAM views and the kit update's files. Its back end takes six
