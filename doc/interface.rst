@@ -154,6 +154,9 @@ name are 0.
      - status or error code
    * - 23:16
      - tag
+   * - 15:12
+     - packet sequence number, ``mcor_compact_eco`` only (0 in every other
+       level)
    * - 7:0
      - number of words after the header
 
@@ -268,6 +271,24 @@ Two words, one for every packet that is not well formed or cannot run.
      - SETUP
      - TILE with no committed CONFIG or no current template
 
+Packet sequence number
+~~~~~~~~~~~~~~~~~~~~~~
+
+This field exists in ``mcor_compact_eco`` alone. In every other level bits
+15:12 of a header are 0.
+
+Bits 15:12 of every MATCH, READBACK and ERROR header carry the number of
+result packets whose header entered the output queue since the core reset
+last ended, modulo 16. The first packet after a core reset carries 0, and
+each later packet carries one more than the packet before it on ``m_res_``,
+so you can find a lost or repeated packet from the number alone. A fab reset
+alone does not change the count.
+
+The number belongs to the port and not to the job. Record word 0 keeps bits
+15:12 at 0, and a READBACK, which returns record words 1 to 16, carries its
+own number in its header. A core reset that cuts a packet restarts the count
+as well, so the next header carries 0.
+
 Result records
 --------------
 
@@ -280,7 +301,7 @@ The result macro R holds eight records of 32 words, record ``s`` at words
    * - Word
      - Content
    * - 0 to 8
-     - the job's MATCH packet, as sent
+     - the job's MATCH packet, as sent, with bits 15:12 of word 0 at 0
    * - 9 to 16
      - survivor ``i = word - 9``: bit 31 valid, bits 29:24 ``y``, bits 21:16
        ``x``, bits 10:0 coarse score; zero beyond the survivors evaluated

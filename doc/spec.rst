@@ -487,6 +487,19 @@ then ERROR, then READBACK. The parser holds at most one ERROR and one READBACK
 that have not started to leave, and stops reading the stream while a second
 one would be needed.
 
+Packet sequence number
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ``mcor_compact_eco`` level numbers its result packets in bits 15:12 of
+every header, as the interface description gives it (Result packets, Packet
+sequence number). Every other level leaves these bits at 0.
+
+The result unit holds a 4-bit register, ``sequence_number``, which the core
+reset clears. It advances by one with every header word pushed into the
+output queue (word 0 of a MATCH or ERROR, or the READBACK header), and that
+word is queued with the register ORed into bits 15:12. The record write takes
+the MATCH words before this point, so record word 0 keeps the bits at 0.
+
 
 Buffers and job flow
 --------------------
@@ -1415,3 +1428,25 @@ of input slew and 27.56 fF of load with each input's driver beside its macro
 (``compact-check-scan-shift``) and the reset X check, with the self-tests of
 each. ``make signoff-compact`` builds the derivative to GDS, its views and
 hand-off folder, and runs the sign-off command and every own check.
+
+Sequence number ECO
+~~~~~~~~~~~~~~~~~~~
+
+``mcor_compact_eco`` is the derivative with the packet sequence number,
+carried as a metal-only ECO on its final database. The released RTL, model,
+testbench and cases stay as they are. ``eco/sequence_number.patch`` changes
+the result unit, the reference model and the testbench, and ``make
+compact-eco-source`` applies it to a copy in ``build/compact_eco/source/`` and
+writes ``build/compact_eco/design.json``, which names the copy. The change is
+four flops and about sixteen gates, which the layout ECO takes from the
+derivative's spare cells.
+
+The sign-off configuration ``signoff/mcor_compact_eco.toml`` includes the
+derivative's limits and names the patched design and the netlist synthesized
+from it. Its [frozen] table starts from the derivative's final database and
+keeps the base layers, ports, pins, pin order, outline and clock tree. The
+wires, vias and fill of li1, via4 and met5 are kept as well, because the
+command compares the layers that it lists. Only wires and vias on met1 to met4
+(mcon, via, via2 and via3) may therefore change. The four new flops, and a
+spare clock buffer if the layout ECO uses one, join the clock tree, so the
+layout ECO lists them under ``except``.
