@@ -1,11 +1,7 @@
 #!/usr/bin/env python3
 # Design description of mcor_compact_eco
 
-"""Generates the design description of the patched copy from design.json.
-
-RTL, bench and model paths are moved to the patched sources, and every other
-entry is kept. The output is generated and not committed.
-"""
+"""Generates the design description of the patched copy from design.json."""
 
 import argparse
 import json
@@ -26,8 +22,6 @@ def main():
     parser.add_argument("design", help="released design.json")
     parser.add_argument("source", help="folder of the patched rtl/, tb/ and model/")
     parser.add_argument("output")
-    parser.add_argument("--data", action="append", default=[], help="another bench case folder")
-    parser.add_argument("--plusargs", action="append", default=[], help="another bench run")
     arguments = parser.parse_args()
 
     with open(arguments.design) as handle:
@@ -40,10 +34,6 @@ def main():
     bench["files"] = [moved(path, arguments.source) for path in bench["files"]]
     bench["inc"] = [moved(path, arguments.source) for path in bench["inc"]]
     design["model"] = moved(design["model"], arguments.source)
-
-    # Add the bench's own runs
-    bench["data"] = bench["data"] + arguments.data
-    bench["plusargs"] = bench["plusargs"] + arguments.plusargs
 
     # Check that every named file is there
     named = design["files"] + design["inc"] + bench["files"] + bench["inc"] + bench["data"] + [design["model"]]
