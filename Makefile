@@ -44,7 +44,7 @@ SRAM_MASTERS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x51
 KIT_VIEWS := $(foreach master,$(SRAM_MASTERS),build/kit/$(master).lib build/kit/$(master).fast.lib build/kit/$(master).lef)
 SYNTH_VIEWS := $(foreach master,$(SRAM_MASTERS),build/kit/$(master).lib)
 
-.PHONY: reset-x-check formal formal-selftest own-checks signoff signoff-frozen signoff-eco all synth floorplan pdn scan taps place report ci ci-flow check-flow \
+.PHONY: reset-x-check formal formal-selftest own-checks signoff signoff-frozen signoff-eco all synth floorplan pdn scan taps place report ci ci-flow ci-level ci-function ci-mcor ci-compact check-flow \
   check-floorplan check-floorplan-selftest signoff-early clean FORCE
 
 all: place
@@ -164,16 +164,46 @@ check-floorplan-selftest:
 	  echo "selftest: $$case fails on '$$expected' as it should"; \
 	done
 
+# Cores of each sign-off run in CI
+CI_SIGNOFF_JOBS ?= 3
+
 signoff-early: $(B)/place/global.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(B)/place/global.odb --out $(B)/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/place/global.odb --out $(B)/signoff-early -j $(CI_SIGNOFF_JOBS)
 
 # Continuous integration through global placement
-ci-flow: check-floorplan-selftest check-flow check-floorplan signoff-early
+ci-flow: check-floorplan-selftest ci-level
+ci-level: check-flow check-floorplan signoff-early
 
-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
-	$(MAKE) ci-flow
-	$(MAKE) compact-check-flow compact-check-floorplan compact-signoff-early
+# CI runs the function checks and the flow of each level side by side, at
+# most three jobs at a time. OpenROAD takes THREADS cores and each sign-off
+# run CI_SIGNOFF_JOBS, so that CI stays within about ten cores. Each part
+# logs to build/ci/PART.log, which is printed when the part ends, and CI
+# fails at the end if any part failed. The SRAM views and the kit update's
+# files are made first, because both levels read them.
+CI_PARTS := function mcor compact
+ci: $(KIT_VIEWS) $(KIT_UPDATE_FILES)
+	@rm -rf build/ci
+	@mkdir -p build/ci
+	@echo "ci: $(CI_PARTS) side by side, logs in build/ci"
+	@$(MAKE) --no-print-directory -j3 $(addprefix ci-part-,$(CI_PARTS))
+	@echo "ci: every part passed"
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(CI_SIGNOFF_JOBS)
+ci-mcor: ci-flow
+ci-compact: compact-ci-level
+
+# Stamp each line of the part's log with the time, to show where CI spends it
+ci-part-%:
+	@echo "ci: $* started"
+	@start=$$(date +%s); result=passed; \
+	$(MAKE) --no-print-directory ci-$* 2>&1 | while IFS= read -r line; do printf '%(%T)T %s\n' -1 "$$line"; done \
+	  > build/ci/$*.log || result=failed; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "ci: $* $$result after $$((seconds / 60)) min $$((seconds % 60)) s, build/ci/$*.log:"; \
+	cat build/ci/$*.log; \
+	echo "ci: end of the $* log, $$result"; \
+	[ $$result = passed ]
 
 # Checks of our own that the sign-off command does not make
 reset-x-check:
