@@ -185,13 +185,18 @@ ci: $(KIT_VIEWS) $(KIT_UPDATE_FILES)
 	@rm -rf build/ci
 	@mkdir -p build/ci
 	@echo "ci: $(CI_PARTS) side by side, logs in build/ci"
-	@$(MAKE) --no-print-directory -j3 $(addprefix ci-part-,$(CI_PARTS))
+	@$(MAKE) --no-print-directory -j3 $(addprefix ci-part-,$(CI_PARTS)) || \
+	  { echo "ci: failed:" $$(cd build/ci && grep -l failed *.result | sed 's/\.result$$//'); exit 1; }
 	@echo "ci: every part passed"
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(CI_SIGNOFF_JOBS)
 ci-mcor: ci-flow
-ci-compact: compact-ci-level
+
+# The derivative's early run comes last, when the other parts have ended,
+# and takes six cores
+ci-compact:
+	@$(MAKE) --no-print-directory CI_SIGNOFF_JOBS=6 compact-ci-level
 
 # Stamp each line of the part's log with the time, to show where CI spends it
 ci-part-%:
@@ -200,6 +205,7 @@ ci-part-%:
 	$(MAKE) --no-print-directory ci-$* 2>&1 | while IFS= read -r line; do printf '%(%T)T %s\n' -1 "$$line"; done \
 	  > build/ci/$*.log || result=failed; \
 	seconds=$$(( $$(date +%s) - start )); \
+	echo $$result > build/ci/$*.result; \
 	echo "ci: $* $$result after $$((seconds / 60)) min $$((seconds % 60)) s, build/ci/$*.log:"; \
 	cat build/ci/$*.log; \
 	echo "ci: end of the $* log, $$result"; \
