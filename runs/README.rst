@@ -555,6 +555,16 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      - 0 violations (detailed route), 0 antenna nets; DRC and LVS clean (d931528)
      -
+   * - ci-01
+     - 2026-12-27
+     - 3b9e0db (before), e9724bc (after)
+     - ``.ci/run`` from fresh clones with an empty ``HOME``: 33:18 one part after the other, 23:56 with the function groups and both levels side by side; the compact derivative's global placement (21 to 23 minutes) sets the floor
+     -
+     -
+     -
+     -
+     -
+     -
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build
