@@ -206,6 +206,9 @@ ci: $(KIT_VIEWS) $(KIT_UPDATE_FILES)
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(CI_SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory compact-eco-source
+	signoff run signoff/mcor_compact_eco.toml --only design,bench,coverage,mutants --out build/signoff-ci-compact-eco \
+	  -j $(CI_SIGNOFF_JOBS)
 ci-mcor: ci-flow
 
 # The derivative's early run comes last, when the other parts have ended,
