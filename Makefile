@@ -65,6 +65,7 @@ include mk/scan.mk
 include mk/backend.mk
 include mk/kit_update.mk
 include mk/eco_kit.mk
+include mk/compact_eco_layout.mk
 include mk/handoff.mk
 
 # Compact derivative: a target of the flow for it as compact-TARGET, after

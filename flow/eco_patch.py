@@ -600,7 +600,9 @@ def reset_peers(netlist, registers, register):
                    if pin == "RESET_B" and register_name(name) != register)
     if not peers:
         fail(f"no register shares the reset of {register}")
-    return peers
+    unit = register.split(".")[0] + "."
+    own = [peer for peer in peers if peer.startswith(unit)]
+    return own or peers
 
 
 def tcl_list(items):

@@ -1,0 +1,129 @@
+# MCOR metal-only ECO of the compact derivative
+
+COMPACT_ECO_BASE ?= build/compact
+COMPACT_ECO_DIR := build/compact_eco
+COMPACT_ECO_SOURCE ?= $(COMPACT_ECO_DIR)/source
+COMPACT_ECO_RTL = $(sort $(wildcard $(COMPACT_ECO_SOURCE)/rtl/*.sv))
+COMPACT_ECO_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+COMPACT_ECO_RUN := MCOR_LEVEL=mcor_compact BUILD_DIR=build/compact THREADS=$(THREADS) $(OPENROAD)
+COMPACT_ECO_BASE_FILES := $(COMPACT_ECO_BASE)/route/final.odb $(COMPACT_ECO_BASE)/route/final.v \
+  $(foreach corner,slow typical fast,$(COMPACT_ECO_BASE)/route/final_$(corner).spef) \
+  $(COMPACT_ECO_BASE)/scan_stitch/chains.txt $(COMPACT_ECO_BASE)/scan_stitch/order.txt
+COMPACT_ECO_FLOW := flow/eco_compact.tcl flow/eco_round.tcl flow/settings.tcl flow/settings_compact.tcl \
+  flow/settings_backend.tcl flow/settings_backend_compact.tcl flow/load.tcl
+COMPACT_ECO_CORNERS := slow typical fast
+COMPACT_ECO_CLOCK_SETS := base base_estimate trial_estimate
+COMPACT_ECO_OUTPUTS := $(foreach file,final.odb final.v final_power.v final.gds final_slow.spef final_typical.spef final_fast.spef,$(COMPACT_ECO_DIR)/route/$(file))
+
+.PHONY: compact-eco compact-eco-synth compact-eco-patch compact-eco-patch-selftest compact-eco-check-clock-tree \
+  compact-eco-check-scan-shift
+
+compact-eco: $(COMPACT_ECO_OUTPUTS) $(COMPACT_ECO_DIR)/route/final_cells.txt $(COMPACT_ECO_DIR)/route/clock_shift.json
+
+# Synthesis of the changed RTL at the derivative's settings
+compact-eco-synth: $(COMPACT_ECO_DIR)/synth/mcor.v
+$(COMPACT_ECO_DIR)/synth/mcor.v: $(COMPACT_ECO_RTL) flow/synth.tcl flow/settings.tcl flow/settings_compact.tcl \
+  flow/cell_report.py $(SYNTH_VIEWS) $(KIT_UPDATE_FILES)
+	@[ -n "$(COMPACT_ECO_RTL)" ] || { echo "compact-eco: no RTL in $(COMPACT_ECO_SOURCE)/rtl, run make compact-eco-source"; exit 1; }
+	@mkdir -p $(@D)
+	MCOR_LEVEL=mcor_compact BUILD_DIR=$(COMPACT_ECO_DIR) RTL_FILES="$(COMPACT_ECO_RTL)" \
+	  yosys -c flow/synth.tcl -l $(@D)/synth.log > /dev/null
+	$(PYTHON) flow/cell_report.py $(@D)/stat.json mcor $(@D)/cells.txt
+
+# Patch found by function on the base netlist, mapped onto spare masters
+# and proved against the resynthesized netlist
+compact-eco-patch: $(COMPACT_ECO_DIR)/patch/edits.tcl
+$(COMPACT_ECO_DIR)/patch/edits.tcl: $(COMPACT_ECO_BASE)/route/final.v $(COMPACT_ECO_DIR)/synth/mcor.v \
+  flow/eco_patch.py flow/eco_patch_map.tcl
+	@mkdir -p $(@D)
+	$(PYTHON) flow/eco_patch.py find --liberty $(COMPACT_ECO_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  --base $(COMPACT_ECO_BASE)/route/final.v --revised $(COMPACT_ECO_DIR)/synth/mcor.v --out $(@D) | tee $(@D)/find.log
+	ECO_PATCH_DIR=$(@D) ECO_PATCH_LIBERTY=$(COMPACT_ECO_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  yosys -c flow/eco_patch_map.tcl -q -l $(@D)/map.log > /dev/null
+	$(PYTHON) flow/eco_patch.py verify --liberty $(COMPACT_ECO_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  --base $(COMPACT_ECO_BASE)/route/final.v --revised $(COMPACT_ECO_DIR)/synth/mcor.v --out $(@D) | tee $(@D)/verify.log
+
+# A patch with two of its register inputs swapped must fail the proof
+compact-eco-patch-selftest: $(COMPACT_ECO_DIR)/patch/edits.tcl
+	@rm -rf $(COMPACT_ECO_DIR)/patch_selftest && mkdir -p $(COMPACT_ECO_DIR)/patch_selftest
+	@cp $(COMPACT_ECO_DIR)/patch/patch.json $(COMPACT_ECO_DIR)/patch_selftest/
+	@sed -e 's/\bstate0\b/state_swap/g; s/\bstate1\b/state0/g; s/\bstate_swap\b/state1/g' \
+	  $(COMPACT_ECO_DIR)/patch/patch_mapped.v > $(COMPACT_ECO_DIR)/patch_selftest/patch_mapped.v
+	@if $(PYTHON) flow/eco_patch.py verify --liberty $(COMPACT_ECO_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  --base $(COMPACT_ECO_BASE)/route/final.v --revised $(COMPACT_ECO_DIR)/synth/mcor.v \
+	  --out $(COMPACT_ECO_DIR)/patch_selftest > $(COMPACT_ECO_DIR)/patch_selftest/verify.log 2>&1; then \
+	  echo "selftest: the swapped patch passed, expected a failure"; exit 1; fi
+	@grep "FAIL" $(COMPACT_ECO_DIR)/patch_selftest/verify.log
+	@echo "selftest: the swapped patch fails the proof as it should"
+
+# Spares, reset, scan links and clock leaf for the patch, and a trial
+# database with the new clock pins alone
+$(COMPACT_ECO_DIR)/route/binding.tcl $(COMPACT_ECO_DIR)/route/clock_trial.odb $(COMPACT_ECO_DIR)/route/clock_leaves.txt &: \
+  $(COMPACT_ECO_DIR)/patch/edits.tcl $(COMPACT_ECO_BASE_FILES) $(COMPACT_ECO_FLOW) constraints/func.sdc
+	@mkdir -p $(COMPACT_ECO_DIR)/route
+	ECO_BASE=$(COMPACT_ECO_BASE) ECO_DIR=$(COMPACT_ECO_DIR) ECO_STEP=bind $(COMPACT_ECO_RUN) flow/eco_compact.tcl 2>&1 \
+	  | tee $(COMPACT_ECO_DIR)/route/bind.log | grep -E "^eco_compact|Error|ERROR"
+
+# Clock arrival of the base, extracted and on the placement estimate, and
+# of the trial on the estimate, for the prediction
+$(COMPACT_ECO_DIR)/clock_base/func_%.txt: $(COMPACT_ECO_BASE)/route/final.odb scripts/clock_tree_dump.tcl
+	@mkdir -p $(@D)
+	CLOCK_ODB=$< CLOCK_MODE=func CLOCK_CORNER=$* CLOCK_DUMP=$@.new MCOR_LEVEL=mcor_compact \
+	  $(OPENROAD) scripts/clock_tree_dump.tcl 2>&1 | tee $(@D)/func_$*.log | grep -E "^clock_tree_dump|Error|ERROR"
+	@mv $@.new $@
+$(COMPACT_ECO_DIR)/clock_base_estimate/func_%.txt: $(COMPACT_ECO_BASE)/route/final.odb scripts/clock_tree_dump.tcl
+	@mkdir -p $(@D)
+	CLOCK_ESTIMATE=1 CLOCK_ODB=$< CLOCK_MODE=func CLOCK_CORNER=$* CLOCK_DUMP=$@.new MCOR_LEVEL=mcor_compact \
+	  $(OPENROAD) scripts/clock_tree_dump.tcl 2>&1 | tee $(@D)/func_$*.log | grep -E "^clock_tree_dump|Error|ERROR"
+	@mv $@.new $@
+$(COMPACT_ECO_DIR)/clock_trial_estimate/func_%.txt: $(COMPACT_ECO_DIR)/route/clock_trial.odb scripts/clock_tree_dump.tcl
+	@mkdir -p $(@D)
+	CLOCK_ESTIMATE=1 CLOCK_ODB=$< CLOCK_MODE=func CLOCK_CORNER=$* CLOCK_DUMP=$@.new MCOR_LEVEL=mcor_compact \
+	  $(OPENROAD) scripts/clock_tree_dump.tcl 2>&1 | tee $(@D)/func_$*.log | grep -E "^clock_tree_dump|Error|ERROR"
+	@mv $@.new $@
+
+# Predicted shift of insertion, skew, clock pin slew and hold, written
+# before the edit
+$(COMPACT_ECO_DIR)/route/clock_prediction.json: $(foreach set,$(COMPACT_ECO_CLOCK_SETS),$(foreach corner,$(COMPACT_ECO_CORNERS),$(COMPACT_ECO_DIR)/clock_$(set)/func_$(corner).txt)) \
+  $(COMPACT_ECO_DIR)/route/binding.tcl scripts/eco_clock_predict.py
+	$(PYTHON) scripts/eco_clock_predict.py predict --base $(COMPACT_ECO_DIR)/clock_base \
+	  --base-estimate $(COMPACT_ECO_DIR)/clock_base_estimate --trial-estimate $(COMPACT_ECO_DIR)/clock_trial_estimate \
+	  --leaves $(COMPACT_ECO_DIR)/route/clock_leaves.txt \
+	  --leaf $$(sed -n 's/^set eco_clock_leaf //p' $(COMPACT_ECO_DIR)/route/binding.tcl) --out $@.new \
+	  | tee $(COMPACT_ECO_DIR)/route/clock_prediction.txt
+	@mv $@.new $@
+
+# Edits, metal-only routing, and the final database, netlist, SPEF and GDS.
+# The base is filled, so the final stage's filler finds no empty site.
+$(COMPACT_ECO_DIR)/route/eco.odb: $(COMPACT_ECO_DIR)/route/clock_prediction.json $(COMPACT_ECO_DIR)/route/binding.tcl
+	ECO_BASE=$(COMPACT_ECO_BASE) ECO_DIR=$(COMPACT_ECO_DIR) ECO_STEP=edit $(COMPACT_ECO_RUN) flow/eco_compact.tcl 2>&1 \
+	  | tee $(COMPACT_ECO_DIR)/route/edit.log | grep -E "^eco|^checkpoint|Error|ERROR"
+$(COMPACT_ECO_OUTPUTS) &: $(COMPACT_ECO_DIR)/route/eco.odb flow/final.tcl
+	FINAL_INPUT=$< FINAL_DIR=$(COMPACT_ECO_DIR)/route MCOR_LEVEL=mcor_compact BUILD_DIR=build/compact THREADS=$(THREADS) \
+	  $(OPENROAD) flow/final.tcl 2>&1 | tee $(COMPACT_ECO_DIR)/route/final.log | grep -E "^final|^checkpoint|Error|ERROR"
+$(COMPACT_ECO_DIR)/route/final_cells.txt: $(COMPACT_ECO_DIR)/route/final.odb scripts/eco_cell_dump.tcl
+	ECO_DUMP_ODB=$< ECO_DUMP=$@.new $(OPENROAD) scripts/eco_cell_dump.tcl 2>&1 | grep -E "^eco_cell_dump|Error|ERROR"
+	@mv $@.new $@
+
+# Measured clock shift on the ECO's extraction, against the prediction
+$(COMPACT_ECO_DIR)/clock/%.txt: $(COMPACT_ECO_DIR)/route/final.odb scripts/clock_tree_dump.tcl
+	@mkdir -p $(@D)
+	CLOCK_ODB=$< CLOCK_MODE=$(word 1,$(subst _, ,$*)) CLOCK_CORNER=$(word 2,$(subst _, ,$*)) CLOCK_DUMP=$@.new \
+	  MCOR_LEVEL=mcor_compact $(OPENROAD) scripts/clock_tree_dump.tcl 2>&1 | tee $(@D)/$*.log | grep -E "^clock_tree_dump|Error|ERROR"
+	@mv $@.new $@
+$(COMPACT_ECO_DIR)/route/hold.txt: $(COMPACT_ECO_DIR)/route/final.odb $(COMPACT_ECO_DIR)/route/final_fast.spef
+	ECO_BASE=$(COMPACT_ECO_BASE) ECO_DIR=$(COMPACT_ECO_DIR) ECO_STEP=hold $(COMPACT_ECO_RUN) flow/eco_compact.tcl 2>&1 \
+	  | tee $(COMPACT_ECO_DIR)/route/hold.log | grep -E "^eco_compact|Error|ERROR"
+$(COMPACT_ECO_DIR)/route/clock_shift.json: $(COMPACT_ECO_DIR)/route/clock_prediction.json $(COMPACT_ECO_DIR)/route/hold.txt \
+  $(foreach corner,$(COMPACT_ECO_CORNERS),$(COMPACT_ECO_DIR)/clock/func_$(corner).txt)
+	$(PYTHON) scripts/eco_clock_predict.py measure --prediction $< --after $(COMPACT_ECO_DIR)/clock \
+	  --hold $$(cat $(COMPACT_ECO_DIR)/route/hold.txt) --out $@.new | tee $(COMPACT_ECO_DIR)/route/clock_shift.txt
+	@mv $@.new $@
+
+# The level's own clock and scan checks
+compact-eco-check-clock-tree: $(foreach mode,func shift,$(foreach corner,$(COMPACT_ECO_CORNERS),$(COMPACT_ECO_DIR)/clock/$(mode)_$(corner).txt))
+	$(PYTHON) scripts/clock_tree_check.py $^ --sdc constraints/func.sdc constraints/shift.sdc
+compact-eco-check-scan-shift: $(COMPACT_ECO_DIR)/route/final.v $(COMPACT_ECO_DIR)/route/eco.odb
+	$(PYTHON) scripts/scan_shift_check.py --netlist $(COMPACT_ECO_DIR)/route/final.v \
+	  --chains $(COMPACT_ECO_DIR)/scan_stitch/chains.txt --order $(COMPACT_ECO_DIR)/scan_stitch/order.txt \
+	  --out $(COMPACT_ECO_DIR)/scan_stitch/shift
