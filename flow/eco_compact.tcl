@@ -488,6 +488,7 @@ global_route -end_incremental {*}[global_route_flags] -congestion_report_file $e
 report_time "global route done"
 detailed_route_checked $eco_dir/route/eco_drc.rpt
 report_time "detailed route done"
+save_stage $eco_dir/route/eco_routed.odb
 
 # Mend antennas with a free spare diode of the nearest cluster on the net,
 # which is a metal change, and route the net again
@@ -513,7 +514,7 @@ if {$antenna_nets > 0} {
       error "eco_compact: no free spare diode for $name"
     }
     $best setDoNotTouch 0
-    attach $best DIODE [[$block findITerm $pin] getNet]
+    attach $best DIODE [[[$block findITerm $pin] getNet] getName]
     $best setDoNotTouch 1
     puts [format "eco_compact: %s over the antenna rule at %s (%.2f times), spare diode %s joined, %.1f um away" \
       $name $pin $excess [$best getName] $best_reach]
