@@ -10,7 +10,7 @@ set eco_dir $::env(ECO_DIR)
 set eco_step $::env(ECO_STEP)
 file mkdir $eco_dir/route $eco_dir/scan_stitch
 source $eco_dir/patch/edits.tcl
-puts "eco_compact: $eco_step step on $eco_base/route/final.odb, output in $eco_dir, $threads threads"
+puts "eco_compact: $eco_step step, base $eco_base/route/final.odb, output in $eco_dir, $threads threads"
 
 # Find a net or instance by its netlist name, which the database may hold
 # with its brackets escaped
