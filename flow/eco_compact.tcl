@@ -564,11 +564,11 @@ foreach {kind header} {chains "# chain clock length first last" order "# chain p
         puts $out $line
         continue
       }
-      lassign $line chain clock length first last
+      regexp {^(\S+) (\S+) (\S+) (.*)$} $line -> chain clock length rest
       if {[lsearch -exact -index 1 $eco_links $chain] >= 0} {
         incr length
       }
-      puts $out "$chain $clock $length $first $last"
+      puts $out "$chain $clock $length $rest"
     }
   } else {
     set shift [dict create]
@@ -577,7 +577,7 @@ foreach {kind header} {chains "# chain clock length first last" order "# chain p
         puts $out $line
         continue
       }
-      lassign $line chain position flop
+      regexp {^(\S+) (\S+) (.*)$} $line -> chain position flop
       set link [lsearch -inline -exact -index 1 $eco_links $chain]
       if {$link ne "" && $position == [lindex $link 2]} {
         puts $out "$chain $position [lindex [lsearch -inline -exact -index 0 $eco_flops [lindex $link 0]] 1]"
