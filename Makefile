@@ -69,6 +69,7 @@ include mk/scan.mk
 include mk/backend.mk
 include mk/kit_update.mk
 include mk/eco_kit.mk
+include mk/compact_eco_layout.mk
 include mk/handoff.mk
 include mk/compact_eco.mk
 
