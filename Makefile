@@ -257,20 +257,26 @@ ECO_OWN_CHECKS := check-kit-swap check-eco-cells-selftest check-eco-banned check
   check-eco-sram-pins check-eco-sram-pins-selftest check-eco-scan-shift check-handoff-eco
 SIGNOFF_ECO_CONFIG := signoff/mcor_eco.toml
 
-# Full rebuild of the three levels to GDS, the whole sign-off of each and
-# every own check, outside CI. The three run side by side in one make: the
-# compact derivative from the start, and the frozen block's sign-off while
-# the kit update ECO builds the updated block from the frozen final
-# database. Every check runs even after another has failed, and the target
+# Full rebuild of the four levels to GDS, the whole sign-off of each and
+# every own check, outside CI. Three jobs run side by side in one make: the
+# compact derivative from the start and its metal-only ECO after it, and the
+# frozen block's sign-off while the kit update ECO builds the updated block
+# from the frozen final database. Every check runs even after another has failed, and the target
 # fails at the end if any did. Each level writes the checks that failed
 # into build/signoff/.
 signoff:
 	@mkdir -p build/signoff
-	@rm -f build/signoff/frozen.result build/signoff/eco.result build/signoff/compact.result
-	$(MAKE) --no-print-directory -j3 signoff-frozen signoff-eco signoff-compact
-	@failed="$$(cat build/signoff/frozen.result build/signoff/eco.result build/signoff/compact.result)"; \
+	@rm -f build/signoff/frozen.result build/signoff/eco.result build/signoff/compact.result build/signoff/compact_eco.result
+	$(MAKE) --no-print-directory -j3 signoff-frozen signoff-eco signoff-compact-levels
+	@failed="$$(cat build/signoff/frozen.result build/signoff/eco.result build/signoff/compact.result \
+	  build/signoff/compact_eco.result)"; \
 	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed:" $$failed; exit 1; fi; \
-	echo "make signoff: every check of the three levels passed"
+	echo "make signoff: every check of the four levels passed"
+
+# The compact derivative, then its metal-only ECO on its final database
+signoff-compact-levels:
+	$(MAKE) --no-print-directory signoff-compact
+	$(MAKE) --no-print-directory signoff-compact-eco
 
 # Frozen block: views, picture, hand-off, sign-off with --record, own checks
 signoff-frozen: views picture handoff

@@ -15,10 +15,14 @@ COMPACT_ECO_CORNERS := slow typical fast
 COMPACT_ECO_CLOCK_SETS := base base_estimate trial_estimate
 COMPACT_ECO_OUTPUTS := $(foreach file,final.odb final.v final_power.v final.gds final_slow.spef final_typical.spef final_fast.spef,$(COMPACT_ECO_DIR)/route/$(file))
 
-.PHONY: compact-eco compact-eco-synth compact-eco-patch compact-eco-patch-selftest compact-eco-check-clock-tree \
+.PHONY: compact-eco compact-eco-layout compact-eco-synth compact-eco-patch compact-eco-patch-selftest compact-eco-check-clock-tree \
   compact-eco-check-scan-shift
 
-compact-eco: $(COMPACT_ECO_OUTPUTS) $(COMPACT_ECO_DIR)/route/final_cells.txt $(COMPACT_ECO_DIR)/route/clock_shift.json
+# The patched sources first, so that the RTL list below is read after them
+compact-eco:
+	$(MAKE) --no-print-directory compact-eco-source
+	$(MAKE) --no-print-directory compact-eco-layout
+compact-eco-layout: $(COMPACT_ECO_OUTPUTS) $(COMPACT_ECO_DIR)/route/final_cells.txt $(COMPACT_ECO_DIR)/route/clock_shift.json
 
 # Synthesis of the changed RTL at the derivative's settings
 compact-eco-synth: $(COMPACT_ECO_DIR)/synth/mcor.v
@@ -127,3 +131,60 @@ compact-eco-check-scan-shift: $(COMPACT_ECO_DIR)/route/final.v $(COMPACT_ECO_DIR
 	$(PYTHON) scripts/scan_shift_check.py --netlist $(COMPACT_ECO_DIR)/route/final.v \
 	  --chains $(COMPACT_ECO_DIR)/scan_stitch/chains.txt --order $(COMPACT_ECO_DIR)/scan_stitch/order.txt \
 	  --out $(COMPACT_ECO_DIR)/scan_stitch/shift
+
+# Own checks of the ECO level: the derivative's, on the ECO's database
+compact-eco-check-sram-pins: $(COMPACT_ECO_DIR)/route/sram_pins.txt scripts/sram_pin_summary.py
+	$(PYTHON) scripts/sram_pin_summary.py $< --max-slew 1.0 --max-load 27.56
+$(COMPACT_ECO_DIR)/route/sram_pins.txt: $(COMPACT_ECO_DIR)/route/final.odb $(COMPACT_ECO_DIR)/route/final_slow.spef scripts/sram_pin_table.tcl
+	SRAM_PIN_ODB=$< SRAM_PIN_SPEF=$(COMPACT_ECO_DIR)/route/final_slow.spef SRAM_PIN_TABLE=$@.new MCOR_LEVEL=mcor_compact \
+	  $(OPENROAD) scripts/sram_pin_table.tcl 2>&1 | tee $(COMPACT_ECO_DIR)/route/sram_pins.log | grep -E "^sram_pin_table|Error|ERROR"
+	@mv $@.new $@
+
+compact-eco-check-banned: $(COMPACT_ECO_DIR)/route/final_cells.txt $(KIT_UPDATE_DIR)/banned_cells.txt
+	$(PYTHON) scripts/eco_cell_check.py $< --banned $(KIT_UPDATE_DIR)/banned_cells.txt --banned-count 14
+
+# The base's floorplan facts, and the spare cells as the ECO left them: the
+# spares that it used are exempt from the tie rule
+compact-eco-check-floorplan: $(COMPACT_ECO_DIR)/place/spares.json $(COMPACT_ECO_BASE)/place/floorplan.json
+	$(PYTHON) scripts/check_floorplan.py --level mcor_compact $(COMPACT_ECO_BASE)/place/floorplan.json \
+	  --spares $< --eco-report $(COMPACT_ECO_DIR)/route/eco_report.txt
+$(COMPACT_ECO_DIR)/place/spares.json: $(COMPACT_ECO_DIR)/route/final.odb flow/spare_report.tcl flow/spare_areas.tcl
+	@mkdir -p $(@D)
+	SPARE_REPORT_ODB=$< MCOR_LEVEL=mcor_compact BUILD_DIR=$(COMPACT_ECO_DIR) $(OPENROAD) flow/spare_report.tcl 2>&1 \
+	  | tee $(@D)/spare_report.log | grep -E "^spare_report|Error|ERROR"
+
+compact-eco-reset-x-check: $(COMPACT_ECO_DIR)/design.json
+	RESET_X_OUT=$(COMPACT_ECO_DIR)/reset_x MCOR_DESIGN=$< bash scripts/reset_x_check.sh
+
+# Sign-off of the ECO level with --record, then its own checks. Make passes
+# no -o to a sub-make, so the checks name the ECO's outputs old.
+COMPACT_ECO_OWN_CHECKS := compact-eco-patch-selftest compact-eco-check-clock-tree compact-eco-check-sram-pins \
+  compact-eco-check-banned compact-eco-check-scan-shift compact-eco-check-floorplan compact-eco-reset-x-check
+COMPACT_ECO_KEEP := $(foreach file,$(COMPACT_ECO_BASE_FILES) $(COMPACT_ECO_OUTPUTS) $(COMPACT_ECO_DIR)/route/eco.odb,-o $(file))
+.PHONY: signoff-compact-eco compact-eco-checks $(COMPACT_ECO_OWN_CHECKS)
+compact-eco-checks:
+	@failed=""; \
+	for check in $(COMPACT_ECO_OWN_CHECKS); do \
+	  echo "own check: $$check"; \
+	  $(MAKE) --no-print-directory $(COMPACT_ECO_KEEP) $$check || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory check-handoff HANDOFF_FOLDER=build/handoff/mcor_compact_eco || failed="$$failed check-handoff-compact-eco"; \
+	echo "$$failed" > build/signoff/compact_eco.result; \
+	echo "compact-eco-checks: failed:$${failed:- none}"
+signoff-compact-eco:
+	@mkdir -p build/signoff
+	@failed=""; flow=built; \
+	{ $(MAKE) --no-print-directory compact-eco && $(MAKE) --no-print-directory handoff-compact-eco; } \
+	  || { failed="compact-eco-flow"; flow=stopped; }; \
+	signoff run signoff/mcor_compact_eco.toml --out build/signoff/mcor_compact_eco --record -j $(SIGNOFF_JOBS) \
+	  || failed="$$failed signoff-compact-eco"; \
+	if [ $$flow = stopped ]; then \
+	  echo "signoff-compact-eco: the flow stopped, so no own check was run; each counts as failed"; \
+	  failed="$$failed $(COMPACT_ECO_OWN_CHECKS) check-handoff-compact-eco"; \
+	  echo "$$failed" > build/signoff/compact_eco.result; \
+	else \
+	  $(MAKE) --no-print-directory compact-eco-checks; \
+	  failed="$$failed $$(cat build/signoff/compact_eco.result)"; \
+	  echo "$$failed" > build/signoff/compact_eco.result; \
+	fi; \
+	echo "signoff-compact-eco: failed:$${failed:- none}"

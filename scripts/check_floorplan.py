@@ -226,8 +226,9 @@ def inside(point, box):
     return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
 
 
-def check_spares(check, spares, level):
-    """Spare clusters: count, contents, ties, places and reach."""
+def check_spares(check, spares, level, used=()):
+    """Spare clusters: count, contents, ties, places and reach. Spare cells
+    that an ECO took into the function are exempt from the tie rule."""
     wanted = level["spare_clusters"]
     if spares is None:
         check.expect("spare report", wanted == 0, "no spare report" + (" for a level with spares" if wanted else ""))
@@ -258,6 +259,8 @@ def check_spares(check, spares, level):
     for name, cells in sorted(clusters.items()):
         ties = {f"{name}_low", f"{name}_high"}
         for cell in cells:
+            if cell["name"] in used:
+                continue
             for pin, direction, net in cell["pins"]:
                 tied = net in ties if direction == "input" else (net == "" or net in ties and "conb" in cell["master"])
                 if not tied:
@@ -328,6 +331,7 @@ def main():
     parser.add_argument("facts", help="JSON written by flow/floorplan_report.tcl")
     parser.add_argument("--level", choices=sorted(LEVELS), default="mcor", help="level whose outline is planned")
     parser.add_argument("--spares", help="JSON written by flow/spare_report.tcl")
+    parser.add_argument("--eco-report", help="report of a metal-only ECO, whose 'cell' lines name the spare cells it used")
     parser.add_argument("-v", "--verbose", action="store_true", help="print passed checks too")
     arguments = parser.parse_args()
     with open(arguments.facts) as handle:
@@ -348,8 +352,13 @@ def main():
     if arguments.spares:
         with open(arguments.spares) as handle:
             spares = json.load(handle)
+    used = set()
+    if arguments.eco_report:
+        with open(arguments.eco_report) as handle:
+            used = {line.split()[1] for line in handle if line.startswith("cell ")}
+        check.expect("ECO spare cells", len(used) > 0, f"{len(used)} spare cells used by the ECO, exempt from the tie rule")
     before = check.passes + check.failures
-    check_spares(check, spares, level)
+    check_spares(check, spares, level, used)
     print(f"check_floorplan: spares, {check.passes + check.failures - before} checks")
     print(f"check_floorplan: {check.passes} passed, {check.failures} failed")
     sys.exit(1 if check.failures else 0)

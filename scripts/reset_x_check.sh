@@ -4,12 +4,13 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/reset_x
+out=${RESET_X_OUT:-build/reset_x}
+design=${MCOR_DESIGN:-design.json}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref
 mkdir -p "$out"
 
-# Collect the RTL in the order of design.json
-mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+# Collect the RTL in the order of the design description
+mapfile -t files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 
 # With --broken, run a copy whose core reset never reaches the logic: the check must fail there
 broken=0
