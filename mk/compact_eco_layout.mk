@@ -153,13 +153,30 @@ $(COMPACT_ECO_DIR)/place/spares.json: $(COMPACT_ECO_DIR)/route/final.odb flow/sp
 	SPARE_REPORT_ODB=$< MCOR_LEVEL=mcor_compact BUILD_DIR=$(COMPACT_ECO_DIR) $(OPENROAD) flow/spare_report.tcl 2>&1 \
 	  | tee $(@D)/spare_report.log | grep -E "^spare_report|Error|ERROR"
 
+# Every layer but met1 to met4 and their vias as in the base, mask by mask:
+# an mcon via may come or go only where the cells' li1 covers its landing.
+# The sign-off command's frozen layers count such a via as an li1 change.
+compact-eco-check-base-layers: $(COMPACT_ECO_BASE)/route/final.gds $(COMPACT_ECO_DIR)/route/final.gds
+	$$PYTHON_EXE scripts/check_base_layers.py $^
+compact-eco-check-base-layers-selftest: $(COMPACT_ECO_BASE)/route/final.gds
+	@mkdir -p $(COMPACT_ECO_DIR)/base_layers_selftest
+	@for case in landing moved; do \
+	  $$PYTHON_EXE scripts/base_layers_case.py $< $$case $(COMPACT_ECO_DIR)/base_layers_selftest/$$case.gds; \
+	  if $$PYTHON_EXE scripts/check_base_layers.py $< $(COMPACT_ECO_DIR)/base_layers_selftest/$$case.gds \
+	    > $(COMPACT_ECO_DIR)/base_layers_selftest/$$case.log 2>&1; then \
+	    echo "selftest: base layers with case $$case passed, expected a failure"; exit 1; fi; \
+	  grep "FAIL" $(COMPACT_ECO_DIR)/base_layers_selftest/$$case.log | head -2; \
+	  echo "selftest: base layers with case $$case fail as they should"; \
+	done
+
 compact-eco-reset-x-check: $(COMPACT_ECO_DIR)/design.json
 	RESET_X_OUT=$(COMPACT_ECO_DIR)/reset_x MCOR_DESIGN=$< bash scripts/reset_x_check.sh
 
 # Sign-off of the ECO level with --record, then its own checks. Make passes
 # no -o to a sub-make, so the checks name the ECO's outputs old.
 COMPACT_ECO_OWN_CHECKS := compact-eco-patch-selftest compact-eco-check-clock-tree compact-eco-check-sram-pins \
-  compact-eco-check-banned compact-eco-check-scan-shift compact-eco-check-floorplan compact-eco-reset-x-check
+  compact-eco-check-banned compact-eco-check-scan-shift compact-eco-check-floorplan compact-eco-reset-x-check \
+  compact-eco-check-base-layers compact-eco-check-base-layers-selftest
 COMPACT_ECO_KEEP := $(foreach file,$(COMPACT_ECO_BASE_FILES) $(COMPACT_ECO_OUTPUTS) $(COMPACT_ECO_DIR)/route/eco.odb,-o $(file))
 .PHONY: signoff-compact-eco compact-eco-checks $(COMPACT_ECO_OWN_CHECKS)
 compact-eco-checks:
