@@ -49,6 +49,36 @@ estimate_parasitics -global_routing
 puts "route: before repair at global route"
 report_worst_slack -max
 report_worst_slack -min
+
+# Note the guides of the clock nets that drive no register, with the places
+# of their cells. The incremental route below routes again every net that
+# crosses a congested edge, on its own, and does not hold such a net to the
+# clock layers.
+set block [ord::get_db_block]
+set clock_guides [dict create]
+if {$route_keep_clock_guides} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set places {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        incr registers
+      }
+      lappend places [$inst getName] [$inst getLocation]
+    }
+    if {$registers > 0} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested]]
+    }
+    dict set clock_guides [$net getName] [list $places $guides]
+  }
+}
+
 global_route -start_incremental {*}[global_route_flags]
 repair_design -max_utilization $cts_max_utilization \
   -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_wire_length $route_max_wire_length
@@ -58,6 +88,64 @@ repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margi
   -max_utilization $cts_max_utilization
 detailed_placement
 global_route -end_incremental {*}[global_route_flags] -congestion_report_file $build_dir/route/congestion_repair.rpt
+
+# Give back its earlier guides to each clock net that the incremental route
+# took onto met1 and met2, where its cells did not move. With the spare
+# cells, clock_root_split_3_net came back with 766 um of guides on met1 and
+# 1,083 um on met2, and its 1,284 sinks read up to 3.649 ns (compact-15).
+proc low_guides {net} {
+  set length 0.0
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] in {met1 met2}} {
+      set box [$guide getBox]
+      set length [expr {$length + max([$box dx], [$box dy]) / 1000.0}]
+    }
+  }
+  return $length
+}
+set restored 0
+dict for {name saved} $clock_guides {
+  lassign $saved places guides
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [low_guides $net] <= $route_clock_low_layer_limit} continue
+  set moved 0
+  foreach {inst_name location} $places {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst getLocation] ne $location} {
+      set moved 1
+    }
+  }
+  if {$moved} {
+    puts [format "route: clock net %s has %.0f um of guides on met1 and met2, and its cells moved" $name [low_guides $net]]
+    continue
+  }
+  puts [format "route: clock net %s keeps its earlier guides instead of %.0f um on met1 and met2" $name [low_guides $net]]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach guide $guides {
+    lassign $guide layer via_layer left bottom right top congested
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $left $bottom $right $top] $congested
+  }
+  incr restored
+}
+
+# Report each clock net without registers still on met1 and met2
+set stray 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      incr registers
+    }
+  }
+  if {$registers == 0 && [low_guides $net] > $route_clock_low_layer_limit} {
+    puts [format "route: clock net %s has %.0f um of guides on met1 and met2" [$net getName] [low_guides $net]]
+    incr stray
+  }
+}
+puts "route: $restored clock nets keep their earlier guides, $stray without registers left on met1 and met2"
 save_stage $build_dir/route/groute.odb
 
 # Judge timing on the global routes before committing to detailed routing

@@ -90,6 +90,12 @@ proc global_route_flags {} {
   return {}
 }
 
+# Route stage: a clock net without registers that the incremental route
+# after the repair takes onto met1 and met2 over this length (um) keeps its
+# earlier guides (1 for the compact derivative)
+set route_keep_clock_guides 0
+set route_clock_low_layer_limit 100.0
+
 # Post-route stage and clock trim: hold margin (ns) of their hold repair,
 # which times the slow and fast corners. 0 repairs to zero, as the released
 # blocks do.

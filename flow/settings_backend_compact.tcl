@@ -102,3 +102,7 @@ set post_split_slew 0.9
 # the flow does not time) and 0.9 ps at ff. The derivative's post-route
 # repair keeps 30 ps.
 set post_route_hold_margin 0.03
+
+# Route stage: clock nets without registers keep their guides through the
+# incremental route after the repair (compact-15)
+set route_keep_clock_guides 1
