@@ -25,13 +25,14 @@ global_route -congestion_iterations $congestion_iterations {*}[global_route_flag
 # Antenna repair stops on a diode for a dont_touch net (ODB-0373), and the
 # setup repair below leaves the pin buffers in place by skipping buffer
 # removal.
-set released 0
+set released_nets {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isDoNotTouch]} {
     $net setDoNotTouch 0
-    incr released
+    lappend released_nets $net
   }
 }
+set released [llength $released_nets]
 puts "route: $released dont_touch nets released"
 
 # Repair antennas with diodes, keeping a margin under the ratio limit. This
@@ -79,6 +80,18 @@ if {$route_keep_clock_guides} {
   }
 }
 
+# Hold the SRAM pin nets again for the repair, whose wire length limit
+# otherwise buffers them away from their pin buffers: u_gray2's din0[29]
+# came to a buf_16 156 um away, at 40.8 fF (compact-15)
+set held 0
+if {$route_hold_sram_pin_nets} {
+  foreach net $released_nets {
+    $net setDoNotTouch 1
+    incr held
+  }
+  puts "route: $held dont_touch nets (SRAM pins, spare ties) held again for the repair"
+}
+
 global_route -start_incremental {*}[global_route_flags]
 repair_design -max_utilization $cts_max_utilization \
   -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_wire_length $route_max_wire_length
@@ -88,6 +101,11 @@ repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margi
   -max_utilization $cts_max_utilization
 detailed_placement
 global_route -end_incremental {*}[global_route_flags] -congestion_report_file $build_dir/route/congestion_repair.rpt
+
+# Release the SRAM pin nets again for the antenna rounds
+foreach net $released_nets {
+  $net setDoNotTouch 0
+}
 
 # Give back its earlier guides to each clock net that the incremental route
 # took onto met1 and met2, where its cells did not move. With the spare

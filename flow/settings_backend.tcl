@@ -95,6 +95,9 @@ proc global_route_flags {} {
 # earlier guides (1 for the compact derivative)
 set route_keep_clock_guides 0
 set route_clock_low_layer_limit 100.0
+# Route stage: the SRAM pin nets that placement repair held are held again
+# for the repair at global route (1 for the compact derivative)
+set route_hold_sram_pin_nets 0
 
 # Post-route stage and clock trim: hold margin (ns) of their hold repair,
 # which times the slow and fast corners. 0 repairs to zero, as the released

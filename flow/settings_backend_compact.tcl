@@ -106,3 +106,4 @@ set post_route_hold_margin 0.03
 # Route stage: clock nets without registers keep their guides through the
 # incremental route after the repair (compact-15)
 set route_keep_clock_guides 1
+set route_hold_sram_pin_nets 1
