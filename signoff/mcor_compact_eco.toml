@@ -34,7 +34,7 @@ rcx = "$rules/rules.openrcx.sky130A.min.calibre"
 start = "build/compact/route/final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["li1", "via4", "met5"]
-except = []
+except = ["spare01_sdfrtp_1_1", "spare02_sdfrtp_1_1", "spare03_sdfrtp_1_0", "spare03_sdfrtp_1_1"]
 reason = "metal-only change of function on spare cells of the compact derivative"
 
 # The run-time LEFs add the antenna gate area that the kit's LEFs leave out
