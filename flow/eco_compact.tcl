@@ -486,11 +486,6 @@ foreach net [$block getNets] {
 puts "eco_compact: [llength $used] spare cells used, [llength $rerouted] nets to route"
 global_route -end_incremental {*}[global_route_flags] -congestion_report_file $eco_dir/route/congestion_eco.rpt
 report_time "global route done"
-
-# Keep each new mcon via's li1 landing within its pin, so that li1 stays as
-# it was. Without it, three vias of the ECO drew li1 outside their cells'
-# pins on the derivative with spare cells (compact-eco-02).
-set droute_extra_args {-via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1}
 detailed_route_checked $eco_dir/route/eco_drc.rpt
 report_time "detailed route done"
 save_stage $eco_dir/route/eco_routed.odb

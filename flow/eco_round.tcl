@@ -411,13 +411,12 @@ proc start_drop_list {} {
 
 # Route in detail, or on DRT-1231 add the pins to the drop list and run the
 # whole stage again in a fresh session, three attempts at most
-set droute_extra_args {}
 proc detailed_route_checked {report} {
-  global droute_end_iteration drop_list stage_script droute_extra_args
+  global droute_end_iteration drop_list stage_script
   file delete $report
   utl::teeStringBegin
   set failed [catch {
-    detailed_route -droute_end_iter $droute_end_iteration -output_drc $report -verbose 1 {*}$droute_extra_args
+    detailed_route -droute_end_iter $droute_end_iteration -output_drc $report -verbose 1
   } message]
   set output [utl::teeStringEnd]
   if {!$failed} {
