@@ -72,7 +72,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
     set net [$iterm getNet]
-    set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+    set net_name [expr {$net eq "NULL" ? "" : [string map {\\ \\\\ \" \\\"} [$net getName]]}]
     set direction [expr {[$iterm isInputSignal] ? "input" : "output"}]
     lappend pins "\[\"[[$iterm getMTerm] getName]\", \"$direction\", \"$net_name\"\]"
   }
