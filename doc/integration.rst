@@ -473,3 +473,39 @@ The latest registers are 99 ps under the 3.2 ns limit at the slow corner,
 and the spread is 0.553 ns. A parent that balances
 its own clock against the block's should take these figures, not those of
 ``mcor`` (2.21 to 2.63 ns).
+
+Spare cells and the sequence number ECO
+---------------------------------------
+
+The derivative carries 43 clusters of spare cells in its base (the
+specification's section on spare cells), from the commit after release
+1.2 on. They add no port and no function, and its outline, pins and port
+budgets stay as above. Its figures with them are those of its next release;
+the first build with spare cells (compact-15) missed the clock limits and
+is not signed off.
+
+``mcor_compact_eco`` carries one change of function on the derivative as a
+metal-only ECO: bits 15:12 of every result header word give the packet
+sequence number (the interface description's section of that name). The
+field is the only change at the ports. The ports, pins, outline, supply
+pins and port budgets are those of the derivative, and the hand-off folder
+(``make handoff-compact-eco``, ``build/handoff/mcor_compact_eco/``) has the
+same files, with the ECO's database and views.
+
+Masks. The ECO changes wires and vias on met1 to met4 and the mcon, via,
+via2 and via3 cuts. Every base cell keeps its master, place and orientation,
+fill and taps included, and met5, via4 and every layer below li1 stay as in
+the derivative. The base masks are the derivative's. li1 is meant to stay
+too, but in the only run so far (compact-eco-02) four mcon vias changed the
+li1 drawing slightly (their landings stand outside the cell pins), so that
+run is not a metal-only change in the strict sense; see the README's open
+list.
+
+Clock and scan after the ECO (compact-eco-02, on compact-15's database,
+which misses the clock limits itself): the four new flops hang on leaf
+``clknet_leaf_105_clock_root_net`` at 2.654 to 2.659 ns at the slow corner,
+inside the base's window, and insertion and skew did not move. The new flops
+join scan chains 2, 4, 6 and 7, so every ``clk_core`` chain holds 1,128
+flops and chain 0 keeps its 618 ``clk_fab`` flops; the chain order file of
+the ECO level (``build/compact_eco/scan_stitch/``) gives the new order.
+These figures are not signed off.
