@@ -566,6 +566,47 @@ RTL came from; the flow files of the placement runs were not yet committed.
      -
      -
 
+   * - compact-eco-bench-01
+     - 2026-12-27
+     - 7b654ea
+     - function checks of ``mcor_compact_eco`` (patched RTL and bench): design, bench, coverage and mutants PASS; the patched bench fails on the released result unit
+     -
+     -
+     -
+     -
+     -
+     -
+   * - compact-eco-01
+     - 2026-12-27
+     - ec0d9e0 to 24853f0 (stand-in base: signoff-14's routed derivative with five spare clusters added in a scratch build)
+     - ``make compact-eco``: patch found by function and proved on 262,144 patterns, 21 spare cells, 0 route violations, 0 antenna nets, no instance changed; probe of the frozen layers (an mcon via counts on li1)
+     -
+     -
+     - 0.149 (leaf's data pins, fast)
+     -
+     - 0 violations
+     -
+   * - compact-15
+     - 2026-12-27
+     - 33d374d (``make signoff-compact``, fresh clone, empty build)
+     - derivative with 43 spare clusters to sign-off: spare checks pass; SIGNOFF FAIL 27 passed (clocks, electrical); own clock check 3.649 ns, 1.171 ns at 1,284 pins (a root net on met1/met2 after the incremental route); SRAM pin 40.8 fF
+     - 0.028
+     - 0.00
+     - 0.022
+     - 0
+     - 0 (DRC and LVS clean)
+     - 600,430 um2 cell area
+   * - compact-eco-02
+     - 2026-12-27
+     - 54e8237 (ECO), 6fff0ed (configuration), on compact-15's database
+     - ECO and first sign-off of ``mcor_compact_eco``: SIGNOFF FAIL 26 passed (frozen li1 via changes, electrical on long ECO nets, compact-15's clock misses; record); equivalence, bench, gate-level simulation, DRC, LVS pass
+     -
+     -
+     - 0.083 (leaf's data pins, fast)
+     - 0
+     - 0 (DRC and LVS clean)
+     -
+
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build
 (WNS -0.055 ns, TNS -0.42 ns with no setup margin in repair) and has no
