@@ -613,7 +613,8 @@ the clock buffer).
        covers all three headers, so a READBACK's header carries its own
        number
      - the patched bench's READBACK runs (``test=readback`` and every run
-       with READBACK packets) on ``mcor_compact_eco``
+       with READBACK packets) on ``mcor_compact_eco`` (compact-eco-bench-01:
+       bench PASS; the released result unit fails on the second header)
    * - E2
      - All four new flops on the nearest chain unbalance the chains: the
        core chains hold 1,127 and 1,128 flops, four on one make 1,132, and
@@ -622,8 +623,9 @@ the clock buffer).
      - One flop into each of the four shortest ``clk_core`` chains, at a
        link near the result unit, so the core chains stay within one flop
        of each other
-     - the scan shift check of ``mcor_compact_eco`` with its new order, and
-       the floorplan check's chain clock rule
+     - the scan shift check of ``mcor_compact_eco`` with its new order
+       (compact-eco-02: chains 2, 4, 6 and 7 joined, every core chain 1,128
+       flops, shift passes), and the floorplan check's chain clock rule
    * - E3
      - Tied spare flops stop the scan stitch: it takes every instance with
        SCD and Q, traces the spare flop's CLK and SCE to a tie cell and
@@ -644,6 +646,10 @@ the clock buffer).
        net, and writes the predicted shift before the edit and the
        measured one after it
      - the clock tree check and sign-off of ``mcor_compact_eco``
+       (compact-eco-02: a leaf with room, new sinks predicted at 2.643 ns
+       and measured at 2.654 to 2.659 ns, hold on the leaf 0.086 ns
+       predicted and 0.083 ns measured; not signed off, since its base
+       misses the clock limits)
    * - E5
      - 86 spare flops are on no chain and carry no function, against the
        rules that every cell serves the function and that scan is full
@@ -661,7 +667,8 @@ the clock buffer).
      - minor
      - The reach rule covers the logic areas outside the pin strips, and
        the check reports the farthest cell in the strips
-     - the floorplan check (reach, and its note on the strips)
+     - the floorplan check (reach, and its note on the strips; compact-15:
+       farthest logic cell 222 um, farthest strip cell 644 um)
    * - E7
      - With the sequence number only in a patch, the interface description
        would be wrong for every released level
