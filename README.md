@@ -9,42 +9,38 @@ at 48x48 offsets in an XNOR-popcount lane array and keeps the eight strongest
 local peaks. A fine stage computes the normalized cross-correlation of the
 gray planes at the 3x3 offsets around each peak and picks the winner by
 cross-multiplication. The block is one flat sky130hd level with ten SRAM
-macros, built at three levels from the same RTL:
+macros, built at four levels from the same RTL:
 
 | Level | Configuration | What it is |
 |---|---|---|
 | `mcor` (frozen) | `signoff/mcor.toml` | the block signed off on the kit as first released, 6.32 mm2 at 45% starting utilization |
 | `mcor_eco` (updated) | `signoff/mcor_eco.toml` | the frozen database carried through the late kit update (14 banned cells, met1 to met3 capacitance +12%) as an ECO |
-| `mcor_compact` | `signoff/mcor_compact.toml` | the same design placed and routed again on the updated kit in a 4.5 mm2 outline |
+| `mcor_compact` | `signoff/mcor_compact.toml` | the same design placed and routed again on the updated kit in a 4.5 mm2 outline, with 43 clusters of spare cells in its base |
+| `mcor_compact_eco` | `signoff/mcor_compact_eco.toml` | the compact derivative with a packet sequence number in bits 15:12 of every result header, carried as a metal-only ECO on its spare cells |
 
-![Routed layout of the compact derivative, run signoff-15](runs/signoff-15.png)
+![Routed layout of the compact derivative with spare cells, run compact-15](runs/compact-15.png)
 
-The picture is the compact derivative's routed GDS in run signoff-15: the
-four sign macros along the north edge, the fine block's macros in two rows
-below them with the lane band between, the result macro at the west end of
-the sign row.
+The picture is the compact derivative's routed GDS in run compact-15: the
+result macro and the three sign macros along the north edge, the fine
+block's macros in two rows below them with the lane band between, and the
+west column with the result unit under the result macro.
 
 ## Release
 
-The current release is **1.2, commit 4018994**, the first that signs off
-all three levels. Run signoff-15 is one clean `make signoff` of the three
-levels at aad694d; 4018994 takes the compact derivative's three stale
-rows out of `signoff/pending` (with nothing failing under a pending row
-the sign-off command fails it, which is all that `make signoff`'s own
-sign-off of the derivative failed on) and commits the derivative's figures
-that `signoff run --record` wrote on that build. From a clone with that
-configuration, on that build, the derivative's `--record` run gave SIGNOFF
-PASS, and `signoff run --release` gave SIGNOFF PASS on all three levels
-(30, 31 and 30 checks). Every own check of the three levels passed in
-`make signoff`. The history of releases is in the
-Releases section of the run records (`runs/`). Every figure below comes
-from signoff-15 (the build of aad694d, the configuration of 4018994).
-Later commits change the records and, in d931528, the derivative's
-post-route stage: a clock net that takes an antenna diode there keeps its
-earlier guides, since the router's route of it on its own left the clock
-layers in signoff-14 (compact-14). signoff-15's derivative met its limits
-without that change; no clean run of d931528 or later was made, only
-trials of its post-route stage and sign-off (compact-14).
+The current release is **1.2, commit 4018994, run signoff-15**: the frozen
+block, the updated block and the compact derivative without spare cells,
+each SIGNOFF PASS with `signoff run --release` and every own check. The
+history of releases is in the Releases section of the run records
+(`runs/`).
+
+Release 1.3 (the derivative with spare cells and `mcor_compact_eco`) has not
+been made. Since release 1.2, `main` adds the spare cells to the
+derivative's base, the sequence number as a patch in `eco/` with its
+testbench, the metal-only ECO stage `make compact-eco` and its sign-off
+configuration. The derivative with spare cells missed its clock limits in
+its first build (compact-15), and two route stage fixes for it have had a
+trial only (compact-16). The ECO stage has run on compact-15's database
+(compact-eco-02), not on a signed-off one.
 
 ## Targets and results
 
