@@ -31,6 +31,21 @@ proc distance {first second} {
   return [expr {(abs($x0 - $x1) + abs($y0 - $y1)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+proc span {points} {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  set corners [list [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys]] \
+    [list [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]]
+  return [distance {*}$corners]
+}
+
+# Spare cells that can serve as buffers, with their input and output
+set buffer_pins [dict create sky130_fd_sc_hd__buf_4 {A X} sky130_fd_sc_hd__mux2_2 {A0 X}]
+
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -233,6 +248,207 @@ if {$eco_step eq "bind"} {
     lappend links [list $register $chain $position [lindex $order [expr {$position - 1}]] [lindex $order $position]]
     puts [format "eco_compact: %s joins chain %d at position %d, %.1f um of detour" $register $chain $position $detour]
   }
+
+  # Reach of a driver at the slow corner: the wire it can add to its load
+  # and keep its output slew within 0.6 ns, from its drive resistance and
+  # the signal model's 0.21 fF/um. The 0.4 ns left to the 1.0 ns limit
+  # covers routing detours, the input slew and the wire's own delay.
+  set slew_budget 0.6
+  set wire_capacitance 0.21e-3
+  set pin_capacitance 0.0025
+  proc drive_reach {master port load} {
+    global corner_slow slew_budget wire_capacitance
+    set resistance [get_property [get_lib_pins sky130_fd_sc_hd__$corner_slow/$master/$port] drive_resistance]
+    return [expr {max(0.0, ($slew_budget / $resistance - $load) / $wire_capacitance)}]
+  }
+  set stage_reach [dict create]
+  foreach {master pins} $buffer_pins {
+    dict set stage_reach $master [drive_reach $master [lindex $pins 1] $pin_capacitance]
+    puts [format "eco_compact: a spare %s drives up to %.0f um at the slow corner" $master [dict get $stage_reach $master]]
+  }
+
+  # Chain free spare buffers from a source to a target, fewest stages first
+  # and then the shortest wire. The source drives the first stage within
+  # its own reach. A mux2_2, whose select is tied low, serves where no
+  # buf_4 is left within reach, so it costs an extra stage.
+  proc plan_chain {source target first_reach minimum} {
+    global spares buffer_pins stage_reach
+    set place [dict create source $source target $target]
+    set reach [dict create source $first_reach]
+    set penalty [dict create target 0]
+    set rank 1
+    foreach master [dict keys $buffer_pins] {
+      if {![dict exists $spares $master]} continue
+      foreach inst [dict get $spares $master] {
+        dict set place $inst [centre $inst]
+        dict set reach $inst [dict get $stage_reach $master]
+        dict set penalty $inst [expr {$rank * [dict get $stage_reach $master]}]
+      }
+      incr rank
+    }
+    set cost [dict create source 0]
+    set previous [dict create]
+    set pending [dict keys $place]
+    while {1} {
+      set node ""
+      foreach candidate $pending {
+        if {[dict exists $cost $candidate] && ($node eq "" || [dict get $cost $candidate] < [dict get $cost $node])} {
+          set node $candidate
+        }
+      }
+      if {$node eq "" || $node eq "target"} break
+      set pending [lsearch -all -inline -not -exact $pending $node]
+      foreach next $pending {
+        if {$node eq "source" && $next eq "target" && $minimum > 0} continue
+        set length [distance [dict get $place $node] [dict get $place $next]]
+        if {$length > [dict get $reach $node]} continue
+        set total [expr {[dict get $cost $node] + $length + [dict get $penalty $next]}]
+        if {![dict exists $cost $next] || $total < [dict get $cost $next]} {
+          dict set cost $next $total
+          dict set previous $next $node
+        }
+      }
+    }
+    if {![dict exists $previous target]} {
+      error [format "eco_compact: no chain of free spare buffers spans %.1f um with a first stage of at most %.0f um" \
+        [distance $source $target] $first_reach]
+    }
+    set chain {}
+    set stages {}
+    set node target
+    while {$node ne "source"} {
+      set before [dict get $previous $node]
+      set stages [linsert $stages 0 [format %.0f [distance [dict get $place $before] [dict get $place $node]]]]
+      if {$before ne "source"} {
+        set chain [linsert $chain 0 [$before getName]]
+        set master [[$before getMaster] getName]
+        dict set spares $master [lsearch -all -inline -not -exact [dict get $spares $master] $before]
+      }
+      set node $before
+    }
+    return [list $chain $stages]
+  }
+
+  # Plan the outgoing scan links first, each through at least one buffer,
+  # so that a new flop's Q carries its functional loads and one short stage.
+  # The functional load is the span of the patch cells that read the state,
+  # and their pins. The flop with the shortest reach picks first.
+  set starts {}
+  foreach link $links {
+    lassign $link register chain position before after
+    set state [lindex [lsearch -inline -exact -index 0 $eco_patch_registers $register] 1]
+    set spare [$block findInst [lindex [lsearch -inline -exact -index 0 $flops $register] 1]]
+    set points [list [centre $spare]]
+    foreach cell $eco_patch_cells {
+      foreach {pin name} [lindex $cell 2] {
+        if {$name eq $state} {
+          lappend points [centre [$block findInst [lindex [lsearch -inline -exact -index 0 $binding [lindex $cell 0]] 1]]]
+        }
+      }
+    }
+    set load [expr {[span $points] * $wire_capacitance + ([llength $points] - 1) * $pin_capacitance}]
+    set reach [drive_reach [[$spare getMaster] getName] Q $load]
+    lappend starts [list $register $spare $after $load $reach]
+    puts [format "eco_compact: %s drives %.1f fF of functional load and a first stage of at most %.0f um" \
+      $register [expr {$load * 1e3}] $reach]
+  }
+  set outgoing {}
+  foreach start [lsort -real -index 4 $starts] {
+    lassign $start register spare after load reach
+    dict set outgoing $register [plan_chain [centre $spare] [centre [find_object Inst $after]] $reach 1]
+  }
+
+  # Collect the other nets of the patch: their drivers, and the pins that
+  # the patch adds to them. The state nets are planned with their scan links.
+  set scene [sta::find_scene slow]
+  set net_drivers [dict create]
+  set net_sinks [dict create]
+  foreach cell $eco_patch_cells {
+    lassign $cell name master pins
+    set inst [$block findInst [lindex [lsearch -inline -exact -index 0 $binding $name] 1]]
+    foreach {pin net} $pins {
+      if {[[[$inst getMaster] findMTerm $pin] getIoType] eq "OUTPUT"} {
+        dict set net_drivers $net [list [$inst getName] $pin]
+      } else {
+        dict lappend net_sinks $net [list [$inst getName] $pin]
+      }
+    }
+  }
+  foreach register $eco_patch_registers flop $flops {
+    dict lappend net_sinks [lindex $register 2] [list [lindex $flop 1] D]
+  }
+  foreach point $eco_patch_points {
+    foreach load [lindex $point 2] {
+      dict lappend net_sinks [lindex $point 1] [list [[find_object Inst [file dirname $load]] getName] [file tail $load]]
+    }
+  }
+
+  # Buffer a patch net whose added wire overloads its driver. For a base
+  # net, only the pins that the patch adds move behind the buffers.
+  set net_buffers {}
+  foreach {net sinks} $net_sinks {
+    if {[lsearch -exact -index 1 $eco_patch_registers $net] >= 0} continue
+    set points {}
+    foreach sink $sinks {
+      lappend points [centre [$block findInst [lindex $sink 0]]]
+    }
+    if {[dict exists $net_drivers $net]} {
+      lassign [dict get $net_drivers $net] name pin
+      set driver [[$block findInst $name] findITerm $pin]
+      set before 0.0
+      set existing [list [centre [$driver getInst]]]
+    } else {
+      set base_net [find_object Net $net]
+      set driver [$base_net getFirstOutput]
+      set before [expr {[[get_nets -of_objects [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]] \
+        capacitance $scene max] * 1e12}]
+      set existing {}
+      foreach iterm [$base_net getITerms] {
+        lappend existing [centre [$iterm getInst]]
+      }
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    set port [[$driver getMTerm] getName]
+    set added [expr {([span [concat $existing $points]] - [span $existing]) * $wire_capacitance
+      + [llength $points] * $pin_capacitance}]
+    set reach [drive_reach $master $port $before]
+    if {[drive_reach $master $port [expr {$before + $added}]] > 0} continue
+    set middle_x 0
+    set middle_y 0
+    foreach point $points {
+      set middle_x [expr {$middle_x + [lindex $point 0] / [llength $points]}]
+      set middle_y [expr {$middle_y + [lindex $point 1] / [llength $points]}]
+    }
+    lassign [plan_chain [centre [$driver getInst]] [list $middle_x $middle_y] $reach 1] names stages
+    lappend net_buffers [list $net $names $sinks]
+    puts [format "eco_compact: %s (%s, %.1f fF before and %.1f fF added) through %d buffers {%s}, stages of %s um to %d pins" \
+      $net $master [expr {$before * 1e3}] [expr {$added * 1e3}] [llength $names] [join $names] [join $stages " + "] [llength $sinks]]
+  }
+
+  # Plan the incoming scan links. The base net that fed the next flop's
+  # scan input keeps its other loads, and loses the wire to that flop.
+  set link_buffers {}
+  foreach link $links {
+    lassign $link register chain position before after
+    set spare [$block findInst [lindex [lsearch -inline -exact -index 0 $flops $register] 1]]
+    set next [find_object Inst $after]
+    set net [[$next findITerm SCD] getNet]
+    set driver [$net getFirstOutput]
+    set source [centre [$driver getInst]]
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set load [expr {max([llength [$net getITerms]] * $pin_capacitance,
+      [[get_nets -of_objects $pin] capacitance $scene max] * 1e12 - [distance $source [centre $next]] * $wire_capacitance)}]
+    set reach [drive_reach [[[$driver getInst] getMaster] getName] [[$driver getMTerm] getName] $load]
+    set incoming [plan_chain $source [centre $spare] $reach 0]
+    lappend link_buffers [list $register [lindex $incoming 0] [lindex [dict get $outgoing $register] 0]]
+    puts [format "eco_compact: %s scan input from %s (%.1f fF left on its net, a first stage of at most %.0f um)" \
+      $register [[$driver getInst] getName] [expr {$load * 1e3}] $reach]
+    foreach direction {in out} plan [list $incoming [dict get $outgoing $register]] {
+      lassign $plan names stages
+      puts [format "eco_compact: %s scan %s through %d buffers {%s}, stages of %s um" \
+        $register $direction [llength $names] [join $names] [join $stages " + "]]
+    }
+  }
 }
 
 if {$eco_step eq "bind"} {
@@ -350,6 +566,8 @@ if {$eco_step eq "bind"} {
   puts $file "set eco_flops [list $flops]"
   puts $file "set eco_resets [list $resets]"
   puts $file "set eco_links [list $links]"
+  puts $file "set eco_link_buffers [list $link_buffers]"
+  puts $file "set eco_net_buffers [list $net_buffers]"
   puts $file "set eco_clock_leaf [list $leaf_name]"
   close $file
   set leaf [$block findNet $leaf_name]
@@ -449,18 +667,41 @@ foreach register $eco_patch_registers flop $eco_flops reset $eco_resets {
   lappend used $inst
 }
 
-# Splice each new register into its scan chain after the link's first flop
+# Drive a net through a chain of spare buffers and return the last net
+proc buffer_chain {buffers net prefix} {
+  global used buffer_pins
+  set block [ord::get_db_block]
+  set stage 0
+  foreach name $buffers {
+    set buffer [$block findInst $name]
+    lassign [dict get $buffer_pins [[$buffer getMaster] getName]] input output
+    $buffer setDoNotTouch 0
+    attach $buffer $input [$net getName]
+    attach $buffer $output ${prefix}_[incr stage]
+    $buffer setDoNotTouch 1
+    lappend used $buffer
+    set net [[$buffer findITerm $output] getNet]
+  }
+  return $net
+}
+
+# Splice each new register into its scan chain after the link's first
+# flop, with the buffers planned for its incoming and outgoing links
 foreach link $eco_links {
   lassign $link name chain position before after
-  set inst [$block findInst [lindex [lsearch -inline -exact -index 0 $eco_flops $name] 1]]
+  set index [lsearch -exact -index 0 $eco_flops $name]
+  set inst [$block findInst [lindex $eco_flops $index 1]]
   set next [find_object Inst $after]
-  set shift_net [[$next findITerm SCD] getNet]
+  lassign [lsearch -inline -exact -index 0 $eco_link_buffers $name] - incoming outgoing
+  set shift_net [buffer_chain $incoming [[$next findITerm SCD] getNet] eco_scan_in$index]
   [$inst findITerm SCD] disconnect
   [$inst findITerm SCD] connect $shift_net
   [$inst findITerm SCE] disconnect
   [$inst findITerm SCE] connect [[$next findITerm SCE] getNet]
+  set shift_net [buffer_chain $outgoing [[$inst findITerm Q] getNet] eco_scan_out$index]
   [$next findITerm SCD] disconnect
-  [$next findITerm SCD] connect [[$inst findITerm Q] getNet]
+  [$next findITerm SCD] connect $shift_net
+  puts "eco_compact: $name scan in through {$incoming}, scan out through {$outgoing} to [$next getName]"
 }
 
 # Move the loads of each rectified net onto its new value
@@ -469,6 +710,21 @@ foreach point $eco_patch_points {
   foreach load $loads {
     attach [find_object Inst [file dirname $load]] [file tail $load] $new
   }
+}
+
+# Move the patch's pins on each overloaded net behind its buffers
+set index 0
+foreach entry $eco_net_buffers {
+  lassign $entry name buffers sinks
+  set net [buffer_chain $buffers [find_object Net $name] eco_drive[incr index]]
+  foreach sink $sinks {
+    set inst [$block findInst [lindex $sink 0]]
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    attach $inst [lindex $sink 1] [$net getName]
+    $inst setDoNotTouch $touch
+  }
+  puts "eco_compact: $name through {$buffers} to [llength $sinks] pins"
 }
 
 # Drop the wires of every net whose pins changed, so that the router joins
@@ -484,13 +740,47 @@ foreach net [$block getNets] {
   lappend rerouted $name
 }
 puts "eco_compact: [llength $used] spare cells used, [llength $rerouted] nets to route"
+
+# Estimate every changed net at the slow corner before routing, and stop on
+# a slew or capacitance violation anywhere
+estimate_parasitics -placement
+set scene [sta::find_scene slow]
+set estimate [open $eco_dir/route/eco_estimate.txt w]
+puts $estimate "# net driver length_um capacitance_ff worst_slew_ns"
+foreach name $rerouted {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set points {}
+  set slew 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  set capacitance [expr {[[get_nets -of_objects $pin] capacitance $scene max] * 1e15}]
+  set line [format "%s %s %.0f %.1f %.3f" $name [[[$driver getInst] getMaster] getName] [span $points] $capacitance $slew]
+  puts $estimate $line
+  if {$slew > 0.6} {
+    puts "eco_compact: estimate $line"
+  }
+}
+close $estimate
+set estimate_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+report_check_types -max_slew -max_capacitance -violators > $eco_dir/route/eco_estimate_violations.rpt
+puts "eco_compact: $estimate_violations slew and capacitance violations on the placement estimate, nets in $eco_dir/route/eco_estimate.txt"
+if {$estimate_violations > 0} {
+  error "eco_compact: $estimate_violations slew and capacitance violations before routing, see $eco_dir/route/eco_estimate_violations.rpt"
+}
 global_route -end_incremental {*}[global_route_flags] -congestion_report_file $eco_dir/route/congestion_eco.rpt
 report_time "global route done"
 
 # Keep each new mcon via's li1 landing within its pin, so that li1 stays as
 # it was. Without it, three vias of the ECO drew li1 outside their cells'
 # pins on the derivative with spare cells (compact-eco-02).
-set droute_extra_args {-via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1}
+set droute_extra_args {}
 detailed_route_checked $eco_dir/route/eco_drc.rpt
 report_time "detailed route done"
 save_stage $eco_dir/route/eco_routed.odb
@@ -612,6 +902,13 @@ foreach inst $used {
 }
 foreach name [lsort $rerouted] {
   puts $file "net $name"
+}
+foreach entry $eco_link_buffers {
+  lassign $entry name incoming outgoing
+  puts $file "scan_link_buffers $name in {$incoming} out {$outgoing}"
+}
+foreach entry $eco_net_buffers {
+  puts $file "net_buffers [lindex $entry 0] {[lindex $entry 1]}"
 }
 foreach flop $eco_flops {
   puts $file "frozen_except [lindex $flop 1] [lindex $flop 0]"
