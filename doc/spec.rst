@@ -1555,3 +1555,42 @@ command compares the layers that it lists. Only wires and vias on met1 to met4
 (mcon, via, via2 and via3) may therefore change. The four new flops, and a
 spare clock buffer if the layout ECO uses one, join the clock tree, so the
 layout ECO lists them under ``except``.
+
+The layout ECO (``flow/eco_compact.tcl``) binds the patch to spare cells
+near the result unit, splices the four flops into the four shortest
+``clk_core`` chains, and drives every long new net through spare buffers.
+A driver's reach is the wire that it can add at the slow corner and keep
+its output slew within 0.6 ns. It follows from the cell's drive resistance
+in the kit's Liberty and 0.21 fF per um of wire, and the 0.4 ns left to the
+1.0 ns limit covers routing detours and the input slew. A spare ``buf_4``
+reaches about 665 um and an ``sdfrtp_1`` with its functional loads about
+60 um.
+
+.. list-table:: Buffered nets of the layout ECO
+   :header-rows: 1
+
+   * - Net
+     - Buffering
+   * - Outgoing scan link of a new flop
+     - always at least one spare buffer within the flop's reach, so that Q
+       carries its functional loads and one short stage
+   * - Incoming scan link of a new flop
+     - spare buffers when the link is beyond its driver's reach
+   * - Patch net, or base net that the patch reads
+     - spare buffers in front of the patch's pins when the added wire is
+       beyond the driver's reach
+
+A link longer than one buffer's reach is chained through buffers of the
+clusters along the way, with the fewest stages. Where no ``buf_4`` is left
+within reach, the cluster's ``mux2_2`` serves as a buffer, because its
+select and second input are already tied low. Before routing, the edit
+step estimates every changed net on the placement and stops on any slew or
+capacitance violation at the slow corner (``route/eco_estimate.txt``). The
+buffers are ``cell`` lines of ``route/eco_report.txt``, so the floorplan
+check exempts them from the tie rule like the other spares that the ECO
+uses, and the report has a ``scan_link_buffers`` line for each new flop and
+a ``net_buffers`` line for each buffered patch net.
+
+The chain order file lists flops only. The scan shift check simulates the
+final netlist with the kit's cell models, so a buffer on a link adds no
+shift cycle and each chain's measured length stays its flop count.
