@@ -1581,11 +1581,12 @@ reaches about 665 um and an ``sdfrtp_1`` with its functional loads about
        beyond the driver's reach
 
 A link longer than one buffer's reach is chained through buffers of the
-clusters along the way, with the fewest stages. Where no ``buf_4`` is left
-within reach, the cluster's ``mux2_2`` serves as a buffer, because its
-select and second input are already tied low. Before routing, the edit
-step estimates every changed net on the placement and stops on any slew or
-capacitance violation at the slow corner (``route/eco_estimate.txt``). The
+clusters along the way, with the fewest stages. A cluster's ``mux2_2``
+serves as a buffer as well, because its select and second input are
+already tied low, and a ``buf_4`` is preferred at equal wire. Before
+routing, the edit step estimates every changed net on the placement and
+stops on any slew or capacitance violation at the slow corner
+(``route/eco_estimate.txt``). The
 buffers are ``cell`` lines of ``route/eco_report.txt``, so the floorplan
 check exempts them from the tie rule like the other spares that the ECO
 uses, and the report has a ``scan_link_buffers`` line for each new flop and

@@ -267,10 +267,11 @@ if {$eco_step eq "bind"} {
     puts [format "eco_compact: a spare %s drives up to %.0f um at the slow corner" $master [dict get $stage_reach $master]]
   }
 
-  # Chain free spare buffers from a source to a target, fewest stages first
-  # and then the shortest wire. The source drives the first stage within
-  # its own reach. A mux2_2, whose select is tied low, serves where no
-  # buf_4 is left within reach, so it costs an extra stage.
+  # Chain free spare buffers from a source to a target. Each stage costs
+  # about a buffer's reach of wire, so the fewest stages win and then the
+  # shortest wire. The source drives the first stage within its own reach.
+  # A mux2_2, whose select is tied low, serves as a buffer as well, at a
+  # little more than a buf_4 stage.
   proc plan_chain {source target first_reach minimum} {
     global spares buffer_pins stage_reach
     set place [dict create source $source target $target]
