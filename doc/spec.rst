@@ -1564,7 +1564,9 @@ its output slew within 0.6 ns. It follows from the cell's drive resistance
 in the kit's Liberty and 0.21 fF per um of wire, and the 0.4 ns left to the
 1.0 ns limit covers routing detours and the input slew. A spare ``buf_4``
 reaches about 665 um and an ``sdfrtp_1`` with its functional loads about
-60 um.
+60 um. A buffer stage is held to 450 um in any case, because a longer stage,
+mostly on met3, can break the side-area antenna rule at a buffer input even
+with a spare diode beside it.
 
 .. list-table:: Buffered nets of the layout ECO
    :header-rows: 1
@@ -1581,7 +1583,10 @@ reaches about 665 um and an ``sdfrtp_1`` with its functional loads about
        beyond the driver's reach
 
 A link longer than one buffer's reach is chained through buffers of the
-clusters along the way, with the fewest stages. A cluster's ``mux2_2``
+clusters along the way, with the fewest stages. A new flop's scan enable
+comes from the nearest base scan flop, because every scan enable net is the
+``scan_en`` port behind buffers and the flops of its link can stand far
+away. A cluster's ``mux2_2``
 serves as a buffer as well, because its select and second input are
 already tied low, and a ``buf_4`` is preferred at equal wire. Before
 routing, the edit step estimates every changed net on the placement and

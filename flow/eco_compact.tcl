@@ -261,29 +261,33 @@ if {$eco_step eq "bind"} {
     set resistance [get_property [get_lib_pins sky130_fd_sc_hd__$corner_slow/$master/$port] drive_resistance]
     return [expr {max(0.0, ($slew_budget / $resistance - $load) / $wire_capacitance)}]
   }
+  # Hold a buffer stage to 450 um as well. A 577 um stage, mostly on met3,
+  # into a buf_4 input stayed 7% over the side-area antenna ratio with a
+  # spare diode beside the pin.
+  set antenna_reach 450
   set stage_reach [dict create]
   foreach {master pins} $buffer_pins {
-    dict set stage_reach $master [drive_reach $master [lindex $pins 1] $pin_capacitance]
+    dict set stage_reach $master [expr {min($antenna_reach, [drive_reach $master [lindex $pins 1] $pin_capacitance])}]
     puts [format "eco_compact: a spare %s drives up to %.0f um at the slow corner" $master [dict get $stage_reach $master]]
   }
 
-  # Chain free spare buffers from a source to a target. Each stage costs
-  # about a buffer's reach of wire, so the fewest stages win and then the
-  # shortest wire. The source drives the first stage within its own reach.
-  # A mux2_2, whose select is tied low, serves as a buffer as well, at a
-  # little more than a buf_4 stage.
+  # Chain free spare buffers from a source to a target. Each stage costs a
+  # buf_4's reach of wire, so the fewest stages win and then the shortest
+  # wire. The source drives the first stage within its own reach. A mux2_2,
+  # whose select is tied low, serves as a buffer as well, at a tenth more.
   proc plan_chain {source target first_reach minimum} {
     global spares buffer_pins stage_reach
     set place [dict create source $source target $target]
     set reach [dict create source $first_reach]
     set penalty [dict create target 0]
-    set rank 1
+    set unit [dict get $stage_reach [lindex [dict keys $buffer_pins] 0]]
+    set rank 0
     foreach master [dict keys $buffer_pins] {
       if {![dict exists $spares $master]} continue
       foreach inst [dict get $spares $master] {
         dict set place $inst [centre $inst]
         dict set reach $inst [dict get $stage_reach $master]
-        dict set penalty $inst [expr {$rank * [dict get $stage_reach $master]}]
+        dict set penalty $inst [expr {$unit * (1 + 0.1 * $rank)}]
       }
       incr rank
     }
@@ -686,8 +690,20 @@ proc buffer_chain {buffers net prefix} {
   return $net
 }
 
+# List the scan enable nets of the base's scan flops
+set enables {}
+foreach inst [$block getInsts] {
+  if {[string match spare* [$inst getName]]} continue
+  set enable [$inst findITerm SCE]
+  if {$enable eq "NULL" || [$enable getNet] eq "NULL"} continue
+  lappend enables [list [centre $inst] [$enable getNet]]
+}
+
 # Splice each new register into its scan chain after the link's first
-# flop, with the buffers planned for its incoming and outgoing links
+# flop, with the buffers planned for its incoming and outgoing links. Its
+# scan enable comes from the nearest base scan flop rather than from the
+# link's flops, which can stand far away, because every scan enable net is
+# the scan_en port behind buffers.
 foreach link $eco_links {
   lassign $link name chain position before after
   set index [lsearch -exact -index 0 $eco_flops $name]
@@ -697,8 +713,17 @@ foreach link $eco_links {
   set shift_net [buffer_chain $incoming [[$next findITerm SCD] getNet] eco_scan_in$index]
   [$inst findITerm SCD] disconnect
   [$inst findITerm SCD] connect $shift_net
+  set best ""
+  foreach entry $enables {
+    set reach [distance [lindex $entry 0] [centre $inst]]
+    if {$best eq "" || $reach < $best_reach} {
+      set best [lindex $entry 1]
+      set best_reach $reach
+    }
+  }
   [$inst findITerm SCE] disconnect
-  [$inst findITerm SCE] connect [[$next findITerm SCE] getNet]
+  [$inst findITerm SCE] connect $best
+  puts [format "eco_compact: %s scan enable from %s, %.1f um away" $name [$best getName] $best_reach]
   set shift_net [buffer_chain $outgoing [[$inst findITerm Q] getNet] eco_scan_out$index]
   [$next findITerm SCD] disconnect
   [$next findITerm SCD] connect $shift_net
