@@ -1564,9 +1564,8 @@ its output slew within 0.6 ns. It follows from the cell's drive resistance
 in the kit's Liberty and 0.21 fF per um of wire, and the 0.4 ns left to the
 1.0 ns limit covers routing detours and the input slew. A spare ``buf_4``
 reaches about 665 um and an ``sdfrtp_1`` with its functional loads about
-60 um. A buffer stage is held to 450 um in any case, because a longer stage,
-mostly on met3, can break the side-area antenna rule at a buffer input even
-with a spare diode beside it.
+60 um. A buffer stage is held to 450 um in any case (about 95 fF), for
+margin against the extraction.
 
 .. list-table:: Buffered nets of the layout ECO
    :header-rows: 1

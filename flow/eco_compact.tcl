@@ -261,13 +261,14 @@ if {$eco_step eq "bind"} {
     set resistance [get_property [get_lib_pins sky130_fd_sc_hd__$corner_slow/$master/$port] drive_resistance]
     return [expr {max(0.0, ($slew_budget / $resistance - $load) / $wire_capacitance)}]
   }
-  # Hold a buffer stage to 450 um as well. A 577 um stage, mostly on met3,
-  # into a buf_4 input stayed 7% over the side-area antenna ratio with a
-  # spare diode beside the pin.
-  set antenna_reach 450
+  # Hold a buffer stage to 450 um as well, about 95 fF and 0.45 ns at ss,
+  # for margin against the extraction. Stage length alone does not keep the
+  # met3 side-area antenna ratio: a 577 um stage into a buf_4 and a 368 um
+  # stage into a mux2_2 both stayed over it with a spare diode beside the pin.
+  set stage_limit 450
   set stage_reach [dict create]
   foreach {master pins} $buffer_pins {
-    dict set stage_reach $master [expr {min($antenna_reach, [drive_reach $master [lindex $pins 1] $pin_capacitance])}]
+    dict set stage_reach $master [expr {min($stage_limit, [drive_reach $master [lindex $pins 1] $pin_capacitance])}]
     puts [format "eco_compact: a spare %s drives up to %.0f um at the slow corner" $master [dict get $stage_reach $master]]
   }
 
