@@ -606,6 +606,16 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      - 0 (DRC and LVS clean)
      -
+   * - compact-16
+     - 2026-12-27
+     - 7eba15e (trial from compact-15's stitched database)
+     - route stage with clock guides kept and SRAM pin nets held: setup +0.047 ns and hold +0.044 ns at global route; stopped in the third antenna round on a range error in the router's full global route
+     - 0.047 (global route)
+     - 0.00
+     - 0.044 (global route)
+     - 0
+     -
+     -
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build
