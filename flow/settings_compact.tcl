@@ -39,9 +39,9 @@ set place_timing_overflows {64 29}
 
 # Spare cells. A cluster of the updated kit's cells stands on a grid over
 # the west column, the lane band and the fine channel, and beside the
-# control logic that a change of function is most likely to touch. The
-# pitch keeps every logic cell within about 165 um of a cluster, well inside
-# the 250 um reach that the floorplan check holds.
+# control logic that a change of function is most likely to touch. At this
+# pitch the farthest logic cell stood 222 um from a cluster in compact-15,
+# inside the 250 um reach that the floorplan check holds.
 set spare_cells 1
 set spare_cluster {
   sdfrtp_1 2 nand2_2 2 nor2_2 2 inv_2 2 xor2_1 1 xnor2_1 1 mux2_2 1
