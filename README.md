@@ -44,23 +44,33 @@ trial only (compact-16). The ECO stage has run on compact-15's database
 
 ## Targets and results
 
-| Target | Limit | Frozen `mcor` | Updated `mcor_eco` | Compact `mcor_compact` |
-|---|---|---|---|---|
-| Sign-off verdict (signoff-15) | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 | PASS, 30 checks; `--release` PASS, 31 | PASS, 29 checks; `--release` PASS, 30 |
-| Setup, hold, all corners and modes | >= 0 | +0.174 ns, +0.029 ns | +0.062 ns, +0.041 ns | +0.399 ns, +0.038 ns |
-| clk_core insertion, every flop and SRAM clock pin, ss | 3.2 ns | 2.206 to 2.625 ns | 2.270 to 2.772 ns | 2.548 to 3.101 ns |
-| clk_core skew, ss | 0.6 ns | 0.419 ns | 0.501 ns | 0.553 ns |
-| Port register skew at ss, clk_core and clk_fab | 0.5 ns, 0.6 ns | 0.161 ns, 0.543 ns | 0.173 ns, 0.552 ns | 0.109 ns, 0.320 ns |
-| Die area, aspect | 6,320,000 to 6,322,000 um2 (compact: at most 4,500,000, 1.28 to 1.32) | 6,321,393 um2 | 6,321,393 um2 | 4,499,906 um2, 1.300 |
-| Starting utilization | 45% (compact: see the open list) | 45.0% | 45.0% | 62.6% |
-| Banned cells; instances kept | 0; at least 85% (updated) | 504 (allowed then) | 0; 98.71% | 0 |
-| SRAM input slew, dout load at ss | 1.0 ns, 27.56 fF (frozen margins 0.8 ns, 22 fF) | 0.107 ns, 16.897 fF | 0.109 ns, 18.109 fF | 0.129 ns, 20.037 fF |
-| Slew pins, capacitance, antenna nets | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
-| DRC, LVS | clean | clean | clean | clean |
-| Static IR drop | 3% | 0.49% at 138.5 mW | 0.50% at 140.1 mW | 0.46% at 143.5 mW |
-| Tile's last beat to MATCH, idle start | 7,000 cycles | 6,685 | 6,685 | 6,685 |
-| Bench, coverage, mutants, gate-level simulation | pass, 90%, 26 of 30, pass | pass, 99.8% lines, 100% | pass | pass |
-| Scan | 8 chains, chain 0 on clk_fab | 618 and 7 x 1,127 to 1,128 flops, shift passes | passes | 618 and 7 x 1,127 to 1,128 flops, shift passes |
+The first three columns are release 1.2 (run signoff-15, commit 4018994;
+the compact derivative then had no spare cells). The compact column gives,
+after the semicolon, the derivative with spare cells as `main` builds it
+(run compact-15, commit 33d374d, from an empty build). The last column is
+the ECO level's only sign-off so far (run compact-eco-02, commits 54e8237
+and 6fff0ed, on compact-15's database, so it carries that database's
+misses).
+
+| Target | Limit | Frozen `mcor` | Updated `mcor_eco` | Compact `mcor_compact` | Sequence number ECO `mcor_compact_eco` |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 | PASS, 30 checks; `--release` PASS, 31 | PASS, 29 checks, `--release` PASS, 30; FAIL, 27 passed (clocks, electrical) | FAIL, 26 passed (frozen, clocks, electrical, record) |
+| Setup, hold, all corners and modes | >= 0 | +0.174 ns, +0.029 ns | +0.062 ns, +0.041 ns | +0.399 ns, +0.038 ns; +0.028 ns, +0.022 ns | +0.030 ns, +0.024 ns |
+| clk_core insertion, every flop and SRAM clock pin, ss | 3.2 ns | 2.206 to 2.625 ns | 2.270 to 2.772 ns | 2.548 to 3.101 ns; 2.478 to 3.649 ns | 2.491 to 3.649 ns |
+| clk_core skew, ss | 0.6 ns | 0.419 ns | 0.501 ns | 0.553 ns; 1.171 ns | 1.158 ns |
+| Port register skew at ss, clk_core and clk_fab | 0.5 ns, 0.6 ns | 0.161 ns, 0.543 ns | 0.173 ns, 0.552 ns | 0.109 ns, 0.320 ns; clk_core 0.742 ns | clk_core 0.743 ns |
+| Die area, aspect | 6,320,000 to 6,322,000 um2 (compact: at most 4,500,000, 1.28 to 1.32) | 6,321,393 um2 | 6,321,393 um2 | 4,499,906 um2, 1.300 | the derivative's |
+| Starting utilization | 45% (compact: see the open list) | 45.0% | 45.0% | 62.6%; 62.6% before the spare cells (7,317 um2 of them) | the derivative's |
+| Banned cells; instances kept | 0; at least 85% (updated) | 504 (allowed then) | 0; 98.71% | 0; 0 | 0; every base cell in place, none added |
+| SRAM input slew, input and dout load at ss | 1.0 ns, 27.56 fF (frozen margins 0.8 ns, 22 fF) | 0.107 ns, 16.897 fF | 0.109 ns, 18.109 fF | 0.129 ns, 20.037 fF; one input at 40.8 fF | compact-15's |
+| Slew pins, capacitance pins, antenna nets | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0; 1, 0, 0 | 27, 3, 0 |
+| DRC, LVS | clean | clean | clean | clean; clean | clean |
+| Static IR drop | 3% | 0.49% at 138.5 mW | 0.50% at 140.1 mW | 0.46% at 143.5 mW; 0.47% at 144.6 mW | 0.47% at 144.6 mW |
+| Tile's last beat to MATCH, idle start | 7,000 cycles | 6,685 | 6,685 | 6,685 | 6,685 |
+| Bench, coverage, mutants, gate-level simulation | pass, 90%, 26 of 30, pass | pass, 99.8% lines, 100% | pass | pass | pass (patched bench), equivalence with the patched RTL passes |
+| Scan | 8 chains, chain 0 on clk_fab | 618 and 7 x 1,127 to 1,128 flops, shift passes | passes | 618 and 7 x 1,127 to 1,128 flops, shift passes | 618 and 7 x 1,128 flops, shift passes |
+| Spare cells | every logic cell within 250 um of a cluster | none | none | none; 43 clusters, farthest cell 222 um | 21 spare cells used |
+| Metal-only | only met1 to met4 and their cuts change | | | | li1 changed at 4 mcon via landings |
 
 ## Closed and open
 
@@ -68,46 +78,56 @@ Closed: the specification, interface description, design review and
 integration notes (`doc/`); the reference model, the testbench with mutants
 and coverage; the RTL, frozen at 89da760; constraints for `func` and
 `shift`; the flow from synthesis to GDS, the post-route stage and the kit
-update ECO; one set of stage scripts for all three levels; release 1.2 of
-the frozen block, the updated block and the compact derivative with every
-own check and their hand-off folders (`make handoff`, `handoff-eco`,
-`handoff-compact`); the findings on release 1.0 (this short README with
-the release history among the run records, the DRT-1231 restart removed,
-SRAM input nets routed again by the post-route stage and held by the own
-SRAM pin check, clock-pin slew left to the sign-off command); the compact
-derivative's clock insertion and skew, slew pins and hold (signoff-15);
-CI, which also places the compact derivative and holds it to its
-floorplan check and `signoff run --early` (`.ci/run` with an empty
-`HOME` passed at a9d579c in 33 minutes, alone on the machine, against an
-aim of 20; later commits change only this README).
+update ECO; one set of stage scripts for all levels; release 1.2 of the
+frozen block, the updated block and the compact derivative with every own
+check and their hand-off folders. Since release 1.2: the spare cells of the
+derivative (`flow/spares.tcl`, 43 clusters, left out of the scan stitch)
+with the floorplan check's spare rules and their self-test; design review
+rows E1 to E7; the sequence number as a patch in `eco/` with its patched
+testbench, whose bench, coverage and mutants pass (compact-eco-bench-01);
+the metal-only ECO stage `make compact-eco` (patch found by function,
+spare binding, scan links, clock leaf with its prediction, metal routing,
+spare buffers on long nets) and the level's sign-off configuration, own
+checks and hand-off target; CI, now three parts side by side and with the
+ECO level's function checks (`.ci/run` with an empty `HOME` passed at
+1614b65 in 20 minutes beside a 6-thread route run).
 
-Open:
+Open (each miss stands in `signoff/pending` with its figure):
 
-- The global router does not always hold a clock net that drives no
-  register to the clock layers (met3 to met4) when it routes it after the
-  route stage: signoff-14's post-route stage routed a root net on met1
-  and met2 and missed the derivative's clock limits by it. d931528 removes
-  the route that did that (a clock net given an antenna diode keeps its
-  earlier guides), but the incremental route of the same stage put 274 um
-  of another such net on met2 in a trial (compact-14), and the detour
-  reroute of clock nets (`clock_route_detour_ratio`, set for the
-  derivative) goes through the route that fails; no clock net took it in
-  signoff-14, compact-13, compact-14 or signoff-15. The cause in the tool
-  was not traced. d931528 has had trials (compact-14), not a clean run.
-- The router also puts clock leaf nets on met1 and met2 (972 clock nets
-  with over 50 um there in signoff-14's routed derivative, mostly leaf
-  nets of 50 to 90 um). In the router's public source the clock layers
-  apply only to clock nets without a register clock pin; that was not
-  checked against the installed version.
-- The compact level's insertion margin is about 0.1 ns (3.101 against
-  3.2 ns) and its skew margin about 50 ps (0.553 against 0.6 ns).
-- The compact level's post-route stage takes about 30 to 45 minutes at 6
-  threads (trim session included), and its code leans on the global
-  router's incremental state, where three router faults were worked round,
-  not traced in the tool.
+- The derivative with spare cells is not signed off. In compact-15 the
+  route stage's incremental global route, after its repair, routed a root
+  clock net (`clock_root_split_3_net`) on met1 and met2: 1,284 sinks up to
+  3.649 ns, skew 1.171 ns, port skew 0.742 ns. The same repair buffered an
+  SRAM input net away from its pin buffer (40.8 fF). 4e75928 gives such
+  clock nets their earlier guides back and 7eba15e holds the SRAM pin nets
+  for that repair; their trial (compact-16) read +0.047 ns at global route
+  and then stopped on a range error in the router's global route of the
+  third antenna round, not traced.
+- `mcor_compact_eco` is not signed off. In compact-eco-02 equivalence with
+  the patched RTL, the bench, gate-level simulation, DRC and LVS passed; it
+  failed on compact-15's clock misses, on the long scan links of its new
+  flops (since driven through spare buffers, c1b549d: one net then stayed
+  over the antenna rule in a trial), on the record, and on li1: the
+  sign-off command counts every added or removed mcon via as an li1 change,
+  and the own base layer check found four via landings outside the cells'
+  li1, so the ECO is not yet a strict metal-only change. The router's via
+  in pin on li1 left base pins without access and was reverted. The
+  frozen table's `except` names come from that run's binding.
+- The chains that the four new flops must join (the four shortest, to keep
+  the core chains within one flop) include one that passes 1.67 mm from
+  the result unit; its link is buffered by spare cells along the way.
+- Release 1.3 (one clean `make signoff` of the four levels) has not run.
+- The router puts clock leaf nets on met1 and met2, and the clock layers
+  apply only to clock nets without a register clock pin; the incremental
+  global route does not hold even those to met3 and met4.
+- The compact level's post-route stage takes 30 to 45 minutes at 6
+  threads and leans on the global router's incremental state, where four
+  router faults have now been met.
 - The compact level's starting utilization is 62.6%, because its locked
   die area (4.5 mm2) cannot hold the ten macros at 45% (they alone fill
   51.8% of the largest core); the released block keeps 45%.
+- CI takes about 20 to 24 minutes, against an aim of 20; the derivative's
+  global placement alone takes 17 to 23 minutes (runs/ci-01).
 - The updated block's setup margin is small (+0.062 ns).
 - The SRAM views are typical only, so every slack at a macro pin is an
   estimate; the scan shift simulation bypasses the clock trees; only
@@ -122,20 +142,27 @@ OpenROAD, Verilator, Icarus Verilog, SBY, KLayout, the sky130A kit in
 the model.
 
 The test command is `make ci` (`.ci/run` installs what is missing and calls
-it). It runs `signoff run signoff/mcor.toml --only lock,design,bench,coverage,mutants`,
-then the flow of `mcor` and of `mcor_compact` through global placement with
+it). It runs three parts side by side, each to its own log in `build/ci/`:
+the function checks (`signoff run signoff/mcor.toml --only
+lock,design,bench,coverage,mutants`, then `make compact-eco-source` and the
+same groups of `signoff/mcor_compact_eco.toml` on the patched design), and
+the flow of `mcor` and of `mcor_compact` through global placement with
 their checks (unconstrained endpoints, unmatched constraints, macro
-legality, supply connections, the floorplan check) and `signoff run --early`
-on each placed database.
+legality, supply connections, the floorplan check, for the derivative with
+its spare cells after detailed placement) and `signoff run --early` on each
+placed database.
 
 | Command | What it does |
 |---|---|
 | `make place`, `make cts route post-route final views` | the frozen block's flow, stage by stage, into `build/` |
 | `make compact-TARGET` | TARGET of the same flow for the compact derivative, into `build/compact/` |
 | `make eco-kit` | the kit update ECO on the frozen final database, into `build/eco_kit/` |
-| `make handoff`, `handoff-eco`, `handoff-compact` | the hand-off folders under `build/handoff/` |
+| `make compact-eco-source` | the sequence number patch of `eco/` applied to a copy of the RTL, model and testbench, in `build/compact_eco/source/` |
+| `make compact-eco` | the metal-only ECO on the derivative's final database, into `build/compact_eco/` |
+| `make handoff`, `handoff-eco`, `handoff-compact`, `handoff-compact-eco` | the hand-off folders under `build/handoff/` |
 | `make signoff` | every level from an empty build to GDS, each level's sign-off with `--record` and its own checks; it fails at the end if any failed |
 | `make check-clock-tree`, `check-sram-pins`, `check-scan-shift`, `check-floorplan` | the own checks of a level (prefix `compact-` for the derivative) |
+| `make compact-eco-checks` | the own checks of `mcor_compact_eco`, the base layer check among them |
 
 The lock check compares the locked files with a folder beside the
 checkout, so it is not applicable in a clean checkout elsewhere.
@@ -154,6 +181,7 @@ and 6 for the derivative, so that both can run side by side.
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/`, `mk/`, `Makefile` | Yosys and OpenROAD scripts, one per stage, and the level settings |
 | `formal/` | SBY proof of the FIFO crossing |
+| `eco/` | the sequence number patch to the RTL, model and testbench, and its design description generator |
 | `signoff/` | sign-off configurations; the `*.limits.toml` files are the locked part |
 | `scripts/` | the project's own checks |
 | `runs/` | run table, run records and the release history |
