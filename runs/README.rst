@@ -616,6 +616,16 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      -
      -
+   * - ci-02
+     - 2026-12-27
+     - 1614b65, c1b549d
+     - ``.ci/run`` from fresh clones with an empty ``HOME`` after the spare cells and the ECO level's function checks joined CI: 20:04 at 1614b65 beside a 6-thread route run, 16:50 at c1b549d beside a 4-thread ECO run; the compact part (with placement repair, spare cells and detailed placement for the floorplan check) sets the time
+     -
+     -
+     -
+     -
+     -
+     -
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build

@@ -90,7 +90,8 @@ spare binding, scan links, clock leaf with its prediction, metal routing,
 spare buffers on long nets) and the level's sign-off configuration, own
 checks and hand-off target; CI, now three parts side by side and with the
 ECO level's function checks (`.ci/run` with an empty `HOME` passed at
-1614b65 in 20 minutes beside a 6-thread route run).
+c1b549d in 16 minutes 50 seconds, with a 4-thread ECO run beside it; later
+commits change the pending list, a settings comment and documents).
 
 Open (each miss stands in `signoff/pending` with its figure):
 
@@ -126,8 +127,9 @@ Open (each miss stands in `signoff/pending` with its figure):
 - The compact level's starting utilization is 62.6%, because its locked
   die area (4.5 mm2) cannot hold the ten macros at 45% (they alone fill
   51.8% of the largest core); the released block keeps 45%.
-- CI takes about 20 to 24 minutes, against an aim of 20; the derivative's
-  global placement alone takes 17 to 23 minutes (runs/ci-01).
+- CI's time rests on the derivative's global placement (15 to 23 minutes,
+  runs/ci-01): 16 min 50 s at c1b549d, 20 minutes at 1614b65 beside a
+  6-thread route run, against an aim of 20.
 - The updated block's setup margin is small (+0.062 ns).
 - The SRAM views are typical only, so every slack at a macro pin is an
   estimate; the scan shift simulation bypasses the clock trees; only
