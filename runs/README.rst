@@ -626,6 +626,16 @@ RTL came from; the flow files of the placement runs were not yet committed.
      -
      -
      -
+   * - compact-eco-03
+     - 2026-12-27
+     - e60bb28 (``make compact-eco`` on compact-15's database)
+     - ECO with spare buffers on long nets: 34 spare cells, 62 nets, 0 route violations, 1 antenna net; ``--only antenna,electrical,equiv,slack,frozen``: equivalence and slack pass, only the base's clock pin over the slew limit, li1 60 changes (11 of 222 via landings outside the cells' li1); scan shift passes
+     - 0.023
+     - 0.00
+     - 0.022
+     - 0
+     - 0 violations, 1 antenna net
+     -
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build

@@ -107,11 +107,13 @@ Open (each miss stands in `signoff/pending` with its figure):
 - `mcor_compact_eco` is not signed off. In compact-eco-02 equivalence with
   the patched RTL, the bench, gate-level simulation, DRC and LVS passed; it
   failed on compact-15's clock misses, on the long scan links of its new
-  flops (since driven through spare buffers, c1b549d: one net then stayed
-  over the antenna rule in a trial), on the record, and on li1: the
+  flops (since driven through spare buffers, c1b549d; in compact-eco-03
+  only the base's slew pin stayed, but one buffered net stayed over the
+  antenna rule), on the record, and on li1: the
   sign-off command counts every added or removed mcon via as an li1 change,
-  and the own base layer check found four via landings outside the cells'
-  li1, so the ECO is not yet a strict metal-only change. The router's via
+  and the own base layer check found via landings outside the cells' li1
+  (4 in compact-eco-02, 11 in compact-eco-03), so the ECO is not yet a
+  strict metal-only change. The router's via
   in pin on li1 left base pins without access and was reverted. The
   frozen table's `except` names come from that run's binding.
 - The chains that the four new flops must join (the four shortest, to keep
