@@ -42,6 +42,11 @@ router's own state out of step with the database, which would explain the
 error, was not traced, and no route stage database was written. The
 sign-off of ``make signoff-compact`` then failed on the missing layout.
 
+A probe after the run read compact-16's global route database in a fresh
+session and ran the stage's full global route on it: that ended with
+congestion (``GRT-0116``) after 5 minutes, without the range error, so the
+error was not reproduced outside the run and its cause is still open.
+
 Next
 ----
 
