@@ -44,7 +44,8 @@
       "+test=reset_fab",
       "+test=reset_min",
       "+test=reset_sweep",
-      "+test=reset_min +scan_mode"
+      "+test=reset_min +scan_mode",
+      "+test=reset_fab_hold"
     ]
   },
   "spec": "doc/spec.rst",
