@@ -34,11 +34,19 @@ module mcor_tb;
   localparam int OP_FIGURES = 'h0C;
   localparam int OP_PRINT = 'h0D;
   localparam int OP_EXPECT_NEXT = 'h0E;
+  localparam int OP_SOURCE = 'h0F;
+  localparam int OP_WAIT_OFFER = 'h10;
 
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
   localparam int READY_HALF = 2;
   localparam int READY_QUARTER = 3;
+
+  // Source behaviour at a fab reset
+  localparam int SOURCE_RESET = 0;
+  localparam int SOURCE_HOLD = 1;
+  localparam int SOURCE_DROP_FIRST = 2;
+  localparam int SOURCE_DROP_SECOND = 3;
 
   localparam int STALL_CYCLES = 40000;
   localparam int FLUSH_CLOSED_EDGES = 12;
@@ -106,6 +114,9 @@ module mcor_tb;
   bit packet_start;
   logic [7:0] sending_tag;
   real latency_start [0:255];
+  int source_mode;
+  int reset_edges;
+  wire source_reset_n = rst_fab_n || source_mode != SOURCE_RESET;
 
   // Sink and checker state
   int ready_mode;
@@ -474,13 +485,21 @@ module mcor_tb;
   end
 
   // Stream source
-  always @(posedge clk_fab or negedge rst_fab_n) begin
-    if (!rst_fab_n) begin
+  always @(negedge rst_fab_n)
+    reset_edges = 0;
+
+  // A source that keeps running through rst_fab_n hands its beat over only when s_axis_tready is high
+  always @(posedge clk_fab or negedge source_reset_n) begin
+    if (!source_reset_n) begin
       s_axis_tvalid <= 0;
       packet_start = 1;
       run_left = 0;
     end else begin
       bit taken;
+      bit dropping;
+      if (!rst_fab_n)
+        reset_edges++;
+      dropping = !rst_fab_n && source_mode != SOURCE_HOLD && reset_edges >= source_mode - 1;
       taken = s_axis_tvalid && s_axis_tready;
       if (taken) begin
         last_accepted = presented_index;
@@ -491,7 +510,13 @@ module mcor_tb;
           latency_start[sending_tag] = $realtime;
         packet_start = s_axis_tlast;
       end
-      if (!s_axis_tvalid || taken) begin
+
+      // Drop the beat at the source's own synchronous reset
+      if (dropping) begin
+        s_axis_tvalid <= 0;
+        packet_start = 1;
+        run_left = 0;
+      end else if (!s_axis_tvalid || taken) begin
         if (send_index < send_limit && (gap_percent == 0 || $urandom_range(99) >= gap_percent)) begin
           s_axis_tvalid <= 1;
           s_axis_tdata <= beat_memory[send_index][63:0];
@@ -585,6 +610,15 @@ module mcor_tb;
 
   // Script steps
 
+  function automatic string source_text();
+    case (source_mode)
+      SOURCE_HOLD: return $sformatf(", source holds beat %0d", presented_index);
+      SOURCE_DROP_FIRST: return ", source drops its beat at the first edge";
+      SOURCE_DROP_SECOND: return ", source drops its beat at the second edge";
+      default: return "";
+    endcase
+  endfunction
+
   task automatic apply_reset(int which, int length_ps, int released);
     real length;
     length = length_ps / 1000.0;
@@ -593,13 +627,18 @@ module mcor_tb;
     if ((which & 2) != 0) begin
       rst_fab_n = 0;
       send_index = send_limit;
+
+      // The held beat starts a new packet once the port reopens
+      if (source_mode == SOURCE_HOLD)
+        packet_start = 1;
     end
     if ((which & 1) != 0)
       core_reset_entries();
     else
       forbid_cut_entries();
-    $display("%s %s reset for %0.1f ns, %0d beats accepted", stamp(),
-             which == 1 ? "core" : which == 2 ? "fab" : "core and fab", length, last_accepted + 1);
+    $display("%s %s reset for %0.1f ns, %0d beats accepted%s", stamp(),
+             which == 1 ? "core" : which == 2 ? "fab" : "core and fab", length, last_accepted + 1,
+             (which & 2) != 0 ? source_text() : "");
     phase++;
     send_limit += released;
 
@@ -693,6 +732,8 @@ module mcor_tb;
     run_left = 0;
     packet_start = 1;
     sending_tag = 0;
+    source_mode = SOURCE_RESET;
+    reset_edges = 0;
     ready_mode = READY_HIGH;
     phase = 0;
     in_packet = 0;
@@ -807,6 +848,16 @@ module mcor_tb;
         OP_EXPECT_NEXT: begin
           order_kinds[order_count] = b;
           order_count++;
+        end
+        OP_SOURCE: source_mode = b;
+
+        // The beat is offered from this clk_fab edge on, in the same time step
+        OP_WAIT_OFFER: begin
+          waiting = 1;
+          wait (presented_index >= b && s_axis_tvalid);
+          waiting = 0;
+          if (last_accepted >= b)
+            fail($sformatf("beat %0d was taken before the step that waits for its offer", b));
         end
         default: begin
           fail($sformatf("unknown script step %016h at line %0d", step, line));
