@@ -27,6 +27,8 @@ OP_LABEL = 0x0B
 OP_FIGURES = 0x0C
 OP_PRINT = 0x0D
 OP_EXPECT_NEXT = 0x0E
+OP_SOURCE = 0x0F
+OP_WAIT_OFFER = 0x10
 
 RESET_CORE = 1
 RESET_FAB = 2
@@ -37,6 +39,11 @@ READY_LOW = 1
 READY_HALF = 2
 READY_QUARTER = 3
 
+SOURCE_RESET = 0
+SOURCE_HOLD = 1
+SOURCE_DROP_FIRST = 2
+SOURCE_DROP_SECOND = 3
+
 FLAG_OPTIONAL = 1
 FLAG_LATENCY = 2
 FLAG_SUSTAINED = 4
@@ -44,6 +51,7 @@ FLAG_SUSTAINED = 4
 BEAT_LATENCY = 1 << 65
 BEAT_RUN = 1 << 66
 MINIMUM_RESET_PS = 80_000
+OFFER_DELAY_PS = 4_000
 
 
 class Scenario:
@@ -155,6 +163,8 @@ class Scenario:
     def release(self):
         count = len(self.beats) - self.released
         if count == 0:
+            # A reset that nothing follows releases no beats
+            self.open_reset = None
             return
         if self.open_reset is not None:
             self.script[self.open_reset] |= count
@@ -189,17 +199,24 @@ class Scenario:
         """Results from here to the next reset may be cut or dropped."""
         self.optional = True
 
-    def reset(self, which, length_ps=MINIMUM_RESET_PS, beat=None, delay_ps=0, words=None):
+    def reset(self, which, length_ps=MINIMUM_RESET_PS, beat=None, delay_ps=0, words=None, offer=None, source=None):
         """Reset while the packets released so far are in flight.
 
         beat: the global index of a beat whose acceptance starts the delay.
         words: (kind, count) of a result packet that must be partly out first.
+        offer: the global index of a beat whose offer starts the delay. It
+        must be the last beat released, so the beats taken are known.
+        source: how the source treats its beat during a fab reset.
         The packets added after this call are offered from the reset on, and
         the bench forbids every result of a packet that the reset cut.
         """
         self.release()
+        if source is not None:
+            self.op(OP_SOURCE, 0, source)
         if beat is not None:
             self.op(OP_WAIT_BEAT, 0, beat)
+        if offer is not None:
+            self.op(OP_WAIT_OFFER, 0, offer)
         if words is not None:
             self.op(OP_WAIT_WORDS, words[0], words[1])
         if delay_ps:
@@ -212,11 +229,36 @@ class Scenario:
             self.correlator.reset_core()
             self.known_parts = set()
             self.setup_known = True
+        elif offer is not None:
+            # The beats taken are known, so only the cut packet is lost, which the caller models
+            pass
         else:
             self.correlator.config = None
             self.correlator.template = None
             self.known_parts = set()
             self.setup_known = False
+
+    def cut_by_fab_reset(self, beats, held, source=SOURCE_HOLD):
+        """Offer a packet up to beat held and start a fab reset 4 ns later.
+
+        The beats before the held one are taken, so the packet is cut unless
+        held is 0. A holding source hands the held beat over after the reset
+        as the header of a new packet and sends the rest of the packet behind
+        it. A source that drops its beat sends nothing of it. The caller sends
+        the cut packet again.
+        """
+        start = len(self.beats)
+        final = len(beats) - 1
+        for index in range(held + 1):
+            self.beats.append((beats[index] & model.MASK64) | (int(index == final) << 64))
+        self.correlator.cut(beats[:held])
+        self.reset(RESET_FAB, offer=start + held, delay_ps=OFFER_DELAY_PS, source=source)
+        if source != SOURCE_HOLD:
+            return
+        for index in range(held + 1, len(beats)):
+            self.beats.append((beats[index] & model.MASK64) | (int(index == final) << 64))
+        for result in self.correlator.packet(beats[held:]):
+            self.expect(result)
 
     def finish(self):
         self.wait_done(idle=200)
@@ -696,6 +738,148 @@ def run_reset_sweep(scenario):
             scenario.wait_done()
 
 
+def config_of(scenario, scene):
+    return model.config_packet(scenario.tag(), scene.coarse_threshold, scene.fine_threshold, scene.count,
+                               scene.origin_x, scene.origin_y, scenario.junk())
+
+
+def template_of(scenario, scene):
+    return model.template_packet(scenario.tag(), scene.template_sign, scene.template_gray, scenario.junk())
+
+
+def tile_of(scenario, scene):
+    return model.tile_packet(scenario.tag(), scene.tile_sign, scene.tile_gray, scenario.junk())
+
+
+def run_reset_fab_hold(scenario):
+    rng = scenario.rng
+    jobs = [scenes.natural_scene(rng, f"held beat {index}", count=2 + index % 7) for index in range(12)]
+
+    scenario.label("record before the held beats")
+    known = scenario.job(jobs[0])
+    scenario.wait_done()
+
+    # Last beat of each packet kind held through the reset
+    scenario.label("readback held, an error packet ahead of it")
+    scenario.raw(bad_packet(scenario, 0x21, 0, 0))
+    scenario.cut_by_fab_reset(model.readback_packet(known, scenario.junk()), 0)
+    scenario.wait_done()
+
+    scenario.label("config last beat held, the next tile keeps the previous config")
+    config = config_of(scenario, jobs[1])
+    scenario.cut_by_fab_reset(config, 2)
+    scenario.tile(jobs[0].tile_sign, jobs[0].tile_gray)
+    scenario.raw(config)
+    scenario.template(jobs[1].template_sign, jobs[1].template_gray)
+    scenario.tile(jobs[1].tile_sign, jobs[1].tile_gray)
+    scenario.wait_done()
+
+    scenario.label("template last beat held, the next tile has no template")
+    template = template_of(scenario, jobs[2])
+    scenario.cut_by_fab_reset(template, 144)
+    scenario.tile(jobs[2].tile_sign, jobs[2].tile_gray)
+    scenario.raw(template)
+    scenario.config(jobs[2].coarse_threshold, jobs[2].fine_threshold, jobs[2].count,
+                    jobs[2].origin_x, jobs[2].origin_y)
+    scenario.tile(jobs[2].tile_sign, jobs[2].tile_gray)
+    scenario.wait_done()
+
+    scenario.label("tile last beat held, its job is dropped")
+    tile = tile_of(scenario, jobs[2])
+    scenario.cut_by_fab_reset(tile, 960)
+    scenario.readback((tile[0] >> 48) & 0xFF)
+    scenario.raw(tile)
+    scenario.wait_done()
+    scenario.readback((tile[0] >> 48) & 0xFF)
+    scenario.wait_done()
+
+    # Sources that share the fab reset one or two edges late
+    scenario.label("source drops the tile last beat at the first edge")
+    tile = tile_of(scenario, jobs[3])
+    scenario.config(jobs[3].coarse_threshold, jobs[3].fine_threshold, jobs[3].count,
+                    jobs[3].origin_x, jobs[3].origin_y)
+    scenario.template(jobs[3].template_sign, jobs[3].template_gray)
+    scenario.cut_by_fab_reset(tile, 960, source=SOURCE_DROP_FIRST)
+    scenario.raw(tile)
+    scenario.wait_done()
+
+    scenario.label("source drops a template beat at the second edge")
+    template = template_of(scenario, jobs[4])
+    scenario.cut_by_fab_reset(template, 70, source=SOURCE_DROP_SECOND)
+    scenario.tile(jobs[4].tile_sign, jobs[4].tile_gray)
+    scenario.raw(template)
+    scenario.config(jobs[4].coarse_threshold, jobs[4].fine_threshold, jobs[4].count,
+                    jobs[4].origin_x, jobs[4].origin_y)
+    scenario.tile(jobs[4].tile_sign, jobs[4].tile_gray)
+    scenario.wait_done()
+
+    # Phases of a job whose tile ended before the reset
+    scenario.label("tile in the fifo, readback held at its last beat")
+    tag = scenario.job(jobs[5])
+    scenario.cut_by_fab_reset(model.readback_packet(tag, scenario.junk()), 0)
+    scenario.wait_done()
+    scenario.readback(tag)
+    scenario.wait_done()
+
+    scenario.label("tile being parsed, next config cut after its header")
+    scenario.job(jobs[6])
+    config = config_of(scenario, jobs[7])
+    scenario.cut_by_fab_reset(config, 1)
+    scenario.raw(config)
+    scenario.template(jobs[7].template_sign, jobs[7].template_gray)
+    scenario.tile(jobs[7].tile_sign, jobs[7].tile_gray)
+    scenario.wait_done()
+
+    scenario.label("tile being parsed, next template cut at its second beat")
+    scenario.job(jobs[8])
+    template = template_of(scenario, jobs[9])
+    scenario.cut_by_fab_reset(template, 2)
+    scenario.tile(jobs[9].tile_sign, jobs[9].tile_gray)
+    scenario.raw(template)
+    scenario.tile(jobs[9].tile_sign, jobs[9].tile_gray)
+    scenario.wait_done()
+
+    scenario.label("tile parsed, next tile cut at its third beat")
+    scenario.job(jobs[10])
+    tile = tile_of(scenario, jobs[10])
+    scenario.cut_by_fab_reset(tile, 3)
+    scenario.raw(tile)
+    scenario.wait_done()
+
+    scenario.label("coarse pass running, next template cut while it waits")
+    scenario.job(jobs[11])
+    scenario.config(jobs[1].coarse_threshold, jobs[1].fine_threshold, jobs[1].count,
+                    jobs[1].origin_x, jobs[1].origin_y)
+    template = template_of(scenario, jobs[1])
+    scenario.cut_by_fab_reset(template, 5)
+    scenario.raw(template)
+    scenario.tile(jobs[1].tile_sign, jobs[1].tile_gray)
+    scenario.wait_done()
+
+    # The next tile's gray plane waits for the gray tile, so beat 170 is offered early and beat 180 late
+    for held in (170, 180):
+        scenario.label(f"fine pass running, next tile cut at gray beat {held}")
+        scenario.job(jobs[held // 10 - 13])
+        tile = tile_of(scenario, jobs[held // 10 - 13])
+        scenario.cut_by_fab_reset(tile, held)
+        scenario.raw(tile)
+        scenario.wait_done()
+
+    scenario.label("complete packets in the fifo while results are held")
+    scenario.ready(READY_LOW)
+    scenario.raw(bad_packet(scenario, 0x22, 0, 0))
+    scenario.raw(bad_packet(scenario, 0x23, 0, 0))
+    scenario.readback(known)
+    scenario.config(jobs[6].coarse_threshold, jobs[6].fine_threshold, jobs[6].count,
+                    jobs[6].origin_x, jobs[6].origin_y)
+    template = template_of(scenario, jobs[6])
+    scenario.cut_by_fab_reset(template, 1)
+    scenario.ready(READY_HIGH)
+    scenario.tile(jobs[6].tile_sign, jobs[6].tile_gray)
+    scenario.raw(template)
+    scenario.tile(jobs[6].tile_sign, jobs[6].tile_gray)
+
+
 RUNS = {
     "workload": (run_workload, 11),
     "sequence": (run_sequence, 19),
@@ -707,6 +891,7 @@ RUNS = {
     "reset_fab": (run_reset_fab, 16),
     "reset_min": (run_reset_min, 17),
     "reset_sweep": (run_reset_sweep, 18),
+    "reset_fab_hold": (run_reset_fab_hold, 21),
 }
 
 

@@ -434,6 +434,15 @@ class Correlator:
 
         return [Result(KIND_READBACK, self.records.readback_words(tag), tag)]
 
+    def cut(self, beats):
+        """A packet that a fab reset cut after these beats: dropped, no result.
+
+        A TILE's job and a CONFIG's values are lost with it. A TEMPLATE
+        header has already invalidated the current template.
+        """
+        if beats and (beats[0] >> 56) & 0xFF == TYPE_TEMPLATE:
+            self.template = None
+
     @staticmethod
     def error(code, tag, packet_type, received):
         return Result(KIND_ERROR, error_words(code, tag, packet_type, received), tag)
