@@ -51,24 +51,16 @@ module mcor_fifo_read (
 
   assign write_binary_sync = gray_to_binary(write_gray_sync);
 
-  // decide reads
+  // Decide reads. A flush waits until the parser has taken every stored
+  // beat; ingest raises the request only after its last write, so the
+  // synchronized write pointer is final by then. The flush then drops only
+  // the packet that the parser has open, the one that the fab reset cut.
   assign empty       = (read_gray == write_gray_sync);
-  assign flush_start = flush_request_sync && !flush_ack && !flush;
-  assign load        = !empty && (!beat_valid || beat_ready) && !flush_start;
+  assign flush_start = flush_request_sync && !flush_ack && !flush && empty && !beat_valid;
+  assign load        = !empty && (!beat_valid || beat_ready);
 
-  // A flush moves the read pointer onto the write pointer in one step. The
-  // Gray value may then change in several bits, which is safe because ingest
-  // keeps tready low until the acknowledgement has fallen again.
-  always_comb begin
-    read_binary_next = read_binary;
-    if (flush_start) begin
-      read_binary_next = write_binary_sync;
-    end else if (load) begin
-      read_binary_next = read_binary + 4'd1;
-    end
-  end
-
-  assign read_gray_next = read_binary_next ^ (read_binary_next >> 1);
+  assign read_binary_next = read_binary + {3'b000, load};
+  assign read_gray_next   = read_binary_next ^ (read_binary_next >> 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -77,7 +69,7 @@ module mcor_fifo_read (
     end else begin
       read_binary <= read_binary_next;
       read_gray   <= read_gray_next;
-      read_gray_step: assert (flush_start || $countones(read_gray ^ read_gray_next) <= 1);
+      read_gray_step: assert ($countones(read_gray ^ read_gray_next) <= 1);
       no_read_when_empty: assert (!load || write_binary_sync != read_binary);
       occupancy_limit: assert ((write_binary_sync - read_binary) <= 4'd8);
     end
@@ -88,8 +80,6 @@ module mcor_fifo_read (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_valid <= 1'b0;
-    end else if (flush_start) begin
       beat_valid <= 1'b0;
     end else if (load) begin
       beat_valid <= 1'b1;

@@ -46,11 +46,14 @@ module mcor_ingest (
   logic        ready_next;
   logic        tready_clear_n;
   logic        accept;
-  logic        keep;
+  logic        hold_valid;
+  logic        hold_last;
+  logic [63:0] hold_data;
   logic        in_valid;
-  logic        in_valid_next;
   logic        in_last;
   logic [63:0] in_data;
+  logic        taken;
+  logic [3:0]  in_flight;
   logic        in_packet;
   logic        in_packet_next;
   logic        drop;
@@ -97,27 +100,29 @@ module mcor_ingest (
 
   assign read_binary_sync = gray_to_binary(read_gray_sync);
 
+  // Take beats. A beat waits two cycles before it counts: the synchronized
+  // fab reset then shows whether rst_fab_n was low at the edge that took it,
+  // when the port was already closed, and such a beat is discarded.
+  assign accept = s_axis_tvalid && ready;
+  assign taken  = in_valid && fab_reset_sync_n;
+
   // count stored words
   assign used              = write_binary - read_binary_sync;
-  assign write             = in_valid && (used < 4'd8);
+  assign write             = taken && !drop;
   assign write_binary_next = write_binary + {3'b000, write};
   assign write_gray_next   = write_binary_next ^ (write_binary_next >> 1);
   assign used_next         = write_binary_next - read_binary_sync;
 
-  // take beats
-  assign accept         = s_axis_tvalid && ready;
-  assign keep           = accept && !drop;
-  assign in_valid_next  = !fab_reset && (keep || (in_valid && !write));
-  assign in_packet_next = fab_reset ? 1'b0 : (accept ? !s_axis_tlast : in_packet);
+  assign in_packet_next = fab_reset ? 1'b0 : (taken ? !in_last : in_packet);
 
-  // Sequence the flush. STOP and SETTLE wait two cycles after the last
-  // possible write, so the core has the final write pointer no later than
-  // the request.
+  // Sequence the flush. It starts once the synchronized reset has stopped
+  // all writes, and STOP and SETTLE wait two more cycles, so the core has
+  // the final write pointer no later than the request.
   always_comb begin
     flush_state_next = flush_state;
     case (flush_state)
       OPEN: begin
-        if (fab_reset) begin
+        if (!fab_reset_sync_n) begin
           flush_state_next = STOP;
         end
       end
@@ -138,7 +143,7 @@ module mcor_ingest (
         end
       end
       CLOSED: begin
-        if (!fab_reset) begin
+        if (!fab_reset && fab_reset_sync_n) begin
           flush_state_next = OPEN;
         end
       end
@@ -148,9 +153,10 @@ module mcor_ingest (
     endcase
   end
 
-  // Open only when the beat taken next can be written in the cycle after,
-  // because tready is registered and the input register holds one beat.
-  assign ready_next = (flush_state_next == OPEN) && !(in_valid_next && (used_next >= 4'd8));
+  // Open only when the FIFO has room for every beat on its way and the one
+  // taken next, so a beat never waits in the pipeline.
+  assign in_flight  = used_next + {3'b000, accept} + {3'b000, hold_valid};
+  assign ready_next = (flush_state_next == OPEN) && !fab_reset && (in_flight < 4'd8);
 
   always_ff @(posedge clk_fab or negedge fab_core_rst_n) begin
     if (!fab_core_rst_n) begin
@@ -186,21 +192,23 @@ module mcor_ingest (
     end
   end
 
-  // capture the beat
+  // hold the beat, then pass it on
   always_ff @(posedge clk_fab) begin
     if (accept) begin
-      in_data <= s_axis_tdata;
-      in_last <= s_axis_tlast;
+      hold_data <= s_axis_tdata;
+      hold_last <= s_axis_tlast;
+    end
+    if (hold_valid) begin
+      in_data <= hold_data;
+      in_last <= hold_last;
     end
   end
 
-  always_ff @(posedge clk_fab or negedge fab_core_rst_n) begin
-    if (!fab_core_rst_n) begin
-      in_valid <= 1'b0;
-    end else begin
-      in_valid <= in_valid_next;
-      no_overrun: assert (!(keep && in_valid && !write));
-    end
+  // The core reset does not clear the beats on their way: they still move
+  // the in-packet bit, and drop keeps them out of the FIFO.
+  always_ff @(posedge clk_fab) begin
+    hold_valid <= accept;
+    in_valid   <= hold_valid;
   end
 
   // track packets
