@@ -72,7 +72,8 @@ First review
      - serious
      - Pointers are reset only by the core reset. Ingest drops to the next
        ``tlast`` after a core reset alone. A fab reset alone flushes by a
-       synchronized request and acknowledgement
+       synchronized request and acknowledgement, once the parser has taken
+       every stored beat, so only the packet cut at the port is dropped
      - ``test=reset_core``, ``test=reset_fab``, ``test=reset_sweep``
    * - R8
      - TEMPLATE B ends at beat 40 after its sign plane replaced the sign

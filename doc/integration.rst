@@ -167,7 +167,7 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_fab_n`` are active low and asynchronous to both
-clocks. Each must stay low for at least 4 ``clk_fab`` cycles (80 ns) with
+clocks. At power-up, assert both resets. Each must stay low for at least 4 ``clk_fab`` cycles (80 ns) with
 both clocks running, as the MCOR specification gives under Minimum reset
 length. Each domain synchronizes the release itself (same specification,
 Resets). Inside the block the constraints bound each reset path by one core

@@ -312,6 +312,9 @@ oldest is replaced. A core reset empties every slot.
 Requests that meet
 ------------------
 
+Each kind leaves in stream order, and an ERROR leaves before any READBACK
+that follows it on the stream.
+
 .. list-table::
    :header-rows: 1
 
@@ -328,7 +331,9 @@ Requests that meet
    * - READBACK of the slot being overwritten
      - the old tag is removed before the first word is written, so the reply
        is NOT_FOUND (or another slot with the tag); a slot is never read
-       while written
+       while written. The oldest record stays readable until the MATCH that
+       replaces it starts to leave, so a READBACK reply that leaves before
+       that MATCH returns it
    * - READBACK of a tag held by several slots
      - the newest record
    * - TEMPLATE while a job uses the template sign register or the slot it
@@ -345,7 +350,13 @@ Requests that meet
    * - core reset during a result packet
      - the packet is cut without ``m_res_tlast``; the next word is a header
    * - fab reset during a packet on ``s_axis_``
-     - the packet is dropped with no ERROR; a TILE's job is dropped
+     - only the packet whose ``s_axis_tlast`` had not been transferred when
+       ``rst_fab_n`` fell is dropped, with no ERROR: a TILE's job is dropped,
+       a CONFIG is not committed, and a TEMPLATE leaves no template current.
+       Every packet whose ``s_axis_tlast`` was transferred is answered, so
+       the source sends again only the cut packet. A source that is not
+       reset with the block and keeps its beat offered has it taken after
+       ``s_axis_tready`` reopens, as the first beat of a new packet
    * - core reset during a packet on ``s_axis_``
      - the rest of the packet is dropped up to its ``s_axis_tlast``, with no
        ERROR

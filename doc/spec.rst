@@ -40,7 +40,8 @@ Clocks and modes
      - input register, in-packet state, FIFO write side and storage
 
 The two clocks are asynchronous to each other. ``clk_core`` is twice the
-camera's 39 MHz pixel clock. The only crossings are the input FIFO (Gray-coded
+camera's 39 MHz pixel clock. Either clock may run below its rated frequency,
+provided ``clk_core`` is at least as fast as ``clk_fab``. The only crossings are the input FIFO (Gray-coded
 pointers through two-flop synchronizers, storage words qualified by the
 synchronized write pointer), the flush handshake of a fab reset, and the core
 reset into the FIFO write side. Every crossing path is bounded by one
@@ -61,7 +62,8 @@ Resets
 ------
 
 Each clock domain has its own active-low reset input, ``rst_core_n`` and
-``rst_fab_n``. Both clocks must run while either reset is low.
+``rst_fab_n``. Both clocks must run while either reset is low. At power-up,
+assert both resets.
 
 ``rst_core_n`` is applied asynchronously to the core domain and released
 through a two-stage synchronizer on ``clk_core``. A second two-stage
@@ -75,7 +77,14 @@ synchronously on every ``clk_fab`` register that feeds the FIFO write pointer,
 so an assertion close to a clock edge can never change the pointer's
 increment enable inside its setup window. The only register that it clears
 asynchronously is the ``s_axis_tready`` output register, so the port closes at
-once.
+once. Ingest takes beats with an internal copy of that register, which the
+raw reset does not clear, and holds each beat in a hold register and then
+the input register. A beat is written into the FIFO, and moves the in-packet
+bit, only if the synchronized reset, in the beat's second cycle, shows
+``rst_fab_n`` high at the edge that took it. A beat offered while
+``s_axis_tready`` is low therefore changes no state. ``s_axis_tready`` opens
+only when the FIFO has room for every beat on its way and the next one, so a
+beat never waits in these registers.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -85,7 +94,9 @@ tile, both template slots, the CONFIG and every result record, and empties the
 FIFO. ``m_res_tvalid`` falls at once. A result packet in flight is cut: the
 words already accepted stand, no ``m_res_tlast`` follows, and the first word
 after the reset is the header word of a new packet. The navigation filter
-shares ``rst_core_n`` and drops a fragment when it sees the reset.
+shares ``rst_core_n`` and drops a fragment when it sees the reset. The block
+does not tell the stream source of a core reset. After one, send a CONFIG, a
+TEMPLATE and every TILE that was not answered again.
 
 ``s_axis_tready`` stays low while the FIFO write side is in reset. Ingest keeps
 an in-packet bit that only ``rst_fab_n`` clears. If a packet was open on the
@@ -96,21 +107,36 @@ mid-packet beat as a header.
 Fab reset alone
 ~~~~~~~~~~~~~~~
 
-A fab reset alone closes ``s_axis_tready`` at once and clears the input
-register and the in-packet bit. Once the synchronized reset has stopped all
-writes, ingest raises a flush request, which crosses into ``clk_core``
-through a two-flop synchronizer. The core then sets the FIFO read pointer to
-the synchronized write pointer, which drops every beat still in the FIFO,
-drops the packet that the parser had open (with its partial CONFIG or
-TEMPLATE, and the job of a TILE that had not ended), and raises an
-acknowledgement, which crosses back. A packet that was complete in the FIFO
-but not yet read is dropped with the rest, so the source must send again
-every packet that it had not seen answered. Ingest lowers the
-request on the acknowledgement, and ``s_axis_tready`` reopens once the fab
-reset has ended and the acknowledgement has fallen again. The request and
-the acknowledgement each rise and fall through two-stage synchronizers, so
-``s_axis_tready`` stays low for at least 12 ``clk_fab`` cycles after
-``rst_fab_n`` falls while the port is open (the bench has seen 14 to 16).
+A fab reset drops exactly one packet: the packet whose ``s_axis_tlast`` had
+not been transferred when ``rst_fab_n`` fell, if there is one. Every packet
+whose ``s_axis_tlast`` was transferred before ``rst_fab_n`` fell is parsed
+and answered as without the reset, wherever it was: still in the FIFO, held
+in the parser as a READBACK or ERROR, or running as a job. The cut packet
+gets no ERROR. A cut TILE's job is dropped without a MATCH, a cut CONFIG is
+not committed and the previous CONFIG stays, and a cut TEMPLATE leaves no
+template current, because its header has been read; a TILE after it gets
+ERROR 4 until a TEMPLATE is committed. The stream source therefore sends
+again only the cut packet, and sends a TEMPLATE again if the cut packet was
+one. The source need not share ``rst_fab_n``: a beat that it keeps offered
+through the reset is taken after ``s_axis_tready`` reopens, as the first
+beat of a new packet.
+
+A fab reset alone closes ``s_axis_tready`` at once and clears the in-packet
+bit; the beats that ingest took after ``rst_fab_n`` fell are discarded (see
+Resets). Once the synchronized reset has stopped all writes, ingest raises a
+flush request, which crosses into ``clk_core`` through a two-flop
+synchronizer. The request comes no earlier than the final write pointer. The
+core reads on until the FIFO is empty and the parser has taken the last
+beat, and then flushes the parser, which drops the packet that it has open,
+the cut packet, and raises an acknowledgement, which crosses back. Ingest
+lowers the request on the acknowledgement, and ``s_axis_tready`` reopens once
+the fab reset has ended and the acknowledgement has fallen again. The request
+and the acknowledgement each rise and fall through two-stage synchronizers,
+so ``s_axis_tready`` stays low for at least 12 ``clk_fab`` cycles after
+``rst_fab_n`` falls while the port is open (the bench has seen 15 and 16).
+It stays low longer while the parser waits at a header (see the interface's
+Requests that meet), because the flush waits for the parser to take every
+beat that came before the reset.
 A fab reset that arrives while an earlier flush handshake is still running
 starts no new handshake, because the port has stayed closed since the
 earlier reset and the FIFO holds nothing new. The port can then reopen
@@ -565,7 +591,10 @@ last beat, with the block idle before, the budget at LANES = 48 is:
    * - total
      - about 5,200
 
-The requirement is 7,000 cycles.
+The requirement is 7,000 cycles, measured from the cycle in which the tile's
+last beat is taken to the cycle in which the last word of its MATCH is
+taken, with ``m_res_tready`` high. The design gives 6,686 cycles to the last
+word at LANES = 24 (the bench's ``latency_cycles``).
 
 Throughput
 ~~~~~~~~~~
@@ -573,12 +602,15 @@ Throughput
 In a sustained stream the next TILE's sign plane, CONFIG and TEMPLATE load,
 and its coarse pass runs, during the fine pass. Its gray plane waits for the
 gray tile, which the fine pass frees when it has read its last word. A tile
-therefore takes about 4,608 + 1,248 + 250 = 6,100 ``clk_core`` cycles.
+therefore takes about 4,608 + 1,248 + 250 = 6,100 ``clk_core`` cycles, and a
+sustained stream at full input rate has at most 6,100 ``clk_core`` cycles
+between MATCH packets.
 The bench's workload test reports the mean spacing of its sustained MATCH
 packets as ``tile_cycles`` and the longest single spacing as
 ``tile_cycles_worst``.
 TEMPLATE gray beats are written two words to one macro port, so a TEMPLATE
-is taken at 0.78 beats per ``clk_fab`` cycle.
+is taken at 0.78 beats per ``clk_fab`` cycle. Into an idle block a TILE is
+taken in at most 965 ``clk_fab`` cycles.
 
 
 Physical design
