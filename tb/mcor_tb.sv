@@ -42,15 +42,15 @@ module mcor_tb;
   localparam int READY_HALF = 2;
   localparam int READY_QUARTER = 3;
 
+  localparam int STALL_CYCLES = 40000;
+  localparam int FLUSH_CLOSED_EDGES = 12;
+  localparam int ERROR_LIMIT = 12;
+
   // Source behaviour at a fab reset
   localparam int SOURCE_RESET = 0;
   localparam int SOURCE_HOLD = 1;
   localparam int SOURCE_DROP_FIRST = 2;
   localparam int SOURCE_DROP_SECOND = 3;
-
-  localparam int STALL_CYCLES = 40000;
-  localparam int FLUSH_CLOSED_EDGES = 12;
-  localparam int ERROR_LIMIT = 12;
 
   // Clocks, resets and ports
   real period_core;
@@ -485,8 +485,12 @@ module mcor_tb;
   end
 
   // Stream source
-  always @(negedge rst_fab_n)
+  // The held beat starts a new packet once the port reopens
+  always @(negedge rst_fab_n) begin
     reset_edges = 0;
+    if (source_mode == SOURCE_HOLD)
+      packet_start = 1;
+  end
 
   // A source that keeps running through rst_fab_n hands its beat over only when s_axis_tready is high
   always @(posedge clk_fab or negedge source_reset_n) begin
@@ -612,9 +616,9 @@ module mcor_tb;
 
   function automatic string source_text();
     case (source_mode)
-      SOURCE_HOLD: return $sformatf(", source holds beat %0d", presented_index);
-      SOURCE_DROP_FIRST: return ", source drops its beat at the first edge";
-      SOURCE_DROP_SECOND: return ", source drops its beat at the second edge";
+      SOURCE_HOLD: return $sformatf("source holds beat %0d", presented_index);
+      SOURCE_DROP_FIRST: return "source drops its beat at the first edge";
+      SOURCE_DROP_SECOND: return "source drops its beat at the second edge";
       default: return "";
     endcase
   endfunction
@@ -627,20 +631,17 @@ module mcor_tb;
     if ((which & 2) != 0) begin
       rst_fab_n = 0;
       send_index = send_limit;
-
-      // The held beat starts a new packet once the port reopens
-      if (source_mode == SOURCE_HOLD)
-        packet_start = 1;
     end
     if ((which & 1) != 0)
       core_reset_entries();
     else
       forbid_cut_entries();
-    $display("%s %s reset for %0.1f ns, %0d beats accepted%s", stamp(),
-             which == 1 ? "core" : which == 2 ? "fab" : "core and fab", length, last_accepted + 1,
-             (which & 2) != 0 ? source_text() : "");
+    $display("%s %s reset for %0.1f ns, %0d beats accepted", stamp(),
+             which == 1 ? "core" : which == 2 ? "fab" : "core and fab", length, last_accepted + 1);
     phase++;
     send_limit += released;
+    if ((which & 2) != 0 && source_mode != SOURCE_RESET)
+      $display("%s %s", stamp(), source_text());
 
     // Ports close at once
     #0.3;
