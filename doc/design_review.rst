@@ -74,7 +74,8 @@ First review
        ``tlast`` after a core reset alone. A fab reset alone flushes by a
        synchronized request and acknowledgement, once the parser has taken
        every stored beat, so only the packet cut at the port is dropped
-     - ``test=reset_core``, ``test=reset_fab``, ``test=reset_sweep``
+     - ``test=reset_core``, ``test=reset_fab``, ``test=reset_sweep``,
+       ``test=reset_fab_hold``
    * - R8
      - TEMPLATE B ends at beat 40 after its sign plane replaced the sign
        register; the next TILE runs on a mixture
@@ -191,9 +192,11 @@ Second review
        changes the pointer increment inside its setup window
      - serious
      - The fab reset acts synchronously on every register that feeds the
-       write pointer; only the ``tready`` register is cleared at once. The
-       flush request is raised after writes have stopped
-     - ``test=reset_sweep``
+       write pointer; only the ``tready`` register is cleared at once. A beat
+       counts only if the synchronized reset shows ``rst_fab_n`` high at the
+       edge that took it. The flush request is raised after writes have
+       stopped
+     - ``test=reset_sweep``, ``test=reset_fab_hold``, the crossing proof
 
 Closure findings
 ----------------
