@@ -47,6 +47,8 @@ module mcor_ingest (
   logic        tready_clear_n;
   logic        accept;
   logic        hold_valid;
+  logic        hold_tready;
+  logic        in_tready;
   logic        hold_last;
   logic [63:0] hold_data;
   logic        in_valid;
@@ -100,11 +102,12 @@ module mcor_ingest (
 
   assign read_binary_sync = gray_to_binary(read_gray_sync);
 
-  // Take beats. A beat waits two cycles before it counts: the synchronized
-  // fab reset then shows whether rst_fab_n was low at the edge that took it,
-  // when the port was already closed, and such a beat is discarded.
+  // Take beats with the internal copy of tready, and count a beat only if
+  // the tready pin was high at the edge that took it. The pin's register
+  // is sampled beside the beat and a cycle later, so a fab reset that
+  // closed the pin before that edge discards the beat.
   assign accept = s_axis_tvalid && ready;
-  assign taken  = in_valid && fab_reset_sync_n;
+  assign taken  = in_valid && in_tready;
 
   // count stored words
   assign used              = write_binary - read_binary_sync;
@@ -115,9 +118,10 @@ module mcor_ingest (
 
   assign in_packet_next = fab_reset ? 1'b0 : (taken ? !in_last : in_packet);
 
-  // Sequence the flush. It starts once the synchronized reset has stopped
-  // all writes, and STOP and SETTLE wait two more cycles, so the core has
-  // the final write pointer no later than the request.
+  // Sequence the flush. It starts when the synchronized reset shows, and the
+  // last write of a beat taken before the pin closed comes no later than the
+  // edge that enters STOP. STOP and SETTLE wait two more cycles, so the core
+  // has the final write pointer no later than the request.
   always_comb begin
     flush_state_next = flush_state;
     case (flush_state)
@@ -171,7 +175,7 @@ module mcor_ingest (
   end
 
   // Close the port at once on either reset. The raw fab reset reaches only
-  // this flop, which drives nothing but the pin.
+  // this flop, which drives the pin and the two-flop sample of it below.
   assign tready_clear_n = rst_fab_n && fab_core_rst_n;
 
   always_ff @(posedge clk_fab or negedge tready_clear_n) begin
@@ -209,6 +213,13 @@ module mcor_ingest (
   always_ff @(posedge clk_fab) begin
     hold_valid <= accept;
     in_valid   <= hold_valid;
+  end
+
+  // The first flop may go metastable when rst_fab_n falls near the edge,
+  // and has a cycle to settle before the write uses it.
+  always_ff @(posedge clk_fab) begin
+    hold_tready <= s_axis_tready;
+    in_tready   <= hold_tready;
   end
 
   // track packets

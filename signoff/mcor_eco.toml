@@ -112,7 +112,7 @@ scheme = "other"
 from = ["rst_fab_n"]
 to = ["u_ingest.s_axis_tready"]
 modes = ["func"]
-reason = "rst_fab_n clears the tready register asynchronously, so the port takes no beat during the reset. Ingest holds every beat that it takes for two cycles and writes it only if the synchronized fab reset shows rst_fab_n high at the edge that took it, so a beat taken by the internal copy of tready after rst_fab_n fell changes no state. At its release the flush sequence, held by the synchronized fab reset and then waiting for the acknowledge, keeps the register's input low, so the release cannot change it"
+reason = "rst_fab_n clears the tready register asynchronously, so the port takes no beat during the reset. Ingest holds every beat that it takes for two cycles beside a two-flop sample of the tready register, and writes it only if the register was high at the edge that took it, so a beat taken by the internal copy of tready after rst_fab_n fell changes no state. At its release the flush sequence, held by the synchronized fab reset and then waiting for the acknowledge, keeps the register's input low, so the release cannot change it"
 
 # Resets
 [[crossing]]
