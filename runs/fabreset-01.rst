@@ -5,8 +5,8 @@ What it was for
 ---------------
 
 The repair of the fab reset path (ingest, input FIFO read side) in 48dc342
-and the bench run ``test=reset_fab_hold`` with its source modes (d6fd995 to
-741532f). All figures below come from this checkout's function checks; no
+and 0097a5d, and the bench run ``test=reset_fab_hold`` with its source modes
+(d6fd995 to 741532f). All figures below come from function checks; no
 layout was built in this run.
 
 Old RTL against the new run
@@ -37,8 +37,8 @@ fine pass and held-results sections did not run on the old RTL. The eleven
 earlier runs pass on the old RTL with the new bench (the bench's default
 source mode is the earlier source).
 
-New RTL
--------
+First repair
+------------
 
 At d0a099f (RTL of 48dc342), with ``-j 3``::
 
@@ -85,3 +85,29 @@ on the RTL before and after the repair:
 The hold register adds one ``clk_fab`` cycle before a beat reaches the FIFO,
 and ``s_axis_tready`` now keeps room for every beat on its way; the TILE
 still enters an idle block in 965 cycles.
+
+Second repair
+-------------
+
+The crossing proof's new harness, whose source may keep its beat through a
+fab reset, found a counterexample on 48dc342's RTL in 19 steps: ``rst_fab_n``
+falls just before a ``clk_fab`` edge, the tready pin is already low at that
+edge, but the first stage of the fab reset synchronizer takes the old
+value, so the synchronized reset in the beat's second cycle still reads
+high and a beat that was never transferred is written. A zero-delay bench
+cannot show this, since its synchronizer always sees the new value. 0097a5d
+takes the verdict from a two-flop sample of the tready register beside the
+beat. The same checks at 0097a5d, with ``-j 2``:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  mutants      2 of 2 items passed, 397 s
+   figures: bench_latency_cycles=6686 bench_tile_cycles=5859 bench_tile_cycles_worst=5957
+
+Coverage 99.77% of lines (1,326 of 1,329) and 99.46% of branches, the same
+three places unreached. Mutants 30 of 30 and 20 of 20 caught. Shortest
+closure after a fab reset 15 ``clk_fab`` edges. The harness's prove task on
+0097a5d found no counterexample within 120 s; whether the proof decides is
+in the crossing proof's record (specification, Crossing proof).
