@@ -50,48 +50,47 @@ module fifo_crossing_formal;
   end
 
   // Drive a stream source that marks two beats. Beat A is picked freely
-  // among the beats offered, and beat B is the next beat offered after A is
-  // taken. Checking any such pair stands for every pair of consecutive beats.
+  // among the beats offered, and beat B is the next beat transferred after
+  // A. Checking any such pair stands for every pair of consecutive beats.
   (* anyseq *) reg offer;
   (* anyseq *) reg offer_last;
   (* anyseq *) reg pick;
-  reg        s_axis_tvalid;
-  reg        s_axis_tlast;
-  reg        source_in_packet;
-  reg        mark_a;
-  reg        mark_b;
-  reg        a_offered = 1'b0;
-  reg        b_due;
+  (* anyseq *) reg reset_source;
+  reg        offered = 1'b0;
+  reg        s_axis_tlast = 1'b0;
+  reg        source_in_packet = 1'b0;
+  reg        source_reset = 1'b0;
+  reg        mark_a = 1'b0;
+  reg        a_sent = 1'b0;
+  reg        b_due = 1'b0;
   wire       s_axis_tready;
-  wire       take = s_axis_tvalid && s_axis_tready;
-  wire       load = !s_axis_tvalid || s_axis_tready;
-  wire       next_b = b_due || (take && mark_a);
-  wire [63:0] s_axis_tdata = {61'd0, !source_in_packet, mark_b, mark_a};
+  wire       s_axis_tvalid = offered && !source_reset;
+  wire       take = fab_edge && s_axis_tvalid && s_axis_tready;
+  wire       load = fab_edge && !source_reset && (!s_axis_tvalid || s_axis_tready);
+  wire       fab_falls = rst_fab_n && !rst_fab_next;
+  wire [63:0] s_axis_tdata = {61'd0, !source_in_packet, b_due, mark_a};
 
-  always @(posedge clk_fab or negedge rst_fab_n) begin
-    if (!rst_fab_n) begin
-      s_axis_tvalid    <= 1'b0;
-      s_axis_tlast     <= 1'b0;
-      source_in_packet <= 1'b0;
-      mark_a           <= 1'b0;
-      mark_b           <= 1'b0;
-      b_due            <= 1'b0;
-    end else begin
-      if (take) begin
-        source_in_packet <= !s_axis_tlast;
-      end
-      if (load) begin
-        s_axis_tvalid <= offer;
-        s_axis_tlast  <= offer_last;
-        mark_a        <= offer && pick && !a_offered;
-        mark_b        <= offer && next_b;
-        b_due         <= next_b && !offer;
-      end
+  // The source may reset in the step where rst_fab_n falls, in any later
+  // step of the reset, or not at all, and then keeps its beat offered until
+  // it is transferred. It starts a new packet at every fab reset.
+  always @($global_clock) begin
+    source_reset <= !rst_fab_next && (source_reset || reset_source);
+    if (source_reset) begin
+      offered <= 1'b0;
+      mark_a  <= 1'b0;
+    end else if (load) begin
+      offered      <= offer;
+      s_axis_tlast <= offer_last;
+      mark_a       <= offer && pick && !a_sent && !(take && mark_a);
     end
-  end
-
-  always @(posedge clk_fab) begin
-    if (rst_fab_n && load && offer && pick) a_offered <= 1'b1;
+    if (fab_falls) source_in_packet <= 1'b0;
+    else if (take) source_in_packet <= !s_axis_tlast;
+    if (take && mark_a) begin
+      a_sent <= 1'b1;
+      b_due  <= 1'b1;
+    end else if (take) begin
+      b_due <= 1'b0;
+    end
   end
 
   // take beats at random
@@ -130,10 +129,11 @@ module fifo_crossing_formal;
   reg [5:0] release_edges = 6'd0;
   reg       reopened = 1'b0;
   reg       core_reset_again = 1'b0;
+  reg       stalled = 1'b0;
 
   always @($global_clock) begin
     rst_core_q <= rst_core_n;
-    if (rst_fab_n && !rst_fab_next) begin
+    if (fab_falls) begin
       closed_edges    <= 5'd0;
       fab_reset_alone <= rst_core_n && reopened;
     end else begin
@@ -148,63 +148,55 @@ module fifo_crossing_formal;
       if (s_axis_tready) reopened <= 1'b1;
     end
     if (rst_core_q && !rst_core_n) core_reset_again <= 1'b1;
+    if (fab_falls || !rst_core_n) stalled <= 1'b0;
+    else if (core_edge && beat_valid && !beat_ready) stalled <= 1'b1;
   end
 
   // Check the flush handshake's timing. The port must stay closed for 12 fab
-  // edges after a fab reset alone that finds it open, and must reopen within
-  // RECOVERY_EDGES fab edges once both resets are high. A fab reset inside a
-  // running handshake starts no new one, so it may close the port for less.
+  // edges after a fab reset alone that finds it open. It must reopen within
+  // RECOVERY_EDGES fab edges once both resets are high, if the parser has
+  // taken every beat offered to it since rst_fab_n fell, because the flush
+  // waits until the FIFO is empty. A fab reset inside a running handshake
+  // starts no new one, so it may close the port for less.
   localparam RECOVERY_EDGES = 6'd24;
 
 `ifdef HANDSHAKE_TIMING
   always @* begin
     if (s_axis_tready && fab_reset_alone) assert (closed_edges >= 5'd12);
-    assert (reopened || release_edges < RECOVERY_EDGES);
+    if (rst_fab_n && rst_core_n) assert (reopened || stalled || release_edges < RECOVERY_EDGES);
   end
 `endif
 
-  // follow the marked beats through the FIFO
+  // Follow the marked beats through the FIFO. A beat transferred while the
+  // packet open at a core reset is still running is dropped by ingest, so
+  // it is not expected at the parser.
   wire delivering = rst_core_n && beat_valid && beat_ready;
   wire header     = beat_data[2];
   wire is_a       = beat_data[0];
   wire is_b       = beat_data[1];
+  reg  cut = 1'b0;
   reg  a_live = 1'b0;
-  reg  a_first = 1'b0;
-  reg  fresh = 1'b0;
-  reg  await_first = 1'b0;
   reg  expect_b = 1'b0;
   reg  chain;
   reg  previous_last;
   reg  need_header;
-  reg  delivered = 1'b0;
-  reg  flushed = 1'b0;
-  reg  flush_dropped = 1'b0;
-  reg  flush_after_delivery = 1'b0;
   reg  [3:0] in_flight = 4'd0;
 
   always @($global_clock) begin
+    if (fab_falls) cut <= 1'b0;
+    else if (!rst_core_n) cut <= source_in_packet;
+    else if (take && s_axis_tlast) cut <= 1'b0;
     if (!rst_core_n) begin
-      a_live      <= 1'b0;
-      a_first     <= 1'b0;
-      fresh       <= 1'b0;
-      await_first <= 1'b0;
-      expect_b    <= 1'b0;
+      a_live    <= 1'b0;
+      expect_b  <= 1'b0;
+      in_flight <= 4'd0;
     end else begin
-      if (fab_edge && take && mark_a) begin
-        a_live  <= 1'b1;
-        a_first <= fresh;
-      end
-      if (fab_edge && take) fresh <= 1'b0;
-      if (core_edge && flush) begin
-        a_live      <= 1'b0;
-        fresh       <= 1'b1;
-        await_first <= 1'b1;
-        expect_b    <= 1'b0;
-      end else if (core_edge && delivering) begin
+      if (take && mark_a && !cut) a_live <= 1'b1;
+      if (core_edge && delivering) begin
         if (is_a) a_live <= 1'b0;
-        await_first <= 1'b0;
-        expect_b    <= is_a;
+        expect_b <= is_a;
       end
+      in_flight <= in_flight + (take && !cut) - (core_edge && delivering);
     end
   end
 
@@ -222,45 +214,53 @@ module fifo_crossing_formal;
     end
   end
 
-  // count beats in flight and note flushes for the covers
-  always @($global_clock) begin
-    if (!rst_core_n || (core_edge && flush)) in_flight <= 4'd0;
-    else in_flight <= in_flight + (fab_edge && take) - (core_edge && delivering);
-  end
-
-  always @(posedge clk_core) begin
-    if (delivering) delivered <= 1'b1;
-    if (rst_core_n && flush) begin
-      flushed              <= 1'b1;
-      flush_after_delivery <= delivered;
-      flush_dropped        <= in_flight != 4'd0;
-    end
-  end
-
-  // Check that A comes out once and never after a flush or core reset that
-  // followed its taking, that B comes straight after A, and that the first
-  // beat taken after a flush is the first one delivered after it.
+  // Check that A is delivered once and only after its transfer, that B
+  // comes straight after A across any fab reset, that every transferred
+  // beat is delivered before a flush, and that packets stay whole.
 `ifndef HANDSHAKE_TIMING
   always @* begin
     if (rst_core_n && beat_valid) begin
       if (is_a) assert (a_live);
       if (expect_b) assert (is_b);
-      if (await_first && a_first && a_live) assert (is_a);
       if (chain) assert (header == previous_last);
       if (need_header) assert (header);
+    end
+    if (rst_core_n && flush) begin
+      assert (!a_live);
+      assert (in_flight == 4'd0);
     end
   end
 `endif
 
-  // Show a fab reset alone that drops beats in flight, reopens the port and
-  // delivers the first beat taken after it, then B. Show both handshake
-  // bounds reached.
+  // note the sequences for the covers
+  reg a_held = 1'b0;
+  reg delivered = 1'b0;
+  reg flushed = 1'b0;
+  reg flush_after_delivery = 1'b0;
+  reg flush_after_a = 1'b0;
+  reg cut_taken = 1'b0;
+
+  always @($global_clock) begin
+    if (fab_falls && offered && mark_a && !reset_source) a_held <= 1'b1;
+    if (source_reset) a_held <= 1'b0;
+    if (core_edge && delivering) delivered <= 1'b1;
+    if (core_edge && rst_core_n && flush) begin
+      flushed              <= 1'b1;
+      flush_after_delivery <= delivered;
+      flush_after_a        <= expect_b;
+    end
+    if (take && cut) cut_taken <= 1'b1;
+  end
+
+  // Show a beat held through a fab reset alone and delivered after the
+  // flush, B following A across a flush, beats dropped after a core reset,
+  // and both handshake bounds reached.
   always @* begin
-    cover (flush && !core_reset_again);
-    cover (delivering && expect_b && a_first && flush_dropped && flush_after_delivery && !core_reset_again);
+    cover (core_edge && delivering && is_a && a_held && flush_after_delivery && !core_reset_again);
+    cover (core_edge && delivering && is_b && expect_b && flush_after_a && !core_reset_again);
+    cover (core_edge && delivering && cut_taken && header);
     cover (s_axis_tready && fab_reset_alone && closed_edges == 5'd12);
-    cover (s_axis_tready && !reopened && release_edges == RECOVERY_EDGES - 6'd1);
-    cover (delivering && core_reset_again && flushed);
+    cover (s_axis_tready && !reopened && !stalled && release_edges == RECOVERY_EDGES - 6'd1);
   end
 
 endmodule
