@@ -150,14 +150,26 @@ with models:
 * The clock gate passes the edge when the enable was high before it.
 
 The stream source does not number its beats. It marks one beat that the
-solver picks (A) and the next beat offered after A is taken (B), so a
-property of that pair holds for every pair of consecutive beats. The source
-resets with the fab reset and keeps ``tvalid`` and the beat steady until the
-beat is taken.
+solver picks (A) and the next beat transferred after A (B), so a property of
+that pair holds for every pair of consecutive beats. A beat is transferred
+at a ``clk_fab`` edge where ``s_axis_tvalid`` and the ``s_axis_tready`` pin
+are both high. At each fab reset the source either resets in the step where
+``rst_fab_n`` falls, resets at a later step of the reset (it drops
+``tvalid`` one or more ``clk_fab`` edges late), or does not reset and keeps
+``tvalid``, ``tlast`` and its beat offered until the beat is transferred. A
+source that has no beat may offer one during the reset. After every fab
+reset the source starts a new packet, so its next beat, held or new, is a
+header. Outside a fab reset the source keeps ``tvalid`` and the beat steady
+until the beat is transferred.
+
+The parser takes beats at random (``beat_ready`` is free). Beats of a
+packet that was open on the stream when a core reset came are expected to
+be dropped up to and including its ``tlast``, and every other transferred
+beat is expected at the parser unless a core reset comes first.
 
 The ``prove`` and ``handshake`` tasks are unbounded (property-directed
-reachability in ABC), so they hold after any number of resets, flushes and
-transfers. Every task stops after 30 minutes, and a run that has not
+reachability in ABC), so a pass holds after any number of resets, flushes
+and transfers. Every task stops after 30 minutes, and a run that has not
 decided by then fails. The ``cover`` task shows within 40 steps that the
 sequences below are reached.
 
@@ -170,23 +182,23 @@ sequences below are reached.
    * - ``prove``
      - ``s_axis_tready`` is low while either reset is low.
    * - ``prove``
-     - A is delivered at most once, and never after a flush or core reset
-       that came after it was taken.
+     - A is delivered only after it was transferred, and at most once. A
+       core reset after its transfer may drop it.
    * - ``prove``
-     - The beat delivered after A is B, unless a flush or core reset comes
-       between them.
+     - The beat delivered after A is B, across any number of fab resets,
+       unless a core reset comes between them.
    * - ``prove``
-     - The first beat delivered after a flush is the first beat taken after
-       it.
+     - When ``flush`` is pulsed, every transferred beat that no core reset
+       dropped has been delivered (A is not pending and no beat is in
+       flight).
    * - ``prove``
      - The first beat after a reset or flush and the beat after every
        ``tlast`` is a header.
    * - ``prove``
      - The RTL assertions hold: one-bit pointer steps, no write when full,
-       no read when empty, at most 8 words stored, no overrun of the input
-       register, the internal ready only while ingest is open, the flush
-       request held until the flush and the acknowledgement only inside the
-       handshake.
+       no read when empty, at most 8 words stored, the internal ready only
+       while ingest is open, the flush request held until the flush and the
+       acknowledgement only inside the handshake.
    * - ``handshake``
      - After a fab reset alone that finds the port open, ``s_axis_tready``
        rises no earlier than the 12th ``clk_fab`` edge after ``rst_fab_n``
@@ -194,24 +206,32 @@ sequences below are reached.
    * - ``handshake``
      - Once both resets are high, ``s_axis_tready`` rises no later than the
        23rd ``clk_fab`` edge, even with a single ``clk_core`` edge in every
-       ``clk_fab`` cycle.
+       ``clk_fab`` cycle, if the parser has taken every beat offered to it
+       since ``rst_fab_n`` fell.
    * - ``cover``
-     - In one trace, beats are delivered, a fab reset alone flushes beats
-       that were taken but not delivered, the port reopens, A is the first
-       beat taken and delivered afterwards, and B follows it.
+     - Beats are delivered, a fab reset alone flushes, A is held by the
+       source through that reset, and A is transferred and delivered
+       afterwards.
+   * - ``cover``
+     - A is delivered, a fab reset alone flushes, and B is delivered next.
+   * - ``cover``
+     - A beat of a packet cut by a core reset is transferred and dropped,
+       and a header is delivered afterwards.
    * - ``cover``
      - The port reopens on exactly the 12th edge after a fab reset and on
-       exactly the 23rd edge after the release. A core reset after a flush
-       is followed by delivery.
+       exactly the 23rd edge after the release.
 
-Both handshake bounds are tight, since the covers reach them. The proof does
-not cover the analog behaviour of the synchronizers (their settling time and
-failure rate), the delays of the storage words, which the crossing
-constraint bounds to one ``clk_core`` period, resets shorter than 4
-``clk_fab`` edges, a ``clk_fab`` faster than ``clk_core``, scan mode, or the
-parser behind the FIFO. It also does not show that the stream keeps moving
-when the core stops taking beats, which the bench's watchdog covers.
-
+The recovery bound depends on the parser, because the flush waits until
+the parser has taken every stored beat. A parser that leaves ``beat_ready``
+low during a fab reset delays the reopening by as long as it stalls, and
+the proof gives no bound for that case. Both handshake bounds are tight,
+since the covers reach them. The proof does not cover the analog behaviour
+of the synchronizers (their settling time and failure rate), the delays of
+the storage words, which the crossing constraint bounds to one ``clk_core``
+period, resets shorter than 4 ``clk_fab`` edges, a ``clk_fab`` faster than
+``clk_core``, scan mode, or the parser behind the FIFO. It also does not
+show that the stream keeps moving when the core stops taking beats, which
+the bench's watchdog covers.
 
 Input stream
 ------------

@@ -256,7 +256,7 @@ module fifo_crossing_formal;
   // flush, B following A across a flush, beats dropped after a core reset,
   // and both handshake bounds reached.
   always @* begin
-    cover (core_edge && delivering && is_a && a_held && flush_after_delivery && !core_reset_again);
+    cover (core_edge && delivering && is_a && a_live && a_held && flush_after_delivery && !core_reset_again);
     cover (core_edge && delivering && is_b && expect_b && flush_after_a && !core_reset_again);
     cover (core_edge && delivering && cut_taken && header);
     cover (s_axis_tready && fab_reset_alone && closed_edges == 5'd12);

@@ -36,13 +36,17 @@ broken_case() {
   echo "selftest: $name fails as it should"
 }
 
-# flush that leaves the read pointer where it was
-broken_case flush_keeps_pointer prove rtl/mcor_fifo_read.sv \
-  's|read_binary_next = write_binary_sync;|read_binary_next = read_binary;|'
+# write that ignores the synchronized fab reset, as before issue 29
+broken_case write_in_reset prove rtl/mcor_ingest.sv \
+  's|assign taken  = in_valid \&\& fab_reset_sync_n;|assign taken  = in_valid;|'
 
-# flush that keeps the last stored beat
-broken_case flush_keeps_one prove rtl/mcor_fifo_read.sv \
-  "s|read_binary_next = write_binary_sync;|read_binary_next = write_binary_sync - 4'd1;|"
+# flush while the parser has a beat waiting
+broken_case flush_before_parser prove rtl/mcor_fifo_read.sv \
+  's|\&\& empty \&\& !beat_valid;|\&\& empty;|'
+
+# flush while the FIFO holds beats
+broken_case flush_before_empty prove rtl/mcor_fifo_read.sv \
+  's|\&\& empty \&\& !beat_valid;|\&\& !beat_valid;|'
 
 # release that does not wait for the acknowledgement to fall
 broken_case early_release handshake rtl/mcor_ingest.sv \
