@@ -99,6 +99,25 @@ module fifo_crossing_formal;
   wire [63:0] beat_data;
   wire        beat_last;
   wire        flush;
+  wire [3:0]  write_binary;
+  wire [3:0]  read_binary;
+  wire [3:0]  write_binary_sync;
+  wire [3:0]  read_binary_sync;
+  wire [3:0]  write_gray;
+  wire [3:0]  read_gray;
+  wire        ready;
+  wire        hold_valid;
+  wire        hold_tready;
+  wire [3:0]  hold_word;
+  wire        in_valid;
+  wire        in_tready;
+  wire [3:0]  in_word;
+  wire        in_packet_next;
+  wire        drop;
+  wire [31:0] storage;
+  wire [2:0]  flush_state;
+  wire        flush_request_sync;
+  wire        read_load;
 
   fifo_crossing dut (
     .clk_fab       (clk_fab),
@@ -113,7 +132,26 @@ module fifo_crossing_formal;
     .beat_data     (beat_data),
     .beat_last     (beat_last),
     .beat_ready    (beat_ready),
-    .flush         (flush)
+    .flush         (flush),
+    .probe_write_binary      (write_binary),
+    .probe_read_binary       (read_binary),
+    .probe_write_binary_sync (write_binary_sync),
+    .probe_read_binary_sync  (read_binary_sync),
+    .probe_write_gray        (write_gray),
+    .probe_read_gray         (read_gray),
+    .probe_ready             (ready),
+    .probe_hold_valid        (hold_valid),
+    .probe_hold_tready       (hold_tready),
+    .probe_hold_word         (hold_word),
+    .probe_in_valid          (in_valid),
+    .probe_in_tready         (in_tready),
+    .probe_in_word           (in_word),
+    .probe_in_packet_next    (in_packet_next),
+    .probe_drop              (drop),
+    .probe_storage           (storage),
+    .probe_flush_state       (flush_state),
+    .probe_flush_request_sync (flush_request_sync),
+    .probe_load              (read_load)
   );
 
   // check that the port is closed in either reset
@@ -228,6 +266,163 @@ module fifo_crossing_formal;
     if (rst_core_n && flush) begin
       assert (!a_live);
       assert (in_flight == 4'd0);
+    end
+  end
+`endif
+
+  // Mark the beats in ingest's hold and input registers that were
+  // transferred outside a cut packet. Broken is set from a fab reset until
+  // the next such transfer.
+  reg counted_hold = 1'b0;
+  reg counted_in = 1'b0;
+  reg broken = 1'b0;
+
+  always @($global_clock) begin
+    if (!rst_core_n) begin
+      counted_hold <= 1'b0;
+      counted_in   <= 1'b0;
+    end else if (fab_edge) begin
+      counted_hold <= take && !cut;
+      counted_in   <= counted_hold;
+    end
+    if (fab_falls) broken <= 1'b1;
+    else if (take && !cut) broken <= 1'b0;
+  end
+
+  // follow A through ingest, the FIFO and the beat register
+  localparam A_NONE = 3'd0;
+  localparam A_HOLD = 3'd1;
+  localparam A_IN   = 3'd2;
+  localparam A_FIFO = 3'd3;
+  localparam A_BEAT = 3'd4;
+  reg [2:0] a_where = A_NONE;
+  reg [3:0] a_pointer = 4'd0;
+
+  always @($global_clock) begin
+    if (!rst_core_n) begin
+      a_where <= A_NONE;
+    end else begin
+      if (fab_edge && take && mark_a && !cut) a_where <= A_HOLD;
+      if (fab_edge && a_where == A_HOLD) a_where <= A_IN;
+      if (fab_edge && a_where == A_IN) begin
+        a_where   <= A_FIFO;
+        a_pointer <= write_binary;
+      end
+      if (core_edge && a_where == A_FIFO && read_load && read_binary == a_pointer) a_where <= A_BEAT;
+      if (core_edge && a_where == A_BEAT && delivering) a_where <= A_NONE;
+    end
+  end
+
+  // Walk the marked beats from the beat register back to the hold register,
+  // oldest first. Each word is {last, header, B, A}.
+  wire [3:0] stored = write_binary - read_binary;
+  wire [3:0] beat_word = {beat_last, beat_data[2:0]};
+  wire       hold_passes = hold_valid && hold_tready;
+  wire       packet_after = hold_passes ? !hold_word[3] : in_packet_next;
+  reg  [3:0] a_count;
+  reg  [3:0] counted;
+  reg        any;
+  reg  [3:0] first_word;
+  reg  [3:0] newest_word;
+  reg        order_ok;
+  reg        slot_valid;
+  reg  [3:0] slot_word;
+  reg  [2:0] slot;
+  integer    position;
+
+  always @* begin
+    a_count     = 4'd0;
+    counted     = 4'd0;
+    any         = 1'b0;
+    first_word  = 4'd0;
+    newest_word = 4'd0;
+    order_ok    = 1'b1;
+    for (position = 0; position < 11; position = position + 1) begin
+      slot = read_binary[2:0] + position - 1;
+      if (position == 0) begin
+        slot_valid = beat_valid;
+        slot_word  = beat_word;
+      end else if (position < 9) begin
+        slot_valid = (position - 1) < stored;
+        slot_word  = storage[4*slot +: 4];
+      end else if (position == 9) begin
+        slot_valid = counted_in;
+        slot_word  = in_word;
+      end else begin
+        slot_valid = counted_hold;
+        slot_word  = hold_word;
+      end
+      if (slot_valid) begin
+        if (any && newest_word[0] && !slot_word[1]) order_ok = 1'b0;
+        if (any && slot_word[2] != newest_word[3]) order_ok = 1'b0;
+        if (!any) first_word = slot_word;
+        newest_word = slot_word;
+        any         = 1'b1;
+        counted     = counted + 4'd1;
+        a_count     = a_count + {3'd0, slot_word[0]};
+      end
+    end
+  end
+
+  // Prove auxiliary invariants beside the properties in the prove task. They
+  // relate the harness's counts to the words in ingest and the FIFO, which
+  // PDR does not find by itself within the timeout.
+  localparam FLUSH_OPEN    = 3'd0;
+  localparam FLUSH_REQUEST = 3'd3;
+  localparam FLUSH_RELEASE = 3'd4;
+
+`ifdef INVARIANTS
+  always @* begin
+    assert (write_gray == (write_binary ^ (write_binary >> 1)));
+    assert (read_gray == (read_binary ^ (read_binary >> 1)));
+    assert (stored <= 4'd8);
+    assert ((write_binary_sync - read_binary) <= stored);
+    assert ((write_binary - read_binary_sync) <= 4'd8);
+    assert ((read_binary - read_binary_sync) <= (write_binary - read_binary_sync));
+    assert ({1'b0, write_binary - read_binary_sync} + in_valid + hold_valid <= 5'd8);
+    if (ready) assert ({1'b0, write_binary - read_binary_sync} + in_valid + hold_valid <= 5'd7);
+    if (s_axis_tready) assert (ready);
+    if (counted_hold) assert (hold_passes);
+    if (counted_in) assert (in_valid && in_tready);
+    if (chain) assert (need_header == previous_last);
+    else assert (need_header);
+    if (s_axis_tready) assert (packet_after == source_in_packet);
+    if (rst_core_n) begin
+      assert (counted_in == (in_valid && in_tready && !drop));
+      assert (counted_hold == (hold_passes && !(drop && in_packet_next)));
+      assert (in_flight == counted);
+      assert (a_count == {3'd0, a_live});
+      assert (a_live == (a_where != A_NONE));
+      assert ((a_where == A_HOLD) == (counted_hold && hold_word[0]));
+      assert ((a_where == A_IN) == (counted_in && in_word[0]));
+      assert ((a_where == A_BEAT) == (beat_valid && beat_word[0]));
+      if (a_where == A_FIFO) assert ((a_pointer - read_binary) < stored && storage[4*a_pointer[2:0]]);
+      assert (order_ok);
+      if (expect_b && any) assert (first_word[1]);
+      if (expect_b && !any) assert (b_due);
+      if (any && newest_word[0]) assert (b_due);
+      if (any && need_header) assert (first_word[2]);
+      if (any && chain) assert (first_word[2] == previous_last);
+      if (any && !broken) assert (newest_word[3] == !source_in_packet);
+      if (!any && chain && !broken) assert (previous_last == !source_in_packet);
+      if (!any && !chain && !cut) assert (!source_in_packet);
+      if (any && broken) assert (!s_axis_tready);
+      if (cut) assert (!chain && in_flight == 4'd0 && !a_live && !expect_b);
+      if (s_axis_tready) assert (cut == (drop && in_packet_next && packet_after));
+      if (flush_state != FLUSH_OPEN) assert (!counted_hold && !counted_in);
+      if (flush_request_sync) assert (write_binary_sync == write_binary);
+      if (flush_request_sync) assert (flush_state == FLUSH_REQUEST || flush_state == FLUSH_RELEASE);
+    end
+  end
+
+  // check that a stored word marked A is the word that A was written to
+  genvar depth;
+
+  for (depth = 0; depth < 8; depth = depth + 1) begin : g_a_word
+    wire [2:0] slot_here = read_binary[2:0] + depth;
+
+    always @* begin
+      if (rst_core_n && depth < stored && storage[4*slot_here]) assert (a_where == A_FIFO && a_pointer[2:0] == slot_here);
     end
   end
 `endif
