@@ -186,7 +186,9 @@ are both high. At each fab reset the source either resets in the step where
 source that has no beat may offer one during the reset. After every fab
 reset the source starts a new packet, so its next beat, held or new, is a
 header. Outside a fab reset the source keeps ``tvalid`` and the beat steady
-until the beat is transferred.
+until the beat is transferred. Each beat carries its marks and its header
+flag in data bits 0 to 2, and the other data bits are 0, so the proof
+follows beats by these bits and does not check the rest of the data path.
 
 The parser takes beats at random (``beat_ready`` is free). Beats of a
 packet that was open on the stream when a core reset came are expected to
@@ -198,6 +200,16 @@ reachability in ABC), so a pass holds after any number of resets, flushes
 and transfers. Every task stops after 30 minutes, and a run that has not
 decided by then fails. The ``cover`` task shows within 40 steps that the
 sequences below are reached.
+
+PDR does not find by itself how the harness's count of transferred beats
+is spread over ingest's registers, the FIFO words and the beat register,
+so without help ``prove`` leaves both flush properties undecided after 30
+minutes. The harness therefore states auxiliary invariants, which ``prove``
+proves as assertions beside the properties (``-D INVARIANTS``). They add no
+assumption. To state them, the proof wrapper exposes ingest's and the read
+side's registers, and the harness keeps a few state bits that follow the
+transferred beats and A through ingest and the FIFO. Before the proof, the
+flops of data bits that no check reads are removed.
 
 .. list-table::
    :header-rows: 1
@@ -225,6 +237,18 @@ sequences below are reached.
        no read when empty, at most 8 words stored, the internal ready only
        while ingest is open, the flush request held until the flush and the
        acknowledgement only inside the handshake.
+   * - ``prove``
+     - The auxiliary invariants hold: each Gray pointer matches its binary
+       count, and the pointers and their synchronized copies stay in order
+       and at most 8 words apart. The beats in flight are exactly the beats
+       that ingest will write, the FIFO words and the beat register, and A,
+       while pending, is in exactly one of them. These beats follow in the
+       order of transfer, B after A and a header after every ``tlast``. The
+       beats that ingest drops are exactly those of the cut packet. Ingest
+       holds no beat to write once its flush sequence has left the open
+       state. The core sees the flush request only while ingest is in
+       REQUEST or RELEASE, and only when its copy of the write pointer is
+       final.
    * - ``handshake``
      - After a fab reset alone that finds the port open, ``s_axis_tready``
        rises no earlier than the 12th ``clk_fab`` edge after ``rst_fab_n``
@@ -247,6 +271,41 @@ sequences below are reached.
      - The port reopens on exactly the 12th edge after a fab reset and on
        exactly the 23rd edge after the release.
 
+Each task runs on one core, and its time grows with the machine's load. On
+the RTL that takes a beat's verdict from the two-flop sample of the
+``s_axis_tready`` register, every task passes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Task
+     - Result
+     - Time
+   * - ``prove``
+     - pass
+     - 4 min 9 s (62 assertions, 46 of them auxiliary)
+   * - ``handshake``
+     - pass
+     - 2 min 16 s
+   * - ``cover``
+     - pass
+     - 12 min 44 s (all 5 covers reached)
+
+``make formal-selftest`` breaks the RTL in seven ways and expects each
+broken copy to fail its task (2 min 14 s in all). The edits include the
+verdict taken from the synchronized fab reset, a verdict that ignores the
+pin, a one-flop sample of the pin, a flush that does not wait for the
+parser, and an empty check that takes a full FIFO for empty. A broken copy
+that fails ``prove`` only on auxiliary invariants is run again without
+them, and must then fail on a property of the stream or an RTL assertion.
+
+Some edits are not faults, and ``prove`` passes on them: removing the read
+side's empty check, or raising the flush request one or two ``clk_fab``
+cycles early (skipping SETTLE, or STOP and SETTLE). Each of these was
+proved on its own, so the flush sequence has that much margin, but no
+combination of them was.
+
 The recovery bound depends on the parser, because the flush waits until
 the parser has taken every stored beat. A parser that leaves ``beat_ready``
 low during a fab reset delays the reopening by as long as it stalls, and
@@ -255,9 +314,9 @@ since the covers reach them. The proof does not cover the analog behaviour
 of the synchronizers (their settling time and failure rate), the delays of
 the storage words, which the crossing constraint bounds to one ``clk_core``
 period, resets shorter than 4 ``clk_fab`` edges, a ``clk_fab`` faster than
-``clk_core``, scan mode, or the parser behind the FIFO. It also does not
-show that the stream keeps moving when the core stops taking beats, which
-the bench's watchdog covers.
+``clk_core``, scan mode, data bits 3 to 63 of a beat, or the parser behind
+the FIFO. It also does not show that the stream keeps moving when the core
+stops taking beats, which the bench's watchdog covers.
 
 Input stream
 ------------
