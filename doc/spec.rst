@@ -79,9 +79,13 @@ increment enable inside its setup window. The only register that it clears
 asynchronously is the ``s_axis_tready`` output register, so the port closes at
 once. Ingest takes beats with an internal copy of that register, which the
 raw reset does not clear, and holds each beat in a hold register and then
-the input register. A beat is written into the FIFO, and moves the in-packet
-bit, only if the synchronized reset, in the beat's second cycle, shows
-``rst_fab_n`` high at the edge that took it. A beat offered while
+the input register. Beside the beat, two flops sample the ``s_axis_tready``
+register itself, and the beat is written into the FIFO, and moves the
+in-packet bit, only if that register was high at the edge that took it,
+which is what the source saw. The first of the two flops may go metastable
+when ``rst_fab_n`` falls near the edge and has a cycle to settle. The
+synchronized reset is not used for this verdict: its first stage can still
+take the old value at an edge at which the pin is already low. A beat offered while
 ``s_axis_tready`` is low therefore changes no state. ``s_axis_tready`` opens
 only when the FIFO has room for every beat on its way and the next one, so a
 beat never waits in these registers.
