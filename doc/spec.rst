@@ -127,9 +127,11 @@ beat of a new packet.
 
 A fab reset alone closes ``s_axis_tready`` at once and clears the in-packet
 bit; the beats that ingest took after ``rst_fab_n`` fell are discarded (see
-Resets). Once the synchronized reset has stopped all writes, ingest raises a
-flush request, which crosses into ``clk_core`` through a two-flop
-synchronizer. The request comes no earlier than the final write pointer. The
+Resets). The flush sequence starts when the synchronized reset shows; the
+last write of a beat taken before the pin closed comes no later than the
+edge that starts it, and two cycles later ingest raises a flush request,
+which crosses into ``clk_core`` through a two-flop synchronizer. The request
+comes no earlier than the final write pointer. The
 core reads on until the FIFO is empty and the parser has taken the last
 beat, and then flushes the parser, which drops the packet that it has open,
 the cut packet, and raises an acknowledgement, which crosses back. Ingest
