@@ -1592,7 +1592,11 @@ the rest. It derives the areas from the macro rows:
 The clear part of an area leaves out a strip of the macro edge spacing
 (60 um) in front of every macro edge with signal pins, where the pin
 buffers stand, and no cluster may touch a macro's halo, a channel keep-out
-or the pocket east of S2. The grid divides each clear part at a pitch of at
+or the pocket east of S2. A site is taken as a box of 48 x 32 um
+(``spare_half_width`` 24 um, ``spare_half_height`` 16 um): the cells are laid
+out in three rows from 12 um west of the site, and detailed placement then
+moves some of them, up to 20.6 um east and 14.6 um north of the site in the
+derivative's placement at 0097a5d. The grid divides each clear part at a pitch of at
 most 200 um (``spare_pitch``). First, clusters are set beside the control
 logic that a change of function is most likely to touch, around the
 centroid of its registers (``spare_targets``): four around the result

@@ -49,8 +49,8 @@ set spare_cluster {
 }
 set spare_pitch 200.0
 set spare_reach 250.0
-set spare_half_width 15.0
-set spare_half_height 5.0
+set spare_half_width 24.0
+set spare_half_height 16.0
 set spare_target_offset 30.0
 set spare_targets {
   result 4 {u_result.queue* u_result.session* u_result.word_index* u_result.m_res_t*}
