@@ -193,8 +193,8 @@ Second review
      - serious
      - The fab reset acts synchronously on every register that feeds the
        write pointer; only the ``tready`` register is cleared at once. A beat
-       counts only if the synchronized reset shows ``rst_fab_n`` high at the
-       edge that took it. The flush request is raised after writes have
+       counts only if the ``s_axis_tready`` register was high at the edge
+       that took it. The flush request is raised after writes have
        stopped
      - ``test=reset_sweep``, ``test=reset_fab_hold``, the crossing proof
 

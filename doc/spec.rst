@@ -140,8 +140,8 @@ the fab reset has ended and the acknowledgement has fallen again. The request
 and the acknowledgement each rise and fall through two-stage synchronizers,
 so ``s_axis_tready`` stays low for at least 12 ``clk_fab`` cycles after
 ``rst_fab_n`` falls while the port is open (the bench has seen 15 and 16).
-It stays low longer while the parser waits at a header (see the interface's
-Requests that meet), because the flush waits for the parser to take every
+It stays low longer while the parser waits (see the interface's Requests
+that meet), because the flush waits for the parser to take every
 beat that came before the reset.
 A fab reset that arrives while an earlier flush handshake is still running
 starts no new handshake, because the port has stayed closed since the
