@@ -76,11 +76,17 @@ set congestion_iterations 100
 set route_max_wire_length 500
 # Start detailed routing only if setup is within this of closure at global route
 set route_wns_floor -0.3
-# Where set, every global route of the route and post-route stages runs in
-# the router's resistance-aware mode, which routes clock nets ahead of the
-# others and weighs the wire resistance of the nets it finds critical. 0
-# routes as the released blocks do.
-set route_resistance_aware 0
+# Every global route of the route and post-route stages runs in the
+# router's resistance-aware mode, which routes clock nets ahead of the others
+# and weighs the wire resistance of the nets it finds critical. Without it,
+# the first global route of the frozen block at 0097a5d put clock_root_net
+# on met1 and met2 (593 and 642 um of guides, 338 um on met3 and met4),
+# clock_root_net_2 (117 and 676 um) and clock_macro_net_19 (90 and 476 um),
+# and clk_core reached 3.308 ns with 1.203 ns of skew after routing
+# (signoff-16). With it, on the same tree, none of the three kept over
+# 100 um on met1 and met2, and setup read +0.12 ns at global route after the
+# repair (+0.13 ns without).
+set route_resistance_aware 1
 
 # The options that each global route call adds for the level's settings
 proc global_route_flags {} {
@@ -91,16 +97,19 @@ proc global_route_flags {} {
 }
 
 # Route stage: a clock net without registers that the incremental route
-# after the repair takes onto met1 and met2 over this length (um) keeps its
-# earlier guides (1 for the compact derivative)
-set route_keep_clock_guides 0
+# after the repair or a diode round takes onto met1 and met2 over this
+# length (um) keeps its earlier guides. Even in resistance-aware mode the
+# incremental route after the repair took the frozen block's
+# clock_root_net_2 back onto met2 (649 um of guides; trial on signoff-16's
+# tree)
+set route_keep_clock_guides 1
 set route_clock_low_layer_limit 100.0
 # Route stage: the SRAM pin nets that placement repair held are held again
 # for the repair at global route (1 for the compact derivative)
 set route_hold_sram_pin_nets 0
 # Route stage: the cells of those clock nets are held in place while the
-# repair's cells are legalized (1 for the compact derivative)
-set route_lock_clock_cells 0
+# repair's cells are legalized, so that their earlier guides still fit
+set route_lock_clock_cells 1
 # Route stage: from the third antenna round, each antenna buffer's nets get
 # guides by hand instead of a full global route (1 for the compact
 # derivative)

@@ -32,15 +32,10 @@ set clock_skew_target 0.4
 set route_max_wire_length 1000
 
 # The clock root nets run from the pin on the south edge through the 60 um
-# gaps of both fine rows to the lane band, on met3 and met4 only. The global
-# route took them round the rows where the gaps were full: on signoff-13's
-# tree clock_root_split_4_net got 2,629 um of guides for 1,633 um between
-# its pins (4,029 um once routed in detail) and five more root nets 1.2 to
-# 1.4 times their span, and the sinks behind them arrived at up to 3.458 ns
-# on the global routes. In resistance-aware mode, which orders clock nets
-# first, every root net but one came within 1.08 times its span and the
-# sinks arrived at 2.615 to 3.016 ns, with no overflow (compact-12).
-set route_resistance_aware 1
+# gaps of both fine rows to the lane band, on met3 and met4 only. In
+# compact-12 the global route without the resistance-aware mode (now set for
+# every level) took clock_root_split_4_net 2,629 um for 1,633 um between its
+# pins; in that mode every root net but one came within 1.08 times its span.
 
 # Post-route stage
 # The route stage took clock_branch_net_26 (15 delay cells in the lane band,
@@ -103,14 +98,8 @@ set post_split_slew 0.9
 # repair keeps 30 ps.
 set post_route_hold_margin 0.03
 
-# Route stage: clock nets without registers keep their guides through the
-# incremental route after the repair (compact-15)
-set route_keep_clock_guides 1
+# Route stage: the SRAM pin nets stay held through the repair
 set route_hold_sram_pin_nets 1
-# Their cells stay in place through the repair's legalization, so that the
-# earlier guides still fit: in compact-16 the legalization had moved a cell
-# of 20 such nets, which kept 124 to 359 um of guides on met1 and met2
-set route_lock_clock_cells 1
 # The full global route of the third antenna round stopped on a range error
 # in compact-16: the buffered nets get guides by hand
 set route_antenna_buffer_guides 1

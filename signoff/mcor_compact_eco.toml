@@ -28,13 +28,15 @@ rcx = "$rules/rules.openrcx.sky130A.min.calibre"
 # database. Every base cell keeps its master and place, and the layers listed
 # under layers keep their wires, vias and fill, so only wires and vias on met1
 # to met4 (mcon, via, via2, via3) may change. The four spare flops that take
-# the sequence number, and a spare clock buffer if the layout ECO uses one,
-# join the clock tree, and the layout ECO lists them under except.
+# the sequence number join the clock tree. Which clusters' flops the layout
+# ECO binds follows the derivative's placement (spare01 to spare03 on one
+# database, spare08 on another), so except names the spare flops by pattern;
+# no other cell of the tree may change.
 [frozen]
 start = "build/compact/route/final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["li1", "via4", "met5"]
-except = ["spare01_sdfrtp_1_1", "spare02_sdfrtp_1_1", "spare03_sdfrtp_1_0", "spare03_sdfrtp_1_1"]
+except = ["spare*_sdfrtp_1_*"]
 reason = "metal-only change of function on spare cells of the compact derivative"
 
 # The run-time LEFs add the antenna gate area that the kit's LEFs leave out
