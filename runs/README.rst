@@ -696,6 +696,26 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      - 0 (DRC and LVS clean), 0 antenna nets
      -
+   * - fabreset-01
+     - 2026-12-28
+     - 637e81c (old RTL against the new bench), d0a099f and 0097a5d
+     - function checks of the fab reset repair: the old RTL fails ``test=reset_fab_hold`` (10 failures); with the repair bench 16 of 16, coverage 99.77% of lines, 99.46% of branches, mutants 30 of 30 and 20 of 20; latency 6,686 cycles; no layout
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-16
+     - 2026-12-28
+     - 0097a5d
+     - clean ``make signoff`` of the four levels after the fab reset repair: frozen SIGNOFF PASS (29) but own clock tree checks fail (3.308 ns, skew 1.203 ns: root nets on met1 and met2 from the first global route); updated FAIL (frozen clock tree, port skew); compact FAIL (hold -5 ps at ff, clock slew 165.5 ps at 7 pins, spare cell in a pin strip, own skew 0.678 ns); compact ECO FAIL
+     - 0.284
+     - 0.00
+     - 0.015
+     - 0
+     - 0 (DRC and LVS clean)
+     -
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build
 (WNS -0.055 ns, TNS -0.42 ns with no setup margin in repair) and has no
