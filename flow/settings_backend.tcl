@@ -38,17 +38,27 @@ set clock_leaf_slew 0.165
 set clock_macro_cluster_size 4
 set clock_macro_cluster_diameter 400
 # Branch nets are split until their driver is within this slew (ns) at the
-# slow corner on placement, where a level sets it
-set clock_branch_slew 0
-# Root nets are split until their loads are within this slew (ns) at the
-# slow corner on placement, where a level sets it
-set clock_root_slew 0
-# Where a level sets this (ns), the drivers of early clk_core sinks get a
-# delay cell in front, until every sink is within it of the latest one. The
+# slow corner on placement, and root nets until their loads are within this
+# slew. Without the splits, the frozen block's routed tree at ab000f2 clocked
+# its latest 1,214 sinks after 3.0 ns, up to 3.211 ns (signoff-17's route
+# stage): clock_root_net_1 ran 1.8 mm from the pin to a clkbuf_8 with no
+# buffer between (guides 939 um on met3, 1,599 um on met4), and that
+# clkbuf_8 drove 16 branch buffers over 1.5 mm of guides; the sinks arrived
+# 0.77 ns at the root buffer's output, 1.99 ns behind the clkbuf_8 and
+# 2.78 ns behind the branch buffer. The compact derivative's values, set for
+# the same kind of root and branch nets (compact-05 to compact-09), serve
+# every level.
+set clock_branch_slew 0.45
+set clock_root_slew 0.6
+# The drivers of early clk_core sinks get a delay cell in front, until every
+# sink is within this (ns) of the latest one at placement, which leaves room
+# under the skew limit of 0.6 ns for the routed tree: the frozen block's
+# routed tree at ab000f2 clocked sinks from 2.058 ns (behind
+# clock_root_net_2) to 3.211 ns, 1.153 ns of skew (signoff-17). The
 # delays are those of the kit's Liberty at the slow corner into about 4.5 fF
 # at 0.22 ns of input slew. A cell is chosen only where it keeps the
 # driver's latest sink this guard (ns) before the tree's latest.
-set clock_skew_target 0
+set clock_skew_target 0.4
 set clock_delay_masters {
   sky130_fd_sc_hd__clkbuf_2 0.255
   sky130_fd_sc_hd__clkdlybuf4s15_2 0.427
@@ -149,9 +159,9 @@ set clock_port_window 0.45
 # Post-route stage: in each clock named here, the highest tree cell whose
 # sinks all arrive more than clock_skew_window (ns) before the clock's
 # latest sink at the slow corner gets the shortest delay cell of
-# clock_delay_masters that brings its earliest sink within that window. An
-# empty list adds none, as the released blocks do.
-set clock_skew_clocks {}
+# clock_delay_masters that brings its earliest sink within that window, as
+# the compact derivative needed after routing (signoff-14)
+set clock_skew_clocks {clk_core}
 set clock_skew_window 0.5
 
 # Antennas
