@@ -716,6 +716,16 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      - 0 (DRC and LVS clean)
      -
+   * - signoff-17
+     - 2026-12-28
+     - ab000f2
+     - ``make signoff``, stopped after the frozen block's route stage: root clock nets off met1 and met2, but clk_core still 2.058 to 3.211 ns (a 1.8 mm root net and a clkbuf_8 over 1.5 mm unsplit); CI passed at ab000f2 in 18 min 39 s
+     - 0.125 (global route)
+     -
+     - 0.050 (global route)
+     - 0
+     - 0 violations (detailed route), 0 antenna nets
+     -
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build
 (WNS -0.055 ns, TNS -0.42 ns with no setup margin in repair) and has no
