@@ -34,8 +34,10 @@ Frozen block
 
 The command passed the block (29 checks; setup +0.284 ns, hold +0.015 ns,
 138.9 mW), but the own clock tree checks failed on insertion and skew in
-all three forms (limits, margins, scaled rules). Cause, read in the route
-stage's log and in a trial on this run's tree: the first global route put
+all three forms (limits, margins, scaled rules). A first reading, in the
+route stage's log and in a trial on this run's tree, which signoff-17 showed
+to be not the whole cause (there the latest sinks sat behind an unsplit
+1.8 mm root net and a clkbuf_8 branch driver): the first global route put
 ``clock_root_net`` on met1 and met2 (593 and 642 um of guides against
 338 um on met3 and met4), and ``clock_root_net_2`` (117 and 676 um) and
 ``clock_macro_net_19`` (90 and 476 um) as well; the route stage's report
