@@ -324,6 +324,24 @@ foreach group [lrange $groups 1 end] {
 global_connect
 puts "cts: [llength $groups] root buffers at the clk_core pin"
 
+# Give the first branch level the root buffer's master, where a level sets
+# clock_first_level_upsize. The builder sized some of them clkbuf_8, and in
+# the frozen block one such buffer drove 16 branch buffers over 1.5 mm of
+# guides, 0.78 ns to the next level on the routed tree (signoff-17).
+set upsized 0
+if {$clock_first_level_upsize} {
+  foreach member $first_level {
+    set inst [[lindex $member 0] getInst]
+    if {[[$inst getMaster] getName] ne $clock_root_buffer
+        && [lsearch -exact $clock_buffers [[$inst getMaster] getName]] >= 0} {
+      $inst swapMaster $buffer_master
+      incr upsized
+    }
+  }
+  global_connect
+}
+puts "cts: $upsized first-level branch buffers given $clock_root_buffer"
+
 # Put each gate back as a leaf driver. Where a leaf buffer drives registers
 # of a gate, a copy of that gate for each group of up to
 # clock_gate_group_size of them is placed at the leaf buffer and fed from its

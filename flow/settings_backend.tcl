@@ -50,6 +50,15 @@ set clock_macro_cluster_diameter 400
 # every level.
 set clock_branch_slew 0.45
 set clock_root_slew 0.6
+# The first branch level (the loads of the root nets) gets the root
+# buffer's master (flow/cts.tcl). On signoff-18's placement of the frozen
+# block the tree with the splits above read its latest sink at 3.065 ns at
+# placement; with the four first-level buffers made clkbuf_16, at 2.927 ns
+# (u_sign0's clk0 pin, 1.3 mm from the nearest leaf), and the balance then
+# put every sink from 2.523 ns on. A builder given clkbuf_16 alone made the
+# same tree. A third buffer halfway to far SRAM clock pins made it later
+# (3.122 ns), and was dropped.
+set clock_first_level_upsize 1
 # The drivers of early clk_core sinks get a delay cell in front, until every
 # sink is within this (ns) of the latest one at placement, which leaves room
 # under the skew limit of 0.6 ns for the routed tree: the frozen block's

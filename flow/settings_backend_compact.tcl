@@ -16,6 +16,9 @@ set clock_root_count 8
 # sinks by up to 0.45 ns (trial on compact-09's routed database), so they
 # are split here, before the balance.
 set clock_root_slew 0.6
+# The derivative's first branch level keeps the builder's sizes, with which
+# its tree closed (compact-18)
+set clock_first_level_upsize 0
 # The tree clocked its registers from 1.84 to 3.10 ns at placement
 # (compact-08). Early drivers get delay cells until every sink is within
 # 0.4 ns of the latest at placement, which leaves room under the skew limit
