@@ -344,8 +344,9 @@ puts "cts: $upsized first-level branch buffers given $clock_root_buffer"
 
 # Put each gate back as a leaf driver. Where a leaf buffer drives registers
 # of a gate, a copy of that gate for each group of up to
-# clock_gate_group_size of them is placed at the leaf buffer and fed from its
-# input, so the gate stands where the leaf buffer stood. Every copy keeps the
+# clock_gate_group_size of them is fed from the leaf buffer's input and
+# placed at the leaf buffer, or at the centre of its group where a level
+# sets clock_gate_copy_at_group. Every copy keeps the
 # gate's GATE and SCE nets. A leaf buffer left with no load is removed.
 set gate_master [$db findMaster $clock_gate_master]
 set leaf_groups {}
@@ -377,7 +378,17 @@ dict for {key members} $leaf_groups {
       $iterm disconnect
       $iterm connect $net
     }
-    $copy setLocation {*}[$leaf getLocation]
+    if {$clock_gate_copy_at_group} {
+      set sum_x 0
+      set sum_y 0
+      foreach member $group {
+        set sum_x [expr {$sum_x + [lindex $member 1]}]
+        set sum_y [expr {$sum_y + [lindex $member 2]}]
+      }
+      $copy setLocation [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
+    } else {
+      $copy setLocation {*}[$leaf getLocation]
+    }
     $copy setPlacementStatus PLACED
     incr copies
   }

@@ -23,6 +23,12 @@ set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
 # A gate copy drives at most this many registers, which keeps its output
 # under about 45 fF and the registers' clock slew under 150 ps at typical.
 set clock_gate_group_size 10
+# Each gate copy stands at the centre of its registers rather than at the
+# leaf buffer that it replaces. In signoff-18's derivative three copies of
+# u_peak's row gate stood 80 to 160 um from their registers, whose clock
+# pins read 161.7 to 162.7 ps of slew at typical (23 pins over the limit of
+# 150 ps).
+set clock_gate_copy_at_group 1
 # Root buffers at the clk_core pin, each for a part of the first level
 set clock_root_count 4
 # Fanout limit of the clk_core branch nets once the gates are copied
