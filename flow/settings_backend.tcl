@@ -177,7 +177,10 @@ set clock_port_window 0.45
 # clock_delay_masters that brings its earliest sink within that window, as
 # the compact derivative needed after routing (signoff-14)
 set clock_skew_clocks {clk_core}
-set clock_skew_window 0.5
+# The window is 0.4 ns, under the frozen block's own margin of 0.45 ns on
+# skew: at 0.5 the stage added no delay cell to signoff-19's frozen tree,
+# which kept 0.462 ns of skew (2.202 to 2.664 ns) and failed that margin.
+set clock_skew_window 0.4
 
 # Antennas
 set diode_master sky130_fd_sc_hd__diode_2

@@ -80,6 +80,7 @@ set clock_port_clocks {clk_fab}
 # The post-route stage delays the early part to within 0.5 ns of the latest
 # sink.
 set clock_skew_clocks {clk_core}
+set clock_skew_window 0.5
 
 # Scan enable net19706 to 42 clock gate SCE pins was over the antenna rule
 # after each of three post-route rounds, at another gate each time, since a
