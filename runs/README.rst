@@ -726,6 +726,26 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      - 0 violations (detailed route), 0 antenna nets
      -
+   * - signoff-18
+     - 2026-12-28
+     - 666309d
+     - ``make signoff`` (frozen part stopped after its tree stage): derivative SIGNOFF FAIL, 28 passed, only the clock slew at typical (23 pins at 162.7 ps behind three gate copies), every own check passes, clk_core 2.423 to 2.963 ns; its ECO SIGNOFF FAIL on the same item, frozen open on the li1 tool row, new flops 2.842 ns against 2.837 predicted, own base layer check 12 of 239 outside
+     - 0.444
+     - 0.00
+     - 0.029
+     - 0
+     - 0 (DRC and LVS clean)
+     -
+   * - signoff-19
+     - 2026-12-28
+     - 286a1d6
+     - ``make -j2 signoff-frozen signoff-eco``: frozen SIGNOFF PASS, 29 checks, clk_core 2.202 to 2.664 ns (skew 0.462 ns: own margin of 0.45 ns missed); updated block: see its record
+     - 0.406
+     - 0.00
+     - 0.035
+     - 0
+     - 0 (DRC and LVS clean)
+     -
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build
 (WNS -0.055 ns, TNS -0.42 ns with no setup margin in repair) and has no

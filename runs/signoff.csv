@@ -1,20 +1,20 @@
 name,figure,value
-mcor,bench_latency_cycles,6685
-mcor,bench_tile_cycles,5856
-mcor,bench_tile_cycles_worst,5956
-mcor,cell_area_um2,590254
+mcor,bench_latency_cycles,6686
+mcor,bench_tile_cycles,5859
+mcor,bench_tile_cycles_worst,5957
+mcor,cell_area_um2,595016
 mcor,core_area_um2,6.21485e+06
 mcor,die_area_um2,6.32139e+06
-mcor,excepted_endpoints,1572
+mcor,excepted_endpoints,1580
 mcor,exceptions,28
-mcor,hold_slack_ns,0.029127
+mcor,hold_slack_ns,0.035054
 mcor,max_delays_ns,62.82
 mcor,period_ns,12.82
-mcor,power_mw,138.546
-mcor,setup_slack_ns,0.174428
-mcor,synth_cells,40799
-mcor,timed_endpoints,37953
-mcor,wire_length_um,2.73274e+06
+mcor,power_mw,140.251
+mcor,setup_slack_ns,0.405525
+mcor,synth_cells,40500
+mcor,timed_endpoints,38284
+mcor,wire_length_um,2.73551e+06
 mcor_compact,bench_latency_cycles,6685
 mcor_compact,bench_tile_cycles,5856
 mcor_compact,bench_tile_cycles_worst,5956
