@@ -163,6 +163,13 @@ net, about 0.2 ns at the slow corner, which your own clock driver replaces.
 ``build/clock/``. The ``clk_core`` skew is 0.418 ns at the slow corner,
 within the block's 0.6 ns limit and its own 0.45 ns margin.
 
+These are the figures of the released block (release 1.2 and earlier, the
+RTL before the fab reset repair). The frozen block built from the repaired
+RTL (signoff-19, not released) has a different tree: ``clk_core`` arrives
+at 2.202 to 2.664 ns at the slow corner on its own extraction, with
+0.462 ns of skew, over the 0.45 ns margin. Take the figures of the release
+that you integrate from its own hand-off views.
+
 Resets
 ------
 

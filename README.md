@@ -18,12 +18,12 @@ macros, built at four levels from the same RTL:
 | `mcor_compact` | `signoff/mcor_compact.toml` | the same design placed and routed again on the updated kit in a 4.5 mm2 outline, with 43 clusters of spare cells in its base |
 | `mcor_compact_eco` | `signoff/mcor_compact_eco.toml` | the compact derivative with a packet sequence number in bits 15:12 of every result header, carried as a metal-only ECO on its spare cells |
 
-![Routed layout of the compact derivative with spare cells, run compact-18](runs/compact-18.png)
+![Routed layout of the compact derivative with spare cells, run signoff-18](runs/signoff-18.png)
 
-The picture is the compact derivative's routed GDS in run compact-18: the
-result macro and the three sign macros along the north edge, the fine
-block's macros in two rows below them with the lane band between, and the
-west column with the result unit under the result macro.
+The picture is the compact derivative's routed GDS in run signoff-18 (the
+repaired RTL): the result macro and the three sign macros along the north
+edge, the fine block's macros in two rows below them with the lane band
+between, and the west column with the result unit under the result macro.
 
 ## Release
 
@@ -33,123 +33,128 @@ each SIGNOFF PASS with `signoff run --release` and every own check. The
 history of releases is in the Releases section of the run records
 (`runs/`).
 
-Release 1.3 (the derivative with spare cells and `mcor_compact_eco`) has not
-been made. Since release 1.2, `main` adds the spare cells to the
-derivative's base, the sequence number as a patch in `eco/` with its
-testbench, the metal-only ECO stage `make compact-eco` and its sign-off
-configuration. No level of `main` has been built from an empty build since
-compact-15; the figures below come from continuations of its database.
+Release 1.2 was built from the RTL before the fab reset repair, and its
+three levels carry both faults that the repair removes: ingest can take a
+beat in the clk_fab cycles after `rst_fab_n` falls while `s_axis_tready` is
+low, and a fab reset can drop complete packets whose answers the source
+cannot then predict (the specification's Resets and Fab reset alone
+sections give the repaired behaviour). Chip integration should not take
+release 1.2 for a system in which the stream source is not reset with the
+block.
+
+Release 1.3 (the repaired RTL at every level, the derivative with spare
+cells, and `mcor_compact_eco`) has not been made: no single `make signoff`
+of the four levels from one commit has passed yet (see Closed and open).
 
 ## Targets and results
 
-The first three columns are release 1.2 (run signoff-15, commit 4018994;
-the compact derivative then had no spare cells). The compact column gives,
-after the semicolon, the derivative with spare cells as `main` builds it
-(run compact-18, commit 055d0c5, a continuation from compact-15's clock
-tree, not a clean build). The last column is the ECO level's sign-off on
-compact-18's database (run compact-eco-07, commit 1f4860a).
+Figures of `main`'s RTL (the fab reset repair, 0097a5d). The frozen column
+is run signoff-19 (commit 286a1d6, a clean build of the frozen block); the
+compact columns are run signoff-18 (commit 666309d, a clean `make signoff`
+whose frozen part was stopped after its tree stage). Release 1.2's figures
+(the RTL before the repair) are in runs/signoff-15. The updated block's
+column is release 1.2's (signoff-15, the RTL before the repair): its ECO on
+signoff-19's frozen database had not ended when these figures were
+written.
 
 | Target | Limit | Frozen `mcor` | Updated `mcor_eco` | Compact `mcor_compact` | Sequence number ECO `mcor_compact_eco` |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 | PASS, 30 checks; `--release` PASS, 31 | PASS, 29 checks, `--release` PASS, 30; PASS, 29 checks | OPEN, 29 passed; open: frozen (`layer/li1`, a `tool:` row) |
-| Setup, hold, all corners and modes | >= 0 | +0.174 ns, +0.029 ns | +0.062 ns, +0.041 ns | +0.399 ns, +0.038 ns; +0.331 ns, +0.034 ns | +0.331 ns, +0.034 ns |
-| clk_core insertion, every flop and SRAM clock pin, ss | 3.2 ns | 2.206 to 2.625 ns | 2.270 to 2.772 ns | 2.548 to 3.101 ns; 2.604 to 3.111 ns | 2.607 to 3.111 ns; new flops 2.743 to 2.744 ns |
-| clk_core skew, ss | 0.6 ns | 0.419 ns | 0.501 ns | 0.553 ns; 0.507 ns | 0.504 ns |
-| Port register skew at ss, clk_core and clk_fab | 0.5 ns, 0.6 ns | 0.161 ns, 0.543 ns | 0.173 ns, 0.552 ns | 0.109 ns, 0.320 ns; 0.126 ns, 0.300 ns | pass |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | release 1.2: PASS, 30 checks; repaired RTL: not yet signed off | FAIL, 28 passed; failed: clocks (slew at typical) | FAIL, 28 passed; failed: clocks (the derivative's slew miss); open: frozen (`layer/li1`, a `tool:` row) |
+| Setup, hold, all corners and modes | >= 0 | +0.406 ns, +0.035 ns | +0.062 ns, +0.041 ns (release 1.2) | +0.444 ns, +0.029 ns | +0.444 ns, +0.029 ns |
+| clk_core insertion, every flop and SRAM clock pin, ss | 3.2 ns (frozen own margin 2.9 ns) | 2.202 to 2.664 ns | 2.270 to 2.772 ns (release 1.2) | 2.423 to 2.963 ns | the derivative's |
+| clk_core skew, ss | 0.6 ns (frozen own margin 0.45 ns) | 0.462 ns: the own margin missed by 12 ps | 0.501 ns (release 1.2) | 0.541 ns | the derivative's |
+| Register clock slew at tt | 150 ps | 103.9 ps | pass (release 1.2) | 162.7 ps at 23 pins behind three gate copies (miss) | the derivative's (miss) |
+| Port register skew at ss, clk_core and clk_fab | 0.5 ns, 0.6 ns | 0.130 ns, 0.394 ns | 0.173 ns, 0.552 ns (release 1.2) | 0.208 ns, 0.535 ns | pass |
 | Die area, aspect | 6,320,000 to 6,322,000 um2 (compact: at most 4,500,000, 1.28 to 1.32) | 6,321,393 um2 | 6,321,393 um2 | 4,499,906 um2, 1.300 | the derivative's |
-| Starting utilization | 45% (compact: see the open list) | 45.0% | 45.0% | 62.6%; 62.6% before the spare cells (7,317 um2 of them) | the derivative's |
-| Banned cells; instances kept | 0; at least 85% (updated) | 504 (allowed then) | 0; 98.71% | 0; 0 | 0; every base cell in place, none added |
-| SRAM input slew, input and dout load at ss | 1.0 ns, 27.56 fF (frozen margins 0.8 ns, 22 fF) | 0.107 ns, 16.897 fF | 0.109 ns, 18.109 fF | 0.129 ns, 20.037 fF; 0.122 ns, 18.963 fF | pass |
-| Slew pins, capacitance pins, antenna nets | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0; 0, 0, 0 | 0, 0, 0 |
-| DRC, LVS | clean | clean | clean | clean; clean | clean |
-| Static IR drop | 3% | 0.49% at 138.5 mW | 0.50% at 140.1 mW | 0.46% at 143.5 mW; 0.47% at 144.7 mW | pass |
-| Tile's last beat to MATCH, idle start | 7,000 cycles | 6,685 | 6,685 | 6,685 | 6,685 |
-| Bench, coverage, mutants, gate-level simulation | pass, 90%, 26 of 30, pass | pass, 99.8% lines, 100% | pass | pass | pass (patched bench), equivalence with the patched RTL passes |
-| Scan | 8 chains, chain 0 on clk_fab | 618 and 7 x 1,127 to 1,128 flops, shift passes | passes | 618 and 7 x 1,127 to 1,128 flops, shift passes | 618 and 7 x 1,128 flops, shift passes |
-| Spare cells | every logic cell within 250 um of a cluster | none | none | none; 43 clusters, farthest cell 222 um | 36 spare cells used |
-| Metal-only | only met1 to met4 and their cuts change | | | | every base cell kept, none added; li1 changed at 29 mcon via landings (the landing step's moves unapplied) |
+| Starting utilization | 45% (compact: see the open list) | 45.0% | 45.0% | 62.6% | the derivative's |
+| SRAM input slew, dout load at ss | 1.0 ns, 27.56 fF (frozen margins 0.8 ns, 22 fF) | 0.108 ns, 20.112 fF | 0.109 ns, 18.109 fF (release 1.2) | 0.113 ns, 17.662 fF | pass |
+| Slew pins, capacitance pins, antenna nets; DRC, LVS | none; clean | 0, 0, 0; clean | 0, 0, 0; clean (release 1.2) | 0, 0, 0; clean | 0, 0, 0; clean |
+| Static IR drop | 3% | 0.50% at 140.3 mW | 0.50% at 140.1 mW (release 1.2) | 0.49% at 143.8 mW | 0.49% at 143.8 mW |
+| Tile's last beat to MATCH, idle start | 7,000 cycles | 6,686 | 6,685 (release 1.2's RTL) | 6,686 | 6,686 |
+| Bench, coverage, mutants, gate-level simulation | pass, 90%, 26 of 30, pass | pass (16 runs), 99.77% lines, 30 of 30 and 20 of 20, pass | pass (release 1.2's RTL) | pass | pass (patched bench), equivalence with the patched RTL passes; new flops 2.842 ns, predicted 2.837 ns |
+| Spare cells | every logic cell within 250 um of a cluster | none | none | 43 clusters; floorplan check 178 of 178 | 16 gates and 4 flops of spare03, spare08 and spare09, 12 spare buffers on scan links; floorplan check 179 of 179 |
+| Metal-only | only met1 to met4 and their cuts change | | | | every base cell kept, none added, 61 nets routed again; li1 changed at 12 of 239 mcon landings (own base layer check fails) |
 
 ## Closed and open
 
 Closed: the specification, interface description, design review and
 integration notes (`doc/`); the reference model, the testbench with mutants
-and coverage; the RTL, frozen at 89da760; constraints for `func` and
-`shift`; the flow from synthesis to GDS, the post-route stage and the kit
-update ECO; one set of stage scripts for all levels; release 1.2 of the
-frozen block, the updated block and the compact derivative with every own
-check and their hand-off folders. Since release 1.2: the spare cells of the
-derivative (`flow/spares.tcl`, 43 clusters, left out of the scan stitch)
-with the floorplan check's spare rules and their self-test; design review
-rows E1 to E7; the sequence number as a patch in `eco/` with its patched
-testbench, whose bench, coverage and mutants pass (compact-eco-bench-01);
-the metal-only ECO stage `make compact-eco` (patch found by function,
-spare binding, scan links, clock leaf with its prediction, metal routing,
-spare buffers on long nets with stages held by the gate area they end on,
-spare diodes) and the level's sign-off configuration, own checks and
-hand-off target. The derivative with spare cells closes in compact-18
-(055d0c5): SIGNOFF PASS with 29 checks and every own check, after three
-route stage fixes that hold the clock tree's nets on their guides
-(through the incremental route after the repair, and through the diode
-rounds of the antenna repair) and give the antenna buffers of the third
-round guides by hand. CI, three parts side by side with the ECO level's
-function checks: `.ci/run` with an empty `HOME` passed at dde2adf in 18
-minutes beside two back-end runs, and at 7aab611 in 26 minutes with the
-machine otherwise idle (later commits change only pending rows and
-documents).
+and coverage; the RTL, with the fab reset repair (48dc342 and 0097a5d,
+after the bench case `test=reset_fab_hold` failed on the earlier RTL and
+the crossing proof found a counterexample; runs/fabreset-01), its crossing
+proof with a source that may keep a beat offered through a fab reset;
+constraints for `func` and `shift`; the flow from synthesis to GDS for all
+four levels, the post-route stage, the kit update ECO and the metal-only
+ECO; release 1.2. The frozen block with the repaired RTL passes the
+sign-off command and its clock limits (signoff-19). CI (`.ci/run` with an
+empty `HOME`, three parts side by side) passed at ab000f2 in 18 min 39 s
+beside a back-end run (later commits change the tree stage, the
+post-route stage's settings, run records and documents).
 
-Open (each miss stands in `signoff/pending` with its figure):
+Open (each sign-off miss of the last runs stands in `signoff/pending` with
+its figure):
 
-- Release 1.3 (one clean `make signoff` of the four levels, then `signoff
-  run --release` on each) has not run. compact-18 is a continuation from
-  compact-15's clock tree, so the derivative's pass must be shown again
-  from an empty build.
-- `mcor_compact_eco` is not signed off. On compact-18's database
-  (compact-eco-07) the command reads SIGNOFF OPEN, 29 passed, with only the
-  frozen item `layer/li1` open on its `tool:` row (below); its own checks
-  but the base layer check pass. In compact-eco-06 (on compact-17's
-  database) the landing step's moves had left three nets with partial
-  parasitics, so 20a8950 leaves them unapplied.
+- Release 1.3 has not run: no single `make signoff` of the four levels
+  from one commit has passed with the repaired RTL. signoff-16 (0097a5d)
+  and signoff-17 (ab000f2) found the frozen block's tree over its limits;
+  286a1d6 closed it (signoff-19). The latest commits carry two changes
+  of the flow that no layout run has yet carried through sign-off:
+  830eafc (each clock gate copy at the centre of its registers, for the
+  derivative's slew miss, at every level) and e30db13 (the post-route
+  skew window of 0.4 ns for the frozen and updated blocks' own skew
+  margin). A trial of the derivative at 830eafc (run compact-19, from
+  signoff-18's placement) was in its route stage when this was written;
+  its global route read setup +0.095 ns, hold +0.054 ns.
+- The derivative misses the clock slew limit at the typical corner at 23
+  register clock pins (162.7 ps against 150 ps, signoff-18), behind three
+  copies of u_peak's row gate that stood 80 to 200 um from their
+  registers; 830eafc is the fix, not yet routed.
+- The frozen block's own clock margin check fails on skew (0.462 ns
+  against its margin of 0.45 ns, signoff-19); the limit of 0.6 ns is met.
+- The updated block has not been signed off with the repaired RTL. The
+  kit update ECO on signoff-19's frozen database was in its first round's
+  detailed route when this was written (first round at global route:
+  1,145 new or changed cells, no slew or capacitance miss, setup
+  +0.278 ns, hold +0.053 ns estimated). signoff-16's ECO, on the frozen
+  database whose tree missed its limits, failed the frozen clock tree
+  and clk_core port skew.
 - li1 in the ECO level. The sign-off command's frozen item `layer/li1`
   counts every added or removed mcon via as a change of li1, wherever it
   lands, and its `layers` key cannot keep li1 while letting mcon change, so
-  this item stays open as a `tool:` row; the own base layer check
+  this item stays open as a `tool:` row (tried again with signoff 1.6d in
+  signoff-16 and signoff-18: still counted); the own base layer check
   (`scripts/check_base_layers.py`, a mask comparison with a self-test)
   stands in. That check fails: the router puts some mcon cuts 5 to 60 nm
   past the end of a 0.17 um li1 pin, and base nets routed again lose vias
-  that stood so (4 landings outside in compact-eco-02, 11 in
-  compact-eco-03, 15 in compact-eco-04, 5 of 348 in compact-eco-06 with the
-  landing step, 29 in compact-eco-07 with its moves unapplied). Three attempts: the
-  router as it is, its via in pin on li1 (base pins lost access), and the
-  landing step (crowded neighbours, partial parasitics).
-- The frozen table's `except` names come from the spare binding, which has
-  been the same in every run on the derivative's placement.
-- The chains that the four new flops must join (the four shortest, to keep
-  the core chains within one flop) include one that passes 1.67 mm from
-  the result unit; its link is buffered by spare cells along the way.
+  that stood so (10 of 233 landings outside in signoff-16, 12 of 239 in
+  signoff-18, 29 in compact-eco-07). Three attempts: the router as it is, its via in pin on
+  li1 (base pins lost access), and the landing step (crowded neighbours,
+  partial parasitics).
+- The ECO binds the spare flops nearest its logic, so `frozen.except`
+  names them by pattern (`spare*_sdfrtp_1_*`, ab000f2): no other clock
+  tree cell may change, but the pattern would also let another spare flop
+  join the tree.
+- The chains that the four new flops join are chosen as the four
+  shortest; one has passed 1.67 mm from the result unit, buffered by spare
+  cells.
 - The router puts clock leaf nets on met1 and met2, and the clock layers
-  apply only to clock nets without a register clock pin. The global router
-  does not hold even those to met3 and met4 when it routes a net again on
-  its own (after the repair, in the diode rounds, in the post-route
-  stage), so the derivative's flow gives such nets their earlier guides
-  back at each of those points. The route stage's report of clock nets
-  left "on met1 and met2" counts pin access guides too and lists nets
-  whose guides never changed. The range error of compact-16 was not
-  traced; the third antenna round now avoids the full global route where
-  it appeared.
+  apply only to clock nets without a register clock pin. The route stage
+  notes the guides of such nets after the first antenna repair, so a net
+  that that repair's reroute moved keeps its moved guides (clock_root_net_2
+  in signoff-17, 793 um on met1 and met2; it feeds the earliest sinks). The
+  route stage's report of clock nets left "on met1 and met2" counts pin
+  access guides too.
 - The compact level's route stage takes about an hour and its post-route
   stage 25 to 45 minutes at 6 threads; the post-route stage leans on the
-  global router's incremental state, where four router faults have now
-  been met.
+  global router's incremental state, where four router faults have been
+  met.
 - ECO make rules are dated, not stamped by content.
 - The compact level's starting utilization is 62.6%, because its locked
   die area (4.5 mm2) cannot hold the ten macros at 45% (they alone fill
   51.8% of the largest core); the released block keeps 45%.
-- CI's time rests on the derivative's global placement (15 to 23 minutes,
-  runs/ci-01): 16 min 50 s at c1b549d, 20 minutes at 1614b65 beside a
-  6-thread route run, 18 minutes at dde2adf beside two back-end runs, 26
-  minutes at 7aab611 alone (its global placement took 23 minutes), against
-  an aim of 20.
-- The updated block's setup margin is small (+0.062 ns).
+- CI's time rests on the derivative's global placement: 16 min 50 s to 26
+  minutes in earlier runs (runs/ci-01), 18 min 39 s at ab000f2 beside a
+  back-end run, against an aim of 20.
 - The SRAM views are typical only, so every slack at a macro pin is an
   estimate; the scan shift simulation bypasses the clock trees; only
   `LANES = 24` is simulated at the top.
