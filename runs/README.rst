@@ -746,6 +746,16 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      - 0 (DRC and LVS clean)
      -
+   * - compact-19
+     - 2026-12-28
+     - 830eafc (signoff-18's placement of the derivative)
+     - tree and route stages with the gate copies at the centre of their registers; post-route stage running at landing: no register clock pin over 230 ps at slow on the route stage's extraction (23 in signoff-18), worst 224.7 ps
+     - 0.095 (global route)
+     -
+     - 0.054 (global route)
+     - 0
+     - 0 violations (detailed route), 0 antenna nets
+     -
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build
 (WNS -0.055 ns, TNS -0.42 ns with no setup margin in repair) and has no

@@ -103,8 +103,10 @@ its figure):
   derivative's slew miss, at every level) and e30db13 (the post-route
   skew window of 0.4 ns for the frozen and updated blocks' own skew
   margin). A trial of the derivative at 830eafc (run compact-19, from
-  signoff-18's placement) was in its route stage when this was written;
-  its global route read setup +0.095 ns, hold +0.054 ns.
+  signoff-18's placement) routed with no register clock pin over 230 ps
+  at the slow corner on its route stage's extraction (23 pins at 269 to
+  277 ps in signoff-18; worst 224.7 ps), and was in its post-route stage
+  at landing; its global route read setup +0.095 ns, hold +0.054 ns.
 - The derivative misses the clock slew limit at the typical corner at 23
   register clock pins (162.7 ps against 150 ps, signoff-18), behind three
   copies of u_peak's row gate that stood 80 to 200 um from their
