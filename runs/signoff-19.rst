@@ -42,5 +42,20 @@ post-route stage's skew window was 0.5 ns, so it added no delay cell.
 e30db13 sets the window to 0.4 ns for the frozen and updated blocks; it has
 not been run.
 
-The remaining own checks of the frozen block and the updated block are
-given below as far as they had run when this record was written.
+Every other own check of the frozen block passed (floorplan, clock tree
+against its limits and on the scaled rules, SRAM pins, scan shift, reset X,
+crossing proof and its selftest, kit update checks, hand-off folder):
+
+.. code-block:: text
+
+   signoff-frozen: failed: check-clock-tree-margin
+
+Updated block
+-------------
+
+The kit update ECO started from this run's frozen final database at about
+19:00. Its first round, at global route: 1,145 new or changed cells, 2,681
+nets to route, no slew or capacitance miss, setup +0.278 ns and hold
++0.053 ns estimated (signoff-16's first round on its frozen block: 64 slew
+misses, -0.645 ns). It was still in that round's detailed route at
+landing, so the updated block has no sign-off figure from this run.
