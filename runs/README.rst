@@ -756,6 +756,37 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      - 0 violations (detailed route), 0 antenna nets
      -
+   * - ci-03
+     - 2026-12-28
+     - 208962a
+     - ``.ci/run`` from a fresh clone with an empty ``HOME``, beside signoff-20's back end: every part passed in 20 min 49 s (1,249 s)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-20
+     - 2026-12-28
+     - 208962a (``make signoff``), 9773a08 (pending rows and recorded figures)
+     - clean ``make signoff`` of the four levels with the repaired RTL: frozen SIGNOFF PASS (29), updated SIGNOFF PASS (30, ECO in two rounds), derivative and sequence number ECO FAIL only on stale pending rows (830eafc closed the clock slew miss: 132.9 ps); own misses: one SRAM pin driven from 68 um (frozen, updated), 16 of 251 li1 landings (ECO); release runs on the same build in the Releases section
+     - 0.315 (frozen), 0.113 (updated), 0.401 (compact)
+     - 0.00
+     - 0.014 (frozen), 0.051 (updated), 0.028 (compact)
+     - 0
+     - 0 (DRC and LVS clean, four levels)
+     - 592,970 um2 (frozen), 594,498 um2 (compact) cell area
+   * - route-04
+     - 2026-12-29
+     - 208962a with ``route_hold_sram_pin_nets`` 1 (signoff-20's frozen tree, 4 threads)
+     - frozen route, post-route and final stages with the SRAM pin nets held through the repair at global route: every SRAM input driven from within 40 um (one at 68 um in signoff-20); own SRAM pin check only
+     - 0.281 (flow's extraction)
+     - 0.00
+     - 0.028 (flow's extraction)
+     - 0
+     - 0 violations (detailed route), 0 antenna nets
+     -
+
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build
 (WNS -0.055 ns, TNS -0.42 ns with no setup margin in repair) and has no
