@@ -130,8 +130,10 @@ proc global_route_flags {} {
 set route_keep_clock_guides 1
 set route_clock_low_layer_limit 100.0
 # Route stage: the SRAM pin nets that placement repair held are held again
-# for the repair at global route (1 for the compact derivative)
-set route_hold_sram_pin_nets 0
+# for the repair at global route. Released, the repair's wire length limit
+# buffered u_gray2's din0[29] from 156 um in the derivative (compact-15) and
+# the frozen block's din0[24] from 68 um (signoff-20)
+set route_hold_sram_pin_nets 1
 # Route stage: the cells of those clock nets are held in place while the
 # repair's cells are legalized, so that their earlier guides still fit
 set route_lock_clock_cells 1

@@ -102,8 +102,6 @@ set post_split_slew 0.9
 # repair keeps 30 ps.
 set post_route_hold_margin 0.03
 
-# Route stage: the SRAM pin nets stay held through the repair
-set route_hold_sram_pin_nets 1
 # The full global route of the third antenna round stopped on a range error
 # in compact-16: the buffered nets get guides by hand
 set route_antenna_buffer_guides 1
