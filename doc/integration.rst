@@ -119,16 +119,16 @@ Clocks
    * - ``clk_fab``
      - 20.0 ns (50 MHz)
      - 50 ns (20 MHz)
-     - 618 flops
+     - 686 flops
 
 The two clocks are asynchronous to each other. The table gives the clock
 arrival at the block's sinks as the block's own sign-off sees it, from the
-clock tree dumps of signoff-10 (extracted parasitics, late arrival with the
-1.05 late derate of the constraints, and the constraints'
+clock tree dumps of release 1.3 (run signoff-20: extracted parasitics, late
+arrival with the 1.05 late derate of the constraints, and the constraints'
 ``sky130_fd_sc_hd__buf_4`` driving the clock pin). The figures are the same
 in both modes.
 
-.. list-table:: Clock arrival in signoff-10, block sign-off view (ns)
+.. list-table:: Clock arrival of the frozen block in release 1.3 (signoff-20), block sign-off view (ns)
    :header-rows: 1
 
    * - Corner
@@ -137,38 +137,37 @@ in both modes.
      - ``clk_fab`` earliest
      - ``clk_fab`` latest
    * - slow
-     - 2.210
-     - 2.628
-     - 1.222
-     - 1.970
+     - 2.259
+     - 2.675
+     - 1.341
+     - 1.960
    * - typical
-     - 1.237
-     - 1.493
-     - 0.688
-     - 1.089
+     - 1.255
+     - 1.500
+     - 0.759
+     - 1.081
    * - fast
-     - 0.804
-     - 0.986
-     - 0.459
-     - 0.719
+     - 0.832
+     - 1.001
+     - 0.509
+     - 0.715
 
 Balance your tree to the timing models instead. They carry the insertion
 from the clock pin to the sinks without the derate and without a driving
-cell as ``min_clock_tree_path`` and ``max_clock_tree_path``: ``clk_core``
-rises at 1.893 to 2.292 ns at the slow corner, 1.061 to 1.305 ns at
-typical and 0.686 to 0.860 ns at fast in the ``func`` views of signoff-10.
-The difference to the table is mostly the ``buf_4`` driving the clock pin's
-net, about 0.2 ns at the slow corner, which your own clock driver replaces.
-``scripts/clock_insertion.py`` prints the table from the dumps in
-``build/clock/``. The ``clk_core`` skew is 0.418 ns at the slow corner,
-within the block's 0.6 ns limit and its own 0.45 ns margin.
+cell as ``min_clock_tree_path`` and ``max_clock_tree_path``: in the
+``func`` views of release 1.3, ``clk_core`` rises at 1.782 to 2.176 ns at
+the slow corner, 0.988 to 1.222 ns at typical and 0.654 to 0.814 ns at
+fast. The table's figures are 0.48 to 0.50 ns later at the slow corner
+(0.32 to 0.34 ns in signoff-10, where the ``buf_4`` driving the clock pin's
+net gave about 0.2 ns of it); the difference of release 1.3 has not been
+broken down. ``scripts/clock_insertion.py`` prints the table from the
+dumps in ``build/clock/``. The ``clk_core`` skew is 0.415 ns at the slow
+corner, within the block's 0.6 ns limit and its own 0.45 ns margin.
 
-These are the figures of the released block (release 1.2 and earlier, the
-RTL before the fab reset repair). The frozen block built from the repaired
-RTL (signoff-19, not released) has a different tree: ``clk_core`` arrives
-at 2.202 to 2.664 ns at the slow corner on its own extraction, with
-0.462 ns of skew, over the 0.45 ns margin. Take the figures of the release
-that you integrate from its own hand-off views.
+Releases 1.2 and earlier were built from the RTL before the fab reset
+repair and have other trees (signoff-10: ``clk_core`` 2.210 to 2.628 ns at
+the slow corner). Take the figures of the release that you integrate from
+its own hand-off views.
 
 Resets
 ------
@@ -286,7 +285,7 @@ KLayout) and is left open in the abstract.
 Scan
 ----
 
-The block is fully scanned in eight chains. Chain 0 holds the 618 ``clk_fab``
+The block is fully scanned in eight chains. Chain 0 holds the 686 ``clk_fab``
 flops, and chains 1 to 7 hold the ``clk_core`` flops (1,127 or 1,128 each), so
 no chain crosses a clock domain.
 
@@ -371,7 +370,22 @@ fast, so a parent tree balanced for the frozen block needs about 0.03 to
 0.12 ns more for the updated one. Its LEF is the same file as the frozen
 block's. Its worst setup slack is 0.016 ns and its
 worst hold slack 0.041 ns. The updated block is signed off (SIGNOFF PASS,
-29 checks, and 30 in the release run). Its setup margin is small: a
+29 checks, and 30 in the release run).
+
+In run signoff-20 (release 1.3, the repaired RTL) the ECO replaced 507
+``xor3`` and ``xnor3`` cells and closed in the swap round and one repair
+round (the first routed round left 34 slew misses). It kept 51,241
+(98.74%) of the frozen block's instances in place, resized 79 in place,
+moved 66, removed 507 and added 1,081. On the scaled rules the updated
+block's ``clk_core`` arrives at 2.299 to 2.754 ns at the slow corner with
+0.455 ns of skew and 118 ps of clock-pin slew at typical, against 2.301
+to 2.748 ns and 0.447 ns for that run's frozen block on the same rules.
+Its timing models put ``clk_core``'s clock tree path at 1.816 to 2.247 ns
+at the slow corner, 1.008 to 1.255 ns at typical and 0.666 to 0.833 ns at
+fast (frozen block: 1.782 to 2.176, 0.988 to 1.222 and 0.654 to
+0.814 ns). Its LEF is the same file as the frozen block's. Its worst setup
+slack is 0.113 ns and its worst hold slack 0.051 ns (SIGNOFF PASS, 30
+checks). Its setup margin is small: a
 parent that loads its outputs more than the 10 fF of the constraints, or
 balances its tree later than the models say, should run its own timing
 with the updated block's models.
@@ -379,20 +393,23 @@ with the updated block's models.
 Compact derivative
 ------------------
 
-``mcor_compact`` is the same design (the frozen RTL, constraints and
-ports) placed and routed again on the updated kit in a smaller outline. It
-is signed off from release 1.2 (run signoff-15: SIGNOFF PASS and every own
-check on one clean build). ``make handoff-compact`` builds its folder,
-``build/handoff/mcor_compact/``, with the same file names as the other two
-levels (GDS, LEF, Liberty for each corner and mode, netlist, SPEF for each
-corner, SDC by mode, manifest); signoff-15 built it from that run's
-database and its hand-off check passed. The pin figures were read from the
+``mcor_compact`` is the same design (the frozen block's RTL, constraints
+and ports) placed and routed again on the updated kit in a smaller outline.
+Release 1.3 signs it off with the repaired RTL and its spare cells (run
+signoff-20: SIGNOFF PASS with ``--release`` and every own check on one
+clean build); release 1.2 signed off the RTL before the fab reset repair,
+without spare cells (signoff-15). ``make handoff-compact`` builds its
+folder, ``build/handoff/mcor_compact/``, with the same file names as the
+other two levels (GDS, LEF, Liberty for each corner and mode, netlist,
+SPEF for each corner, SDC by mode, manifest); signoff-20 built it from
+that run's database and its hand-off check passed. The pin figures were read from the
 derivative's power grid database with ``scripts/pin_table.tcl`` (run
 compact-04's floorplan); compact-09's hand-off LEF has the same
 ``clk_core`` and ``clk_fab`` pins, and its sign-off counted 66 ``VPWR`` and
 68 ``VGND`` pin shapes on met5; the floorplan stage and its inputs did not
-change after compact-09, and the floorplan checks of signoff-13 to
-signoff-15 passed (166 items); the LEF was not read again.
+change after compact-09 but for the spare cells' keep-outs, and the
+floorplan checks of signoff-13 to signoff-15 (166 items) and signoff-20
+(178 items, with the spare clusters) passed; the LEF was not read again.
 
 The die is 2,418.68 x 1,860.48 um (4,499,906 um2), with the core inset as in
 ``mcor`` (10.12 um west and east, 10.88 um south and north).
@@ -457,8 +474,8 @@ What differs from ``mcor``:
   on, so its timing models and SPEF are to be read with the updated kit's
   rules, as for the updated block.
 
-Clock insertion of the routed derivative (signoff-15, on the kit update's
-scaled rules, ``func``; ``shift`` reads the same tree):
+Clock insertion of the routed derivative in release 1.3 (signoff-20, on
+the kit update's scaled rules, ``func``; ``shift`` reads the same tree):
 
 .. list-table::
    :header-rows: 1
@@ -467,29 +484,28 @@ scaled rules, ``func``; ``shift`` reads the same tree):
      - clk_core registers
      - clk_core SRAM clock pins
    * - ss_100C_1v60
-     - 2.548 to 3.101 ns
-     - 2.611 to 2.891 ns
+     - 2.422 to 2.969 ns
+     - 2.523 to 2.857 ns
    * - tt_025C_1v80
-     - 1.438 to 1.723 ns
-     - 1.482 to 1.643 ns
+     - 1.348 to 1.648 ns
+     - 1.418 to 1.605 ns
    * - ff_n40C_1v95
-     - 0.934 to 1.122 ns
-     - 0.985 to 1.078 ns
+     - 0.889 to 1.075 ns
+     - 0.933 to 1.054 ns
 
-The latest registers are 99 ps under the 3.2 ns limit at the slow corner,
-and the spread is 0.553 ns. A parent that balances
-its own clock against the block's should take these figures, not those of
-``mcor`` (2.21 to 2.63 ns).
+The latest registers are 231 ps under the 3.2 ns limit at the slow corner,
+and the spread is 0.547 ns (release 1.2, signoff-15: 2.548 to 3.101 ns,
+0.553 ns). A parent that balances its own clock against the block's should
+take these figures, not those of ``mcor`` (2.259 to 2.675 ns in release
+1.3).
 
 Spare cells and the sequence number ECO
 ---------------------------------------
 
 The derivative carries 43 clusters of spare cells in its base (the
-specification's section on spare cells), from the commit after release
-1.2 on. They add no port and no function, and its outline, pins and port
-budgets stay as above. Its figures with them are those of its next release;
-the first build with spare cells (compact-15) missed the clock limits and
-is not signed off.
+specification's section on spare cells), from release 1.3 on. They add no
+port and no function, and its outline, pins and port budgets stay as
+above. The figures above are those of the derivative with spare cells.
 
 ``mcor_compact_eco`` carries one change of function on the derivative as a
 metal-only ECO: bits 15:12 of every result header word give the packet
@@ -525,14 +541,16 @@ ECO is not yet a strict metal-only change (see the README's open list).
 The sign-off command's frozen check counts every net with an added or
 removed mcon via as an li1 change, wherever it lands.
 
-Clock and scan after the ECO (compact-eco-07, on compact-18's database,
-which passes its sign-off): the four new flops hang on leaf
-``clock_split_220_net`` at 2.743 to 2.744 ns at the slow corner (2.745 ns
-predicted before the ECO), inside the base's window, and insertion
-(3.111 ns), skew (0.504 ns) and clock pin slew did not move. Hold on the
-leaf's data pins at the fast corner went from 0.113 ns to 0.100 ns (0.096 ns
+Clock and scan after the ECO (signoff-20, on that run's derivative): the
+four new flops hang on leaf ``clock_split_231_net`` at 2.807 to 2.808 ns at
+the slow corner (2.804 to 2.805 ns predicted before the ECO), inside the
+base's window, and insertion (2.969 ns), skew (0.547 ns before, 0.546 ns
+after) and clock pin slew (0.220 ns) did not move. Hold on the leaf's data
+pins at the fast corner went from 0.171 ns to 0.160 ns (0.160 ns
 predicted). The new flops join scan chains 2, 4, 6 and 7, so every
-``clk_core`` chain holds 1,128 flops and chain 0 keeps its 618 ``clk_fab``
+``clk_core`` chain holds 1,128 flops and chain 0 keeps its 686 ``clk_fab``
 flops; the chain order file of the ECO level
-(``build/compact_eco/scan_stitch/``) gives the new order. These figures are
-not signed off.
+(``build/compact_eco/scan_stitch/``) gives the new order. The ECO level's
+sign-off is open on the li1 item and its own base layer check fails (16 of
+251 landings outside the cells' li1), so these figures are not signed
+off.

@@ -1045,7 +1045,7 @@ If one falls at the end of a chain, it is moved to the last place but one.
      - Flops
    * - 0
      - ``clk_fab``
-     - 618
+     - 686
    * - 1, 3, 5
      - ``clk_core``
      - 1,128
@@ -1623,7 +1623,7 @@ out by that prefix, so no spare flop is on a chain or a clock net.
 
 Spare cells are the back end's resource for an ECO, like fill, taps and
 antenna diodes, and they carry no function. The design's cells and its
-8,510 scan flops (618 on ``clk_fab``, 7,892 on ``clk_core``) are counted
+8,578 scan flops (686 on ``clk_fab``, 7,892 on ``clk_core``) are counted
 without them, and full scan covers every flop that carries function. A
 spare flop that takes function in an ECO joins a chain. The bench,
 equivalence and the derivative's limits see the same design as before the

@@ -829,3 +829,16 @@ Releases
        aad694d, and 4018994 takes the derivative's stale pending rows out,
        with which its sign-off in ``make signoff`` failed, and commits its
        recorded figures; no build input differs
+   * - 1.3
+     - 9773a08
+     - signoff-20
+     - frozen block, updated block and compact derivative with spare cells (``--release`` 30, 31 and 30 checks)
+     - the repaired RTL (fab reset repair) at every level; ``make signoff``
+       ran at 208962a, and 9773a08 takes out the pending rows under which
+       nothing failed any more and commits the recorded figures; no build
+       input differs. ``mcor_compact_eco`` is not released (its ``tool:``
+       row for li1 stays open). Own misses: one SRAM input driven from
+       68 um (frozen and updated), 16 li1 landings (``mcor_compact_eco``).
+       The first release runs, four side by side, ran out of memory in the
+       routing check; the frozen block and the derivative were run again
+       one after the other

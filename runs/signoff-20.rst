@@ -131,6 +131,44 @@ counts every added mcon via as an li1 change (57 nets). The own base layer
 check still fails, 16 of 251 landings outside the cells' li1 (12 of 239 in
 signoff-18). Every other own check passed.
 
+Release runs
+------------
+
+With 9773a08's configuration on this build (a clone of 9773a08 with
+signoff-20's ``build`` folder; no build input differs from 208962a),
+``signoff run --release`` ran on the four levels side by side at three
+jobs each from 00:45 UTC:
+
+.. code-block:: text
+
+   SIGNOFF PASS mcor_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL mcor_compact_eco (not signed off): 30 passed; failed: frozen; not applicable: rebuilt, levels, faults
+   ERROR routing      5 of 6 items passed, 508 s
+           error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 333 STEP 6614 ;; see build/release/mcor/routing/tile46.log
+   SIGNOFF FAIL mcor (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL mcor_compact (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
+
+The kernel log shows the cause of the two routing errors:
+
+.. code-block:: text
+
+   Out of memory: Killed process 9732 (openroad.bin) total-vm:8838248kB, anon-rss:8523236kB
+   Out of memory: Killed process 9877 (openroad.bin) total-vm:8975336kB, anon-rss:8578732kB
+
+Twelve jobs of the routing check at about 8.5 GB each do not fit in the
+machine's 47 GB. ``mcor_compact_eco`` fails the release bars only on its
+open ``tool:`` row (``layer/li1``), since ``--release`` lets no item stay
+open. The frozen block and the derivative were run again one after the
+other at six jobs:
+
+.. code-block:: text
+
+   SIGNOFF PASS mcor: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mcor_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The frozen block, the updated block and the compact derivative pass the
+release bars: release 1.3 at 9773a08.
+
 What followed
 -------------
 
