@@ -167,7 +167,14 @@ other at six jobs:
    SIGNOFF PASS mcor_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The frozen block, the updated block and the compact derivative pass the
-release bars: release 1.3 at 9773a08.
+release bars: release 1.3 at 9773a08. ``signoff run`` of ``mcor_compact_eco``
+without ``--release`` on the same build and configuration (02:26 to 02:51
+UTC, six jobs):
+
+.. code-block:: text
+
+   OPEN  frozen       9 of 10 items passed, 221 s
+   SIGNOFF OPEN mcor_compact_eco (not signed off): 30 passed; open: frozen; not applicable: rebuilt, levels, faults
 
 What followed
 -------------

@@ -59,7 +59,7 @@ sign-off verdicts are the release runs' on the same build).
 
 | Target | Limit | Frozen `mcor` | Updated `mcor_eco` | Compact `mcor_compact` | Sequence number ECO `mcor_compact_eco` |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks with `--release` | PASS, 31 checks with `--release` | PASS, 30 checks with `--release` | FAIL with `--release` (30 passed): the only item not passed is frozen `layer/li1`, a `tool:` row, and the release bars let no item stay open |
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks with `--release` | PASS, 31 checks with `--release` | PASS, 30 checks with `--release` | SIGNOFF OPEN, 30 passed, open only on frozen `layer/li1` (a `tool:` row); FAIL with `--release`, which lets no item stay open |
 | Setup, hold, all corners and modes | >= 0 | +0.315 ns, +0.014 ns | +0.113 ns, +0.051 ns | +0.401 ns, +0.028 ns | +0.401 ns, +0.028 ns |
 | clk_core insertion, every flop and SRAM clock pin, ss | 3.2 ns (frozen own margin 2.9 ns) | 2.259 to 2.675 ns | 2.299 to 2.754 ns (scaled rules) | 2.422 to 2.969 ns | 2.422 to 2.969 ns; new flops 2.807 to 2.808 ns, predicted 2.804 to 2.805 ns |
 | clk_core skew, ss | 0.6 ns (frozen own margin 0.45 ns) | 0.415 ns | 0.455 ns | 0.547 ns | 0.546 ns |
