@@ -468,7 +468,7 @@ found while the arrangement was first drawn, and D4 to D10 by that review.
      - none
      - No change. The derivative runs the released RTL and stream order
        (the sign plane of a TILE comes first, so the coarse pass runs while
-       the gray plane arrives), whose workload run measures 6,685 cycles
+       the gray plane arrives), whose workload run measures 6,686 cycles
      - ``signoff run`` bench figure ``bench_latency_cycles``
    * - D11
      - In the compact outline the clock tree builder's geometric partitions
@@ -544,7 +544,7 @@ found while the arrangement was first drawn, and D4 to D10 by that review.
      - ``clk_fab``'s free registers, the ``s_axis_`` input registers among
        them, arrive about 0.8 ns before its 512 gated word registers, and
        the sign-off command holds port registers to within 0.6 ns of the
-       mean of all 618 sinks: ``u_ingest.in_data[36]`` missed by 48 ps
+       mean of all its sinks: ``u_ingest.in_data[36]`` missed by 48 ps
        (found on the routed derivative)
      - minor
      - The post-route stage puts a delay cell in front of the subtree whose

@@ -466,11 +466,10 @@ LANES is 24. The first synthesis with the flow's mapping counted 46,565
 cells at LANES = 48 and 41,663 at LANES = 24 (the lane array alone 11,240
 and 6,067), and 24 lies nearer the planned 38,000. At 24 lanes the coarse
 pass takes 3,072 cycles, so it ends about 1,800 cycles after the tile's last
-beat, and the bench's workload run measures 6,685 cycles from the last beat
-to the MATCH, against the requirement of 7,000. The coarse pass of the next
-tile still fits inside a fine pass of 4,608 cycles, so the throughput is
-unchanged. The lane array also halves the fan-out of each window bit, which
-eases the routing of the array.
+beat, and the latency stays within the requirement of 7,000 cycles (see
+Latency). The coarse pass of the next tile still fits inside a fine pass of
+4,608 cycles, so the throughput is unchanged. The lane array also halves
+the fan-out of each window bit, which eases the routing of the array.
 
 Peak selection
 --------------
@@ -1482,7 +1481,7 @@ listed as a weakness.
 ``clk_fab`` has no balance of its own: its 512 word registers behind the
 ``u_ingest`` gates arrive about 0.8 ns after its free registers, and the
 sign-off command holds the port registers to within 0.6 ns of the mean
-arrival of all 618 sinks; ``u_ingest.in_data[36]`` missed that by 48 ps in
+arrival of all its sinks; ``u_ingest.in_data[36]`` missed that by 48 ps in
 compact-09. The post-route stage puts one delay cell in front of the highest
 tree cell whose sinks all arrive more than 0.45 ns before the mean
 (``clock_port_clocks``, ``clock_port_window``): a ``clkdlybuf4s15_2`` in
