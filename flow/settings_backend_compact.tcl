@@ -66,8 +66,8 @@ set signal_route_detour_ratio 2.0
 set clock_trim_target 3.1
 
 # clk_fab's free registers, the input registers of s_axis_ among them,
-# arrive at about 1.12 to 1.20 ns, and its gated word registers (512 of the
-# 618 sinks) at about 2.0 ns; the port registers are held to within 0.6 ns
+# arrive at about 1.12 to 1.20 ns, and its gated word registers (512 of its
+# sinks) at about 2.0 ns; the port registers are held to within 0.6 ns
 # of the mean arrival (1.764 ns), which u_ingest.in_data[36] missed at
 # 1.116 ns (compact-09). The post-route stage delays the early part.
 set clock_port_clocks {clk_fab}
