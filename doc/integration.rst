@@ -157,11 +157,19 @@ from the clock pin to the sinks without the derate and without a driving
 cell as ``min_clock_tree_path`` and ``max_clock_tree_path``: in the
 ``func`` views of release 1.3, ``clk_core`` rises at 1.782 to 2.176 ns at
 the slow corner, 0.988 to 1.222 ns at typical and 0.654 to 0.814 ns at
-fast. The table's figures are 0.48 to 0.50 ns later at the slow corner
-(0.32 to 0.34 ns in signoff-10, where the ``buf_4`` driving the clock pin's
-net gave about 0.2 ns of it); the difference of release 1.3 has not been
-broken down. ``scripts/clock_insertion.py`` prints the table from the
-dumps in ``build/clock/``. The ``clk_core`` skew is 0.415 ns at the slow
+fast. The table's figures are 0.48 to 0.50 ns later at the slow corner,
+0.27 to 0.28 ns at typical and 0.18 to 0.19 ns at fast, and the whole
+difference is the block's constraints' ``buf_4`` driving the clock port
+and their 5% late derate (runs/clock-paths-01, on release 1.3's tree). At
+the slow corner the ``buf_4`` gives 0.37 ns: 0.23 ns to the inputs of
+the eight ``clkbuf_16`` root buffers on the ``clk_core`` pin's net, and
+about 0.14 ns more in those buffers, whose input slew it makes 0.32 ns
+instead of under 0.01 ns; the derate gives 0.11 to 0.13 ns. Your own
+driver and its slew at the ``clk_core`` pin take the ``buf_4``'s place,
+and your own derate that of the block's. ``scripts/clock_insertion.py``
+prints the table from the dumps in ``build/clock/``, and
+``scripts/clock_path_breakdown.tcl`` times the tree with and without the
+driving cells and the derates. The ``clk_core`` skew is 0.415 ns at the slow
 corner, within the block's 0.6 ns limit and its own 0.45 ns margin.
 
 Releases 1.2 and earlier were built from the RTL before the fab reset

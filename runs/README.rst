@@ -786,6 +786,16 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      - 0 violations (detailed route), 0 antenna nets
      -
+   * - clock-paths-01
+     - 2026-12-29
+     - 012ed64 (script) on signoff-20's frozen build (208962a)
+     - timing of release 1.3's routed tree with and without the constraints' clock port driving cells and derates, three corners: the timing models' clock tree paths are the tree without both, and at the slow corner the ``buf_4`` gives 0.37 ns and the derate 0.11 to 0.13 ns of the 0.48 to 0.50 ns gap
+     -
+     -
+     -
+     -
+     -
+     -
 
 Area gives the synthesized cell count and area, or the core utilization after
 repair. place-06 was a trial of the place-07 mapping in a scratch build

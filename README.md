@@ -88,7 +88,10 @@ constraints for `func` and `shift`; the flow from synthesis to GDS for all
 four levels, the post-route stage, the kit update ECO and the metal-only
 ECO; release 1.3 with the repaired RTL (signoff-20): the frozen block,
 the updated block and the compact derivative with spare cells SIGNOFF PASS
-with `--release`, and their clock limits, port skews and slews met. CI
+with `--release`, and their clock limits, port skews and slews met; the
+gap between the timing models' clock tree paths and the block's own
+clock arrival table, which is the constraints' clock port driving cell and
+derate (runs/clock-paths-01, integration notes, Clocks). CI
 (`.ci/run` with an empty `HOME`, three parts side by side) passed at
 208962a in 20 min 49 s beside signoff-20's back end (runs/ci-03 row).
 
@@ -144,10 +147,6 @@ its figure):
 - The SRAM views are typical only, so every slack at a macro pin is an
   estimate; the scan shift simulation bypasses the clock trees; only
   `LANES = 24` is simulated at the top.
-- The timing models' `clk_core` clock tree paths of release 1.3 are 0.48
-  to 0.50 ns under the block's own arrival table at the slow corner
-  (0.32 to 0.34 ns in signoff-10); the difference has not been broken
-  down (integration notes, Clocks).
 
 ## Using it
 
