@@ -786,6 +786,16 @@ RTL came from; the flow files of the placement runs were not yet committed.
      - 0
      - 0 violations (detailed route), 0 antenna nets
      -
+   * - ci-04
+     - 2026-12-29
+     - 720b132
+     - ``.ci/run`` from a fresh clone with an empty ``HOME``, beside signoff-21's front end: every part passed in 20 min 28 s (clone 03:29:43, last line 03:50:11 UTC; function 7 min 3 s, mcor 3 min 43 s, compact 20 min 28 s)
+     -
+     -
+     -
+     -
+     -
+     -
    * - clock-paths-01
      - 2026-12-29
      - 012ed64 (script) on signoff-20's frozen build (208962a)
