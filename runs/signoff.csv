@@ -2,19 +2,19 @@ name,figure,value
 mcor,bench_latency_cycles,6686
 mcor,bench_tile_cycles,5859
 mcor,bench_tile_cycles_worst,5957
-mcor,cell_area_um2,592970
+mcor,cell_area_um2,593241
 mcor,core_area_um2,6.21485e+06
 mcor,die_area_um2,6.32139e+06
 mcor,excepted_endpoints,1580
 mcor,exceptions,28
-mcor,hold_slack_ns,0.01417
+mcor,hold_slack_ns,0.028203
 mcor,max_delays_ns,62.82
 mcor,period_ns,12.82
-mcor,power_mw,139.885
-mcor,setup_slack_ns,0.314823
+mcor,power_mw,140.074
+mcor,setup_slack_ns,0.280801
 mcor,synth_cells,40500
 mcor,timed_endpoints,38154
-mcor,wire_length_um,2.72187e+06
+mcor,wire_length_um,2.72227e+06
 mcor_compact,bench_latency_cycles,6686
 mcor_compact,bench_tile_cycles,5859
 mcor_compact,bench_tile_cycles_worst,5957
