@@ -52,16 +52,16 @@ mcor_compact_eco,wire_length_um,2.76402e+06
 mcor_eco,bench_latency_cycles,6686
 mcor_eco,bench_tile_cycles,5859
 mcor_eco,bench_tile_cycles_worst,5957
-mcor_eco,cell_area_um2,591855
+mcor_eco,cell_area_um2,592149
 mcor_eco,core_area_um2,6.21485e+06
 mcor_eco,die_area_um2,6.32139e+06
 mcor_eco,excepted_endpoints,1580
 mcor_eco,exceptions,28
-mcor_eco,hold_slack_ns,0.051004
+mcor_eco,hold_slack_ns,0.050253
 mcor_eco,max_delays_ns,62.82
 mcor_eco,period_ns,12.82
-mcor_eco,power_mw,141.423
-mcor_eco,setup_slack_ns,0.112599
+mcor_eco,power_mw,141.616
+mcor_eco,setup_slack_ns,0.245043
 mcor_eco,synth_cells,40500
 mcor_eco,timed_endpoints,38154
-mcor_eco,wire_length_um,2.73273e+06
+mcor_eco,wire_length_um,2.73344e+06
